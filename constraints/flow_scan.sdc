@@ -1,7 +1,12 @@
 # SCAN-IN PADS IN THE FLOW
-# The scan-in pads carry UTOPIA data in functional operation, timed against
-# utp_clk. Their paths into the first scan flop of each chain exist only in
-# shift, where the shift constraints time them against the chain's own clock.
-# The scan flops exist only after the floorplan step, so the flow reads this
-# file after it.
-set_false_path -from [get_ports {utp_tx_data[0] utp_tx_data[1] utp_tx_data[2] utp_tx_data[3] utp_tx_data[4] utp_tx_data[5] utp_tx_data[6] utp_tx_data[7]}] -to [get_pins */SCD]
+# In shift the tester drives the scan-in pads with no hold margin against the
+# clock of each chain (0 ns minimum in the shift constraints), so a chain head
+# far down its tree misses hold by the insertion delay. The flow gives the pads
+# the same minimum against those clocks, which makes it repair hold from each
+# pad to its chain head. Chains 0 to 5 are on core_clk, chain 6 on utp_clk and
+# chain 7 on trib_clk (scan_chains.rpt). No maximum is given, so setup is timed
+# as in the functional constraints. For utp_tx_data[6] the 0 ns minimum
+# replaces the functional 2 ns, which only adds hold margin.
+set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {utp_tx_data[0] utp_tx_data[1] utp_tx_data[2] utp_tx_data[3] utp_tx_data[4] utp_tx_data[5]}]
+set_input_delay -clock utp_clk -min 0.0 [get_ports {utp_tx_data[6]}]
+set_input_delay -clock trib_clk -min 0.0 -add_delay [get_ports {utp_tx_data[7]}]

@@ -49,12 +49,13 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
 export CORNERS             = slow fast
 
 # FLOORPLAN
-# The first placement gave 1.19 mm2 of cells beside the 3.17 mm2 of macros,
-# so 52% needs 8.38 mm2. The core is 6032 sites by 766 rows (2895.36 x
-# 2895.48 um) on the site and row grid. The die leaves 39 um between core and
+# Route-1 ended at 4.68 mm2 of cells and macros, 56.1% of a 2,895 um core,
+# after the trees and repair had added 2.8 points to placement. 52% after
+# routing needs 9.0 mm2, so the core is 6261 sites by 795 rows (3005.28 x
+# 3005.10 um) on the site and row grid. The die leaves 39 um between core and
 # pads for the ring.
-export DIE_AREA            = 0 0 3614.4 3614.4
-export CORE_AREA           = 359.52 359.10 3254.88 3254.58
+export DIE_AREA            = 0 0 3724.32 3724.32
+export CORE_AREA           = 359.52 359.10 3364.80 3364.20
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl

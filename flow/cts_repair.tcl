@@ -18,6 +18,57 @@ source $::env(CES_CONSTRAINTS)/flow.sdc
 source $::env(CES_CONSTRAINTS)/flow_scan.sdc
 set_propagated_clock [all_clocks]
 
+# CLOCK FANOUT
+# The tree builder left branches of the gated read-data clocks with up to 21
+# registers, against the Liberty fanout limit of 8. Such a net's loads are
+# split by location into groups of 8, each behind a buffer at its centre, so
+# every load on the net still sees one stage more.
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach driver [$block getInsts] {
+  if { ![string match clkbuf_* [$driver getName]] && [[$driver getMaster] getName] != "sg13g2_slgcp_1" } {
+    continue
+  }
+  foreach output [$driver getITerms] {
+    set net [$output getNet]
+    if { ![$output isOutputSignal] || $net == "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $y $x $iterm]
+      }
+    }
+    if { [llength $loads] <= 8 } {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+      set group [lrange $loads $first [expr { $first + 7 }]]
+      set buffer [odb::dbInst_create $block $split_master clock_split_$split_count]
+      set group_net [odb::dbNet_create $block clock_split_${split_count}_net]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load y x iterm
+        $iterm disconnect
+        $iterm connect $group_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+      $buffer setPlacementStatus PLACED
+      incr split_count
+    }
+  }
+}
+puts "clock fanout: $split_count buffers added"
+
 # TIMING REPAIR
 # Setup and hold at both corners, with the margins of the configuration.
 estimate_parasitics -placement

@@ -5,7 +5,9 @@ import odb
 from openroad import Design, Tech
 
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-UTILIZATION_PCT = (50.0, 54.0)
+# Placed target: 52% after routing, less the 2.8 points that the trees, hold
+# buffers and repair added between placement and routing (route-1)
+UTILIZATION_PCT = (47.7, 50.7)
 ROW_ORIENT = {0: "MX", 1: "R0", 2: "MX", 3: "R0"}
 PINS_FACE = {0: "up", 1: "down", 2: "up", 3: "down"}
 COLUMN_OF = {"u_tx_mem": 0, "u_rx_mem_a": 1, "u_rx_mem_b": 2}
@@ -85,7 +87,7 @@ for inst in block.getInsts():
     cell_area += master.getWidth() * master.getHeight()
 utilization = 100.0 * cell_area / (core.dx() * core.dy())
 report("utilization", UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1],
-       f"{utilization:.1f}% of the core in cells and macros (52 +-2)")
+       f"{utilization:.1f}% of the core in cells and macros (49.2 +-1.5 placed)")
 report("placement", unplaced == 0, f"{unplaced} instances unplaced")
 
 # MACRO BLOCK

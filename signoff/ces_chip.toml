@@ -127,8 +127,9 @@ reason = "spi_miso and irq_n port registers on the short west branch of core_clk
 # POWER
 # The window is the decode burst of the four circuits' second matrices. Each
 # net is fed where the core ring's straps meet the pad ring next to its five
-# supply pads. The points were read from the database at floorplan: for VDD
-# the strap nearest each VDD pad, for VSS the strap inside each VSS pad.
+# supply pads. scripts/supply_sources.py reads the points from the database at
+# floorplan: for VDD the strap nearest each VDD pad, for VSS the strap inside
+# each VSS pad.
 [power]
 workload = "test=workload"
 from_ns = "power_window_start_ns"
@@ -137,7 +138,7 @@ to_ns = "power_window_end_ns"
 # budgeted at its power writing every cycle at the typical corner instead, the
 # load that the current budget of the plan takes.
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 12.0
-sources.VDD = [["TopMetal2", 1926.0, 3330.0], ["TopMetal2", 3330.0, 1371.0], ["TopMetal2", 1724.0, 284.0],
-               ["TopMetal2", 284.0, 986.5], ["TopMetal2", 284.0, 2512.5]]
-sources.VSS = [["TopMetal2", 1952.6, 3310.0], ["TopMetal2", 3310.0, 1397.6], ["TopMetal2", 1872.6, 304.0],
-               ["TopMetal2", 304.0, 1158.6], ["TopMetal2", 304.0, 2684.6]]
+sources.VDD = [["TopMetal2", 1994.0, 3440.0], ["TopMetal2", 3440.0, 1415.0], ["TopMetal2", 1772.0, 284.0],
+               ["TopMetal2", 284.0, 1010.5], ["TopMetal2", 284.0, 2592.5]]
+sources.VSS = [["TopMetal2", 2020.7, 3420.0], ["TopMetal2", 3420.0, 1441.7], ["TopMetal2", 1924.7, 304.0],
+               ["TopMetal2", 304.0, 1190.7], ["TopMetal2", 304.0, 2772.7]]
