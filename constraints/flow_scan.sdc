@@ -10,3 +10,8 @@
 set_input_delay -clock core_clk -min 0.0 -add_delay [get_ports {utp_tx_data[0] utp_tx_data[1] utp_tx_data[2] utp_tx_data[3] utp_tx_data[4] utp_tx_data[5]}]
 set_input_delay -clock utp_clk -min 0.0 [get_ports {utp_tx_data[6]}]
 set_input_delay -clock trib_clk -min 0.0 -add_delay [get_ports {utp_tx_data[7]}]
+
+# In functional operation scan_en is 0 and no flop takes SCD, so the UTOPIA
+# data launched into a chain head's SCD is never captured. Setup is not timed
+# there, and hold stays timed for shift.
+set_false_path -setup -from [get_ports {utp_tx_data[0] utp_tx_data[1] utp_tx_data[2] utp_tx_data[3] utp_tx_data[4] utp_tx_data[5] utp_tx_data[6] utp_tx_data[7]}] -to [get_pins */SCD]
