@@ -300,7 +300,8 @@ def pad_net(port, pin):
 
 
 def fan_in(net, depth):
-    # Nets within a few combinational cells upstream of a net (the scan-out mux).
+    # Nets within a few combinational cells upstream of a net: the scan-out mux,
+    # the pad driver and the buffers that repair put between them.
     seen = {net.getName()} if net is not None else set()
     frontier = [net] if net is not None else []
     for _ in range(depth):
@@ -344,7 +345,7 @@ def scan_loads(net):
     return found
 
 
-out_cones = [fan_in(pad_net(port, "c2p"), 6) for port in SCAN_OUT]
+out_cones = [fan_in(pad_net(port, "c2p"), 12) for port in SCAN_OUT]
 chains = 0
 stitched = set()
 for port in SCAN_IN:
