@@ -122,7 +122,7 @@ final gds: $(SRAM_VIEWS) $(SEAL_RING)
 $(FLOW_GDS): $(FLOW_MERGED) flow/chip_fill.py
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
 	  -rd output_file=$(FLOW_RESULTS)/6_2_metal_fill.gds $(FLOW_MERGED)
-	klayout -b -r flow/chip_fill.py -rd input=$(FLOW_RESULTS)/6_2_metal_fill.gds \
+	klayout -b -r flow/chip_fill.py -rd input=$(FLOW_RESULTS)/6_2_metal_fill.gds -rd threads=$(NUM_CORES) \
 	  -rd output=$(FLOW_RESULTS)/6_3_chip_fill.gds
 	mv $(FLOW_RESULTS)/6_3_chip_fill.gds $@
 

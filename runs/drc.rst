@@ -1,0 +1,240 @@
+DRC of the chip GDS
+===================
+
+Run full-1 ran the kit's KLayout deck on the GDS of route-1 (``build/flow_dev6n``, die 3,614.4 um) and left two kinds of
+marker in the parts that finished: 38 windows of 800 um under the local metal density (MFil.h) and 1,023 on the pads'
+recommended metal exit length (Pad.fR). One part of the extra rules (extra0) had not finished after an hour. The work
+below was done on that same GDS, in ``build/drc_dev``, ``build/drc_dev_fill`` and the run folders named in each section.
+
+Local metal density
+-------------------
+
+MFil.h asks for at least 25% of Metal(n) and Metal(n):filler together in every 800 x 800 um window of the chip, for
+Metal1 to Metal5. The kit's density deck (``density.drc``) steps the windows by 400 um from the die's corner and adds a
+row and a column of windows on the top and right edges. The same deck checks MFil.k (at most 75% in a window) and the
+global density of each layer (35 to 60%). In full-1 it reported::
+
+    5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00
+    window_bbox_um    : (2400.000,1600.000) - (3200.000,2400.000)
+    layer_area_um2    : 126244.541
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Windows (full-1)
+     - Density
+     - Where
+   * - M1Fil.h
+     - 2
+     - 21.6%
+     - x 2,400 to 3,200 um, the empty rows around the east macro column
+   * - M2Fil.h
+     - 12
+     - 19.7 to 22.5%
+     - y 1,200 to 2,400 um, every column: the middle channel between the macro rows
+   * - M3Fil.h
+     - 12
+     - 22.5 to 25.0%
+     - the same windows as Metal2
+   * - M4Fil.h
+     - 4
+     - 22.6 to 24.9%
+     - the middle channel, west and east ends
+   * - M5Fil.h
+     - 8
+     - 20.3 to 24.9%
+     - the middle channel
+
+We counted each layer in 100 um tiles of the GDS (a KLayout script in the build folder, not kept) to see what the
+windows are made of. Its window sums agree with the deck, for example 19.7% for Metal2 at (2,400, 1,600). Two causes
+stand out:
+
+- In the routed logic of the middle channel the kit's metal fill (``filler.py``) placed almost nothing: the fill share
+  of those tiles is 0 to 1% on Metal2, Metal3 and Metal5, so each layer stays at what the router drew (Metal2 12%,
+  Metal3 13 to 19%). The kit fills with 1 um squares on a fixed 2.5 um (Metal1, Metal2) or 3.0 um (Metal3 to Metal5)
+  grid and 3.5 um squares, 0.42 um from any wire, and gaps between wires seldom take a square at its grid positions.
+  Metal2 and Metal3 over the macro rows beside the channel are at 36 to 44% (the SRAMs' own metal), so the windows that
+  span both land at 20 to 25%.
+- Around the east macro column the rows hold only filler cells. Their Metal1 is the rails (0.44 um in every 3.78 um row,
+  11.6%) and the kit placed no Metal1 fill between the rails there, although the 2.5 um band between the rails'
+  keep-outs would take a 1 um square. We did not find why.
+
+The fix is a second metal fill in ``flow/chip_fill.py``, after the kit's. Every 100 um tile whose Metal(n) and fill
+cover less than 30% gets strips of 1 x 3 um along the layer's routing direction and then 1 um squares, 0.42 um from
+wires and from other fill (MFil.b, MFil.c) and 1 um from TRANS (MFil.d). It keeps out of the pad ring, and on Metal1 to
+Metal4 out of the SRAMs. Each pass uses KLayout's ``fill_region`` with an origin of its own for every piece of free
+ground. Neighbouring arrays of one pass came as close as 0.38 um (1,571 MFil.b markers on fill-2), so one shape of each
+close pair is dropped before the next pass. Tiles at 30% or more are left as the kit filled them, which keeps the global
+density below 60% and every window below 75%.
+
+Four GDS files were made from route-1's ``6_2_metal_fill.gds``, in ``build/drc_dev``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - fill-1
+     - target 35%, KLayout's ``fill_region_multi``
+     - tile count only: lowest windows 30 to 39%, but Metal5 at about 54% globally and 63% in the densest window
+   * - fill-2
+     - target 30%
+     - density deck passes; 1,571 MFil.b markers (0.38 um between arrays of one call)
+   * - fill-3
+     - passes run one by one with ``fill_region``
+     - 1,567 MFil.b markers (the arrays of one call still meet)
+   * - fill-4
+     - one shape of each close pair dropped
+     - density deck and fill rules pass; this is ``flow/chip_fill.py``
+
+The same deck alone, run with the kit's ``run_drc.py`` on route-1's ``6_final.gds`` (``build/drc_dev/density_route1``),
+found the same 38 windows as full-1 in 17.2 minutes on four threads. The fill-4 step and the deck on its result were run
+as::
+
+    klayout -b -r flow/chip_fill.py -rd input=.../6_2_metal_fill.gds -rd output=build/drc_dev/fill4.gds -rd threads=4
+    python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=build/drc_dev/fill4.gds \
+        --density_only --density_thr=4 --run_dir=build/drc_dev/density_fill4
+
+    chip_fill: Metal layer 10: 363 tiles under 30%, 213613 fill shapes added (0.448 mm2)
+    ✅ --- KLayout DRC Check Passed: No DRC violations detected in the layout. --- ✅
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global density, full-1
+     - Global density, fill-4
+     - Lowest window, full-1
+     - Lowest window, fill-4
+     - Fill added (mm2)
+   * - Metal1
+     - 36.85%
+     - 46.71%
+     - 21.6%
+     - 34.1%
+     - 1.288
+   * - Metal2
+     - 35.59%
+     - 39.02%
+     - 19.7%
+     - 30.0%
+     - 0.448
+   * - Metal3
+     - 41.54%
+     - 46.77%
+     - 22.5%
+     - 32.9%
+     - 0.683
+   * - Metal4
+     - 43.42%
+     - 47.97%
+     - 22.6%
+     - 33.5%
+     - 0.594
+   * - Metal5
+     - 41.39%
+     - 47.99%
+     - 20.3%
+     - 35.6%
+     - 0.863
+
+Global densities and the full-1 windows are the deck's. The lowest windows after the fix come from the tile count, since
+the deck reports only failing windows, and cover the windows on the 400 um grid (not the deck's extra row and column at
+the top and right edges). The densest window after the fix is 57.6% (Metal5), against 75%.
+
+Activ (36.71%), GatPoly (18.26%), TopMetal1 and TopMetal2 are unchanged. The step now takes 4.7 minutes in place of
+about 2, and the GDS grows from 249 MB to 354 MB with 1.63 million more shapes. The density deck took 10.3 minutes on
+four threads (full-1's, on one thread, 22.7 minutes).
+
+The fill rules were run by hand on the same GDS: the main deck's table ``metalnfiller`` (MFil.c and MFil.a2) with
+``run_drc.py``, and the filler blocks of the extra rules (MFil.a1, MFil.b and MFil.d), cut out of ``sg13g2_maximal.drc``
+into the build folder, since the whole set takes hours here. On fill-4 both found nothing, in 3.7 minutes and 38 seconds
+on four threads. A layout with five Metal2 fill shapes, each breaking one of those rules, was flagged five times. These
+runs are diagnosis only and are not kept as make targets, since the sign-off command runs the kit's whole deck.
+
+Pad metal exit
+--------------
+
+Pad.fR is a recommended rule (the R): metal on the pad's net on Metal2 to TopMetal2 should leave the pad opening (dfpad)
+for at least 7 um. The markers are 4 um deep strips along the side of each bond pad that faces its I/O cell, for example
+(367, 143) to (437, 147) on Metal3, Metal4, Metal5 and TopMetal1, one per pad on each layer (96 each), with 120 on
+TopMetal2 and 557 smaller pieces on Metal2. At that pad the geometry is:
+
+- ``bondpad_70x70`` is placed with its dfpad from y 70 to 140 um, and its metal stops at the cell's edge;
+- the I/O cell (``sg13g2_IOPadOut16mA``, from y 140) has its pin ``pad`` as a 70 x 3 um strip on Metal2 to TopMetal2 at
+  its outer edge (LEF ``RECT 5.000 0.000 75.000 3.000``);
+- the cell's next shapes on Metal3 to TopMetal2 start 3.1 to 5.5 um further in and run the full 80 um width of the cell.
+  They are the ring's supplies (labels ``iovdd`` and ``iovss``), and the pad net reaches the cell's circuits on Metal2
+  only.
+
+So on Metal3 to TopMetal2 the pad net leaves the opening for 3 um, and the 4 um strip is what is missing. Neither the
+router nor our fill touches it: the router reaches the I/O cells only at their inner pins, 180 um from the bond pads,
+and the fill keeps out of the pad ring. Extending the exit would short the pad to the ring's supplies, so no flow change
+can clear it. It lies in the kit's I/O cell, whose pad pin is only 3 um long, with the platform's bond pad abutting it.
+The sign-off command notes these markers and does not count them ('signoff help decks').
+
+The extra rules
+---------------
+
+Sign-off splits the kit's extra rules (``sg13g2_maximal.drc``) into parts and runs each in flat mode on one thread.
+extra0 holds the 179 front-end rules, from NW.a to CntB.f, and reads Activ, GatPoly, Cont, pSD and NWell flat: 13.4
+million Activ and 10.8 million GatPoly polygons on route-1. Its log in full-1 shows only the reader's warnings, because
+the deck's own log went to ``/dev/null``, so it tells nothing about where the time went.
+
+We ran a copy of full-1's ``extra0.drc`` with a time stamp after each derived layer and each rule on four pieces clipped
+from route-1's GDS (``build/drc_dev``, one thread each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Piece
+     - Area (um)
+     - Contents
+     - Derived layers (s)
+     - Rules (s)
+     - Slowest rule (s)
+   * - logic
+     - 400 x 400 at (1,000, 1,500)
+     - routed logic of the middle channel
+     - 20
+     - 24
+     - Cnt.b1, 4.2
+   * - empty
+     - 400 x 400 at (400, 2,900)
+     - rows of filler cells only
+     - 6
+     - 9
+     - pSD.d, 2.4
+   * - SRAM
+     - 400 x 400 at (800, 900)
+     - inside two SRAMs
+     - 149
+     - 81
+     - Gat.c, 12.9
+   * - large
+     - 800 x 800 at (1,000, 1,400)
+     - middle channel and the edges of four SRAMs
+     - 131
+     - 253
+     - Act.c, 108
+
+For the same area the SRAMs took five times as long as routed logic and fifteen times as long as rows of filler cells.
+The SRAM piece holds 625,467 Activ and 502,335 GatPoly polygons, 11 and 14 times the logic piece, because the deck reads
+every bit cell flat. The twelve SRAMs cover 3.16 mm2. Scaled by area from these pieces, they would take about 78 minutes
+of extra0, and the 5.2 mm2 of rows 8 to 24 minutes, which fits a part that had not finished after an hour. On this chip
+the SRAMs, not the filler cells, set the time of extra0. The large piece (0.10 mm2 of SRAM) ran about a quarter longer
+than its parts scale to, almost all of it in one rule (Act.c), which we did not follow further.
+
+The markers that these pieces report (Act.c, Gat.c, pSD.i and others) were not read. Clipping cuts shapes at the edges
+of a piece, which gives such markers.
+
+Not run or not checked
+----------------------
+
+- The main deck's other rules, the rest of the extra rules and LVS were not run on the new GDS. The added fill is on the
+  kit's fill datatype, as the kit's own fill that passed LVS in full-1, but LVS was not run with it.
+- Sign-off extracts parasitics from the database, without fill. The denser fill beside wires in the channel adds
+  coupling capacitance that no timing figure here includes.
+- The next build has a 3,724.32 um die and a 3,005 um core. The fill was proved only on route-1's GDS.
