@@ -1,37 +1,56 @@
 set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+set ::eco_report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 
 proc eco_note { text } {
   puts $::eco_report $text
   puts "eco: $text"
 }
-set ::eco_report $report
+
+# MISSES
+proc eco_misses { when } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  eco_note [format "%s: worst setup %.3f ns, worst hold %.3f ns, %d slew, %d capacitance and %d fanout misses" \
+    $when $setup $hold $slew $capacitance $fanout]
+  return [expr { $setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0 }]
+}
+
+proc eco_stop { message } {
+  eco_note "ECO stopped, 6_1_fill.odb is the routed database unchanged: [lindex [split $message \n] 0]"
+  close $::eco_report
+}
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-proc read_extracted { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
+# The extractor reorders every routed wire of its session into one chain per
+# net. The detailed router misreads such a chain where it turns into an
+# extended end, as at off-track SRAM and pad pins, and stops with DRT-1010
+# (non-orthogonal wire) on nets that nobody changed. The routed database is
+# therefore extracted in a session of its own.
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set spef $::env(OBJECTS_DIR)/6_eco_before.spef
+if { [catch {
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+} message] } {
+  eco_stop $message
+  return
 }
 
-set_propagated_clock [all_clocks]
-read_extracted 6_eco_before
-report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/6_eco_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::env(REPORTS_DIR)/6_eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/6_eco_misses.rpt
 
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-eco_note [format "before: worst setup %.3f ns, worst hold %.3f ns" $worst_setup $worst_hold]
-
-if { $worst_setup >= 0 && $worst_hold >= 0 } {
+if { ![eco_misses before] } {
   eco_note "nothing to repair, the routed database is kept"
-  close $report
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  close $::eco_report
   return
 }
 
@@ -65,6 +84,7 @@ if { [catch {
   source [file join [file dirname [info script]] route_layers.tcl]
   remove_fillers
   global_route -start_incremental
+  repair_design -verbose
   # Buffer removal crashed here (signal 11 in UnbufferMove on a routed
   # database), so it is left out.
   repair_timing -setup -skip_buffer_removal -skip_gate_cloning -max_passes 5 -verbose
@@ -119,25 +139,46 @@ if { [catch {
   global_route -end_incremental -allow_congestion
 
   # ROUTE AND FILL AGAIN
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
-  if { [repair_antennas] } {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while { [check_antennas] && $rounds < 5 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+  eco_note "after routing: $violations router violations, $antennas antenna violations, $rounds antenna rounds"
+  if { $violations > 0 || $antennas > 0 } {
+    error "the rerouted database is not clean"
+  }
   filler_placement $::env(ECO_FILL_CELLS)
   check_placement
   global_connect
 } message] } {
-  eco_note "ECO stopped, 6_1_fill.odb is the routed database unchanged: [lindex [split $message \n] 0]"
-  close $report
+  eco_stop $message
   return
 }
 
-read_extracted 6_eco_after
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-eco_note [format "after: worst setup %.3f ns, worst hold %.3f ns" $worst_setup $worst_hold]
-report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
-close $report
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# AFTER
+# Extracted only once the database is written, since extraction reorders the
+# wires.
+define_process_corner -ext_model_index 0 X
+set spef $::env(OBJECTS_DIR)/6_eco_after.spef
+if { [catch {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  eco_misses after
+  report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS_DIR)/6_eco_misses.rpt
+} message] } {
+  eco_note "after: not measured, [lindex [split $message \n] 0]"
+}
+close $::eco_report

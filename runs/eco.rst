@@ -1,0 +1,104 @@
+ECO on the routed database
+==========================
+
+``flow/eco.tcl`` runs in the flow's fill step on route-1 (``5_route.odb`` of ``build/flow_dev6n``, copied to
+``build/flow_dev9``). It reads parasitics extracted from the routed database, repairs slew, capacitance, fanout and long
+wires, then setup by sizing and buffering (no buffer removal) and hold by buffering with the configured margin. It
+legalizes only new and resized cells, destroys the wires of every net whose pins changed, and routes those again
+incrementally. Any error leaves ``6_1_fill.odb`` as the routed database and puts the reason in ``6_eco.rpt``.
+
+DRT-1010
+--------
+
+Attempt 3 of the record of routing stopped in the router's first pass with 46 errors of this kind, all on nets that end on
+an SRAM pin or a pad's ``c2p`` pin::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(523.545, 2132.05) end=(523.68, 2131.2), layer Metal2 on net net364
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1132.32, 319.855) end=(407.04, 320.88), layer Metal4 on net net13826
+
+Most of these nets were not touched by the repair (``net364`` joins a tie cell to ``A_BIST_BM[3]`` of an SRAM). We checked
+three things on route-1:
+
+- Decoding every signal wire of ``5_route.odb`` as the router does (odb ``dbWireDecoder``) gave no non-orthogonal
+  segment in 80,627 nets.
+- ``detailed_route`` on the unchanged ``5_route.odb``, in a session without extraction, ran clean (161 violations in the
+  first pass, 0 after the fourth, 16 minutes on two threads).
+- The same decoding after ``extract_parasitics`` in that session gave 1,867 nets with a non-orthogonal segment,
+  ``net364`` among them.
+
+The extractor rewrites each routed wire of its session as one chain of points from the driver. Where such a chain turns
+into a point with an extension, as at the off-track SRAM and pad pins (``net364``: Metal2 from x 523.68 to 523.545 at
+y 2131.2, then up to the pin edge at 2132.05 with no extension), the router's reader misses the turn and joins the first
+and last points into one diagonal segment. The repair was therefore not the cause.
+
+The ECO now extracts the routed database in a session of its own (``flow/eco_extract.tcl``, started from the ECO) and
+reads the SPEF from there, so that its own wires are never reordered. The parasitics after the ECO are extracted only
+once ``6_1_fill.odb`` has been written.
+
+The fill step sets no cells aside of its own, so earlier attempts repaired with every cell of the library allowed. The
+ECO now applies ``DONT_USE_CELLS`` before the repair.
+
+Run eco-1
+---------
+
+Build folder ``build/flow_dev9``, four threads. The repair inserted 167 buffers and resized 31 cells for the electrical
+limits, sized 58 cells and swapped 8 pins for setup, and inserted 304 hold buffers. 4,392 nets were touched and 3,855
+routed nets were routed again::
+
+    eco: before: worst setup -1.827 ns, worst hold -0.459 ns, 252 slew, 200 capacitance and 84 fanout misses
+    [INFO RSZ-0038] Inserted 167 buffers in 298 nets.
+    [INFO RSZ-0032] Inserted 304 hold buffers.
+    eco: 4392 nets touched by the repair, 3855 routed nets to route again
+
+The first detailed route went from 13,358 violations to 0 in five passes. Three rounds of antenna repair followed, on 56,
+7 and 1 nets (132, 20 and 8 diodes), each with another detailed route. The stage took 80 minutes, about 70 of them in the
+four detailed routes::
+
+    eco: after routing: 0 router violations, 0 antenna violations, 3 antenna rounds
+    eco: after: worst setup -0.407 ns, worst hold 0.012 ns, 243 slew, 169 capacitance and 29 fanout misses
+
+Both columns are from the flow's own extraction of route-1, before and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst setup (ns)
+     - -1.827
+     - -0.407
+   * - Worst hold (ns)
+     - -0.459
+     - 0.012
+   * - Slew misses (pins)
+     - 252
+     - 243
+   * - Capacitance misses (pins)
+     - 200
+     - 169
+   * - Fanout misses (pins)
+     - 84
+     - 29
+   * - Router violations
+     -
+     - 0
+   * - Antenna violations
+     -
+     - 0
+
+The worst setup path is now a new one, into ``u_core.u_reasm.circuit_erase_pos`` (-0.41 ns on about ten bits). The
+electrical misses fell less than the repair's own count suggests. Of the 243 slew misses after the ECO, 31 are pad pins
+with a board load, and of the 29 fanout misses, 11 are clock buffers of the read-clock trees (up to 21 sinks), which
+``repair_design`` leaves alone. Buffers that the ECO inserted itself also miss (``load_slew14907`` drives 22 loads), which
+points to the open point below.
+
+Open points
+-----------
+
+- The resizer warns ``EST-0027`` (no estimated parasitics, wire load models used) before each repair. It reads the
+  extracted SPEF for the nets as they were, but new and changed nets are timed without wires until the extraction after
+  routing, so the repair can fall short on them.
+- The figures above are the flow's own extraction with both corners loaded in one session. Sign-off was not run on the
+  result, and ``6_report`` and the GDS were not made from it.
+- The loop allows five antenna rounds. This run needed three, and with fewer the ECO would have fallen back.
