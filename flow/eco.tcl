@@ -155,7 +155,7 @@ if { [catch {
   }
   filler_placement $::env(ECO_FILL_CELLS)
   check_placement
-  global_connect
+  source [file join [file dirname [info script]] global_connect.tcl]
 } message] } {
   eco_stop $message
   return
