@@ -216,8 +216,10 @@ Floorplan
 The core is square at 52% utilization. The macros take 12 x 784.48 x 336.46 um = 3.17 mm2. The plan expected about 1.0 mm2
 of placed cells, for a core of (3.17 + 1.0) / 0.52 = 8.0 mm2, about 2,830 um a side. The first placement, with scan flops and
 placed repair, has 1.19 mm2 of cells, so the core is (3.17 + 1.19) / 0.52 = 8.38 mm2, 2,895 um a side on the site and row
-grid. The die adds the core ring and a routing gap of about 40 um a side, and the pad ring of 180 um pads set 140 um in for the
-bond pad and seal ring, which gives 3,614 um a side.
+grid. The clock trees, hold buffers and repair then added 2.8 points, and the first routed chip ended at 56.1% (4.68 mm2 in
+cells and macros). The core is therefore sized for 52% after routing: 4.68 / 0.52 = 9.0 mm2, 3,005 um a side (6,261 sites
+by 795 rows), with the placed design at about 49%. The die adds the core ring and a routing gap of about 40 um a side, and
+the pad ring of 180 um pads set 140 um in for the bond pad and seal ring, which gives 3,724 um a side.
 
 The twelve macros form one block of three columns and four rows, one circuit a row (transmit, receive A, receive B), centred,
 with 60 um between columns. The pins are on one long edge, so the rows are placed back to back in pairs 10 um apart, because the
@@ -248,8 +250,8 @@ macro's Metal2 comes within 0.025 um of its back edge, and every pin edge faces 
      - south channel
 
 The block is 3 x 784.48 + 2 x 60 = 2,473 um wide and 4 x 336.46 + 2 x 10 = 1,366 um tall without its middle channel. That
-leaves 2,895 - 1,366 = 1,529 um of height for the channels: 660 um in the middle and about 435 um each north and south, and
-2,895 - 2,473 = 422 um of width for the margins, 120 um west and about 300 um east.
+leaves 3,005 - 1,366 = 1,639 um of height for the channels: 661 um in the middle, 491 um north and 484 um south, and
+3,005 - 2,473 = 532 um of width for the margins, 120 um west and 412 um east.
 
 - The north channel holds circuit 0's logic and ``utp_rx_port`` beside the north pads.
 - The middle channel holds circuits 1 and 2, ``rs_decoder``, ``spi_regs`` and ``mbist``.

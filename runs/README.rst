@@ -188,3 +188,53 @@ for the routed runs. Hold is the worst of the corners named. Records of the runs
      - 1,061 (deck not finished)
      - 1.53
      - signoff_full.rst
+   * - eco-1
+     - dcf0d49 (ECO of 76d7d25)
+     - ECO on route-1's routed database
+     - -0.41 (flow's extraction)
+     -
+     - +0.012
+     - 0
+     - 0 (router)
+     -
+     - eco.rst
+   * - fill-4
+     - GDS of route-1 (fill of 47d54c8)
+     - second metal fill, density deck only
+     -
+     -
+     -
+     -
+     - 0 (density)
+     -
+     - drc.rst
+   * - release-1
+     - bac7b2e RTL, flow of 5aedd51
+     - ``make signoff`` from a clean checkout: GDS, sign-off in both modes (no DRC figure), own checks; ECO stopped
+     - -2.19 (sign-off)
+     - -600
+     - -0.38 fast (func); -0.34 slow (shift)
+     - 0
+     - not finished (1,061 Pad.fR, 36 density)
+     - 1.55
+     - release.rst
+   * - clock-slew
+     - release-1 placement (trial)
+     - clock trees with long branches repaired at 300 to 600 um
+     - -0.34 to -0.92
+     - -0.81 to -4.44
+     - -0.10 to -0.16
+     -
+     -
+     -
+     - clock_slew.rst
+   * - eco-2
+     - release-1 with the ECO of 76d7d25 and fill of 47d54c8
+     - ECO, GDS, full sign-off run
+     - -1.69 (sign-off)
+     - -277
+     - -0.009 fast (func); -0.002 fast (shift)
+     - 0
+     - not finished (1,061 Pad.fR, 0 density)
+     - 1.57
+     - release.rst

@@ -102,3 +102,19 @@ Open points
 - The figures above are the flow's own extraction with both corners loaded in one session. Sign-off was not run on the
   result, and ``6_report`` and the GDS were not made from it.
 - The loop allows five antenna rounds. This run needed three, and with fewer the ECO would have fallen back.
+
+eco-2 on release-1
+------------------
+
+The same script ran on release-1's routed database (``build/flow_dev10``, 8 threads, 41 minutes; runs/release.rst). In its
+own extraction it took setup from -1.529 to -0.936 ns and hold from -0.496 to -0.001 ns, rerouted 4,874 nets and needed
+three antenna rounds. Sign-off on the result found what the router's own check did not: the core and UTOPIA trunk nets
+beside the clock pad buffers (net13085 and net13086, under the trunk's non-default rule) are open, with 7 minimum-area
+markers on them and a Metal2 short at the ``utp_clk`` pad::
+
+    fail opens: 2 of 82611 signal nets open: net13086 (clkbuf_0_utp_clk_trunk/A on Metal1 at 2508.290 2114.705 um does
+    not reach wire13087/X), net13085 (clkbuf_0_core_clk_trunk/A on Metal1 at 1536.290 2031.545 um does not reach wire13086/X)
+
+None of the cells on these nets changed, so the ECO did not destroy their wires; the incremental detailed route redrew
+parts of them. The ECO keeps its result when the router and antenna counts are 0, so it has to check connectivity as well,
+or leave the trunk nets out of the route. Not fixed yet.

@@ -1,0 +1,182 @@
+Clean build and sign-off (release-1), and the ECO on its routed database (eco-2)
+===============================================================================
+
+release-1 is ``make signoff FLOW_CORES=8`` in a fresh clone of 8ef2d5e with an empty build folder (clone under
+``/var/cache/pika-ces/release``). Synthesis, floorplan and global placement ran at 8ef2d5e. The run was stopped during
+the placed repair, the clone was moved to 5aedd51, which changes only ``constraints/flow_scan.sdc`` (read from the placed
+repair on), and ``make signoff`` was started again in the same folder, so that the flow rebuilt from the placed repair.
+Every later stage, the GDS and the sign-off run come from 5aedd51. The ECO stage of that commit stopped (DRT-1010), so the
+routed database was streamed and judged without ECO. Because the clone does not lie beside the locked limits' source, the
+sign-off run reports ``lock`` as N/A there; the runs in the main checkout compare it.
+
+eco-2 is the ECO of 76d7d25 run on release-1's routed database (``build/flow_dev10``, ``make ... do-6_1_fill``, 8 threads),
+then the final report, the GDS with the fill of 47d54c8, and a full sign-off run into ``build/signoff/eco2``.
+
+Build
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+   * - Synthesis
+     - 1 min
+     - 125,045 cells
+   * - Placement
+     - 9 min
+     - 49.7% of the 3,005 um core; placed repair to -0.09 ns (core_clk, slow, ideal clocks)
+   * - Clock trees and repair
+     - 3 min
+     - 6 split buffers on the read clocks; setup -0.48 ns (UTOPIA Clav ports), hold +0.01 ns
+   * - Global route and repair
+     - 22 min
+     - no overflow (16.8% of the resources); 499 buffers for slew and length; setup -0.89 ns (``utp_tx_clav``, global
+       route wires), hold +0.029 ns; antennas 501 to 0
+   * - Detailed route
+     - 42 min
+     - 29,601 violations in the first pass, 0 at the end; 0 antennas
+   * - Fill step (ECO of 5aedd51)
+     - 11 min
+     - before: setup -1.529 ns, hold -0.496 ns; stopped on 77 DRT-1010 errors, routed database kept
+   * - Final report, GDS
+     - 6 min, 10 min
+     - seal ring, the kit's metal fill and the Activ and GatPoly fill of 5aedd51
+   * - ECO of 76d7d25 (eco-2)
+     - 41 min
+     - 114 buffers and 37 resized for the limits, 737 hold buffers, 4,874 nets rerouted, 0 router and antenna
+       violations after three antenna rounds
+
+The scan-in hold repair of 8ef2d5e shows at the tree: the paths from ``utp_tx_data[7:0]`` to the chain heads, which the
+tree put up to 4.05 ns late, were repaired with the rest (901 hold endpoints, worst +0.01 ns after the repair). A trial of
+the same tree with the false path left out for setup as well (8ef2d5e alone) timed UTOPIA data into the heads' SCD at
+-13.6 and -21.4 ns and stopped the hold repair at -2.51 ns, which is why 5aedd51 keeps the setup false path.
+
+The ECO's own extraction, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1 routed
+     - eco-2
+   * - Worst setup (ns)
+     - -1.529
+     - -0.936
+   * - Worst hold (ns)
+     - -0.496
+     - -0.001
+   * - Slew, capacitance, fanout misses
+     - 227, 150, 47
+     - 248, 114, 18
+
+After the ECO the worst setup paths are the read-data registers of circuit 0's receive memory B (``rdata[0]``, -0.94 ns)
+and the request skid registers of the circuit 0 and 3 memory links (``skid_data[60]``, -0.82 ns). The repairs ran on
+routed parasitics for the nets that existed and with wire-load estimates for the nets they made (EST-0027), so the new
+buffers were sized without their wires, and the slew count rose.
+
+Sign-off
+--------
+
+release-1's run (``make signoff``, ``-j 8``) was stopped after 31 minutes by the machine's memory limit (the kernel ended
+its 13.8 GB process) while the deck's front-end part was still running, because eco-2's sign-off run had been started
+beside it. Every check but DRC had finished and printed its result. eco-2's run (``-j 7``) ran alone from then on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - release-1 (no ECO)
+     - eco-2
+   * - slack, func setup, slow
+     - -2.19 ns, 1,210 endpoints, 600 ns in all (reassembly into the decoder's request registers); ``utp_rx_clav`` -0.26 ns
+     - -1.69 ns, 860 endpoints (worst the decoder write data into the link request registers of circuits 0 and 3); utp_clk -0.44 ns
+       (``utp_tx_data[4]`` into the transmit Clav registers); recovery +0.03 ns
+   * - slack, func hold, slow / typical / fast
+     - -0.014 / -0.30 / -0.38 ns (circuit 0's link into receive memory B ``A_DIN``)
+     - +0.22 / +0.08 / -0.009 ns
+   * - slack, shift hold, slow / typical / fast
+     - -0.34 (``utp_tx_data[2]`` to its chain head) / -0.30 / -0.38 ns
+     - +0.22 / +0.11 / -0.002 ns
+   * - electrical, slow
+     - 351 slew, 194 capacitance pins
+     - 380 slew, 163 capacitance pins (SRAM BIST address inputs at 2.82 ns against 0.60 ns)
+   * - clocks
+     - 13 clock pins over 150 ps at typical (849 ps); one shift port register 1.22 ns off its mean (limit 1.2)
+     - 13 clock pins over 150 ps at typical (822 ps)
+   * - grid, ir
+     - 140 supply pins of the pad drivers on no net; IR not measured
+     - the same
+   * - parasitics
+     - pass
+     - 2 loaded nets with partial parasitics (net13085, net13086)
+   * - routing
+     - bond-pad ports above Metal5 only ('tool:' row)
+     - net13085 and net13086 open, 7 minimum-area markers on them, a Metal2 short at the ``utp_clk`` pad
+   * - LVS
+     - pass (25 of 25)
+     - 24 of 25: net13085 in 2 pieces, net13086 in 3
+   * - antenna, gate-level simulation, power, crossings, equiv, rtl, mutants
+     - pass
+     - pass
+   * - DRC
+     - no figure (run stopped); in the parts that had finished, 1,061 Pad.fR markers and 36 density windows
+     - not finished when these figures were taken; in the parts done (front, back, wells, density, extra1, extra2) 1,061
+       Pad.fR markers and no density window
+
+Worst slack by mode and corner, from the sign-off runs (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, release-1
+     - Hold, release-1
+     - Setup, eco-2
+     - Hold, eco-2
+   * - func, slow
+     - -2.19
+     - -0.014
+     - -1.69
+     - +0.225
+   * - func, typical
+     - +1.88
+     - -0.298
+     - +1.88
+     - +0.082
+   * - func, fast
+     - +2.70
+     - -0.384
+     - +2.70
+     - -0.009
+   * - shift, slow
+     - +6.69
+     - -0.336
+     - +6.67
+     - +0.217
+   * - shift, typical
+     - +11.63
+     - -0.298
+     - +11.59
+     - +0.113
+   * - shift, fast
+     - +14.17
+     - -0.384
+     - +14.12
+     - -0.002
+
+The opens on eco-2 are the core and UTOPIA trunk nets from the pad buffers (``wire13086``, ``wire13087``) to the first
+buffers of the trees. Their cells did not change in the ECO, so the ECO did not destroy their wires, yet the incremental
+detailed route redrew them (release-1's net13085 has 191 wire steps, eco-2's 187, with the segments near
+``clkbuf_0_core_clk_trunk`` gone). These nets carry the trunk's non-default rule. The router's own check reported 0
+violations, so the ECO kept its result.
+
+The power check gave the workload's decode-burst window from 2,912,290 to 3,009,060 ns. The project's own checks ran on
+release-1 (``make checks`` in the same ``make signoff``): the scan shift simulation shifted 72,044 bits over five
+patterns through all eight chains with no error; no control output was unknown after reset; every supply wire and via is
+within the derated limit (worst Metal5 at 64.0% of it, Metal1 57.2%, the vias 34.2%, with every memory at 12 mW) and the
+solve read VDD 1.44% and VSS 1.22% at 1.25 times peak; the clock report passed utilization (52.2% after routing), UTOPIA
+insertion (1.48 to 2.72 ns slow, 0.72 to 1.28 ns fast), the trunk rules and the west branch (0.24 ns from the port, no
+spread). ``make checks`` printed CHECKS PASS, and ``make signoff`` ended in error because its sign-off run had been
+stopped. It took 224 minutes in all.
