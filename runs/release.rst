@@ -177,6 +177,9 @@ release-1 (``make checks`` in the same ``make signoff``): the scan shift simulat
 patterns through all eight chains with no error; no control output was unknown after reset; every supply wire and via is
 within the derated limit (worst Metal5 at 64.0% of it, Metal1 57.2%, the vias 34.2%, with every memory at 12 mW) and the
 solve read VDD 1.44% and VSS 1.22% at 1.25 times peak; the clock report passed utilization (52.2% after routing), UTOPIA
-insertion (1.48 to 2.72 ns slow, 0.72 to 1.28 ns fast), the trunk rules and the west branch (0.24 ns from the port, no
+insertion (1.48 to 2.72 ns slow, 0.72 to 1.28 ns fast), the trunk rules and the west branch (0.58 ns from the port at the slow corner, no
 spread). ``make checks`` printed CHECKS PASS, and ``make signoff`` ended in error because its sign-off run had been
 stopped. It took 224 minutes in all.
+
+On eco-2 the current density and the solve gave the same figures (worst Metal5 at 64.0%, VDD 1.44%, VSS 1.21%;
+``build/checks_eco2``). Its clock report is not quoted, since two trunk nets of that database are open.

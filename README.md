@@ -30,7 +30,7 @@ them calls for an RTL change.
 | Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -1.69 ns, TNS -277 ns (860 of 14,515 endpoints; worst the decoder write data into the link request registers of circuits 0 and 3); -2.19 ns and 1,210 endpoints before the ECO (worst from the reassembly engine into the decoder's request registers) | eco-2; release-1 |
 | Hold at every corner, both modes | func +0.22 ns slow, +0.08 ns typical, -0.009 ns fast; shift +0.22 ns slow, +0.11 ns typical, -0.002 ns fast (before the ECO: func -0.38 ns fast, shift -0.34 ns slow) | eco-2; release-1 |
 | UTOPIA 33 MHz, 19.7 ns in and out | setup -0.44 ns into the transmit Clav registers from `utp_tx_data[4]`, whose pad net carries four hold delay cells for its chain head; `utp_rx_clav` +0.02 ns, `utp_tx_clav` +0.23 ns | eco-2 |
-| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.48 to 2.72 ns at the slow corner, 0.72 to 1.28 ns at the fast (clock report); `spi_miso` and `irq_n` on the west branch 0.24 ns from the port | own checks on release-1 |
+| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.48 to 2.72 ns at the slow corner, 0.72 to 1.28 ns at the fast (clock report); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-1 |
 | Tributary 38.88 MHz, 11.6 ns in and out | setup WNS +4.69 ns at the slow corner | eco-2 |
 | SPI and static pins, 4.8 ns | `spi_miso` +0.20 ns, `irq_n` +0.13 ns on the west branch | eco-2 |
 | Decode: service cycles x width / 8 <= 1,000 | 840 (1,681 cycles at width 4, measured at the ports, an upper bound) | bench workload, e5fd656 |
@@ -40,7 +40,7 @@ them calls for an RTL change.
 | Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass, 27.8 s of simulation | e5fd656 |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | e5fd656 |
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw | e5fd656 |
-| Static IR drop 2% per rail at 1.25 x peak | sign-off's check measured nothing (the pad drivers' supply pins were on no net); the project's own solve, fed at the same five points per rail, reads VDD 1.44% and VSS 1.22% at 1.25 x peak | release-1 |
+| Static IR drop 2% per rail at 1.25 x peak | sign-off's check measured nothing (the pad drivers' supply pins were on no net); the project's own solve, fed at the same five points per rail, reads VDD 1.44% and VSS 1.22% at 1.25 x peak (1.44% and 1.21% on eco-2) | release-1; eco-2 |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes: worst Metal5 at 64.0% of the derated limit (38% of the DC limit), Metal1 57.2%, vias 34.2%, with every memory at 12 mW | own checks on release-1 |
 | DRC, LVS, antennas | DRC not finished: in the parts of the deck that had finished when these figures were taken (front, back, wells, density, extra1, extra2), 1,061 markers, all on the pads' recommended metal exit length (Pad.fR), and no window under the local metal density, against 36 on release-1 with the earlier fill; LVS passes on release-1 (25 of 25) and finds eco-2's two open trunk nets (24 of 25); antennas pass (router's check and sign-off) | eco-2; release-1 |
 
@@ -122,7 +122,7 @@ The test command, which CI runs on every landing:
 
 It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/ces_chip.toml --only
 lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. CI then places the chip without the placed repair
-and checks it, and CI takes about 26 minutes in all:
+and checks it, and CI takes 26 to 29 minutes in all:
 
     make ci-flow
 
