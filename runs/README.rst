@@ -235,6 +235,6 @@ for the routed runs. Hold is the worst of the corners named. Records of the runs
      - -277
      - -0.009 fast (func); -0.002 fast (shift)
      - 0
-     - not finished (1,061 Pad.fR, 0 density)
+     - not finished (1,061 Pad.fR, 7 minimum area, 0 density)
      - 1.57
      - release.rst

@@ -122,8 +122,8 @@ beside it. Every check but DRC had finished and printed its result. eco-2's run 
      - pass
    * - DRC
      - no figure (run stopped); in the parts that had finished, 1,061 Pad.fR markers and 36 density windows
-     - not finished when these figures were taken; in the parts done (front, back, wells, density, extra1, extra2) 1,061
-       Pad.fR markers and no density window
+     - extra0 not finished when these figures were taken; in the other parts 1,061 Pad.fR markers, 7 minimum-area
+       markers on the open trunk nets (M2.d 4, M3.d 2, M4.d 1) and no density window
 
 Worst slack by mode and corner, from the sign-off runs (ns):
 

@@ -42,7 +42,7 @@ them calls for an RTL change.
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw | e5fd656 |
 | Static IR drop 2% per rail at 1.25 x peak | sign-off's check measured nothing (the pad drivers' supply pins were on no net); the project's own solve, fed at the same five points per rail, reads VDD 1.44% and VSS 1.22% at 1.25 x peak (1.44% and 1.21% on eco-2) | release-1; eco-2 |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes: worst Metal5 at 64.0% of the derated limit (38% of the DC limit), Metal1 57.2%, vias 34.2%, with every memory at 12 mW | own checks on release-1 |
-| DRC, LVS, antennas | DRC not finished: in the parts of the deck that had finished when these figures were taken (front, back, wells, density, extra1, extra2), 1,061 markers, all on the pads' recommended metal exit length (Pad.fR), and no window under the local metal density, against 36 on release-1 with the earlier fill; LVS passes on release-1 (25 of 25) and finds eco-2's two open trunk nets (24 of 25); antennas pass (router's check and sign-off) | eco-2; release-1 |
+| DRC, LVS, antennas | DRC not finished: in the parts of the deck that had finished when these figures were taken (all but extra0), 1,068 markers: 1,061 on the pads' recommended metal exit length (Pad.fR) and 7 minimum-area markers (M2.d, M3.d, M4.d) on eco-2's two open trunk nets; no window under the local metal density, against 36 on release-1 with the earlier fill; LVS passes on release-1 (25 of 25) and finds eco-2's two open trunk nets (24 of 25); antennas pass (router's check and sign-off) | eco-2; release-1 |
 
 This is a flat chip, so there is no timing across levels to add up.
 
@@ -73,7 +73,7 @@ This is a flat chip, so there is no timing across levels to add up.
   connections on TopMetal1 and TopMetal2, so this stands as a 'tool:' row; the floorplan check's wire trace (0 signal wires
   above Metal5 on eco-2) stands in. The row was tried again on release-1 and eco-2, with the same result.
 - DRC: the deck's front-end part (extra0) reads the SRAMs flat and has not finished on this chip in any run (over 100
-  minutes on one thread); three more parts were still running on eco-2 when these figures were taken. The 1,061 Pad.fR
+  minutes on one thread), and it was still running on eco-2 when these figures were taken. The 1,061 Pad.fR
   markers are a recommended rule, which sign-off notes and does not count, and lie in the kit's I/O cell, whose pad pin
   leaves the bond pad for 3 um where 7 um are recommended (runs/drc.rst).
 - Release-1's sign-off run was stopped by the machine's memory limit while the deck's longest part was running (two
