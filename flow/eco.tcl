@@ -84,11 +84,25 @@ if { [catch {
   source [file join [file dirname [info script]] route_layers.tcl]
   remove_fillers
   global_route -start_incremental
+  # Clock nets stay as the tree and its trunks left them. On an earlier run
+  # the repair buffered the core-clock trunk, and the incremental route left
+  # the new trunk net, with its non-default rule, open.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if { ![$net isDoNotTouch] && ([$net getSigType] == "CLOCK" || [$net getNonDefaultRule] != "NULL") } {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  eco_note "[llength $held_nets] clock and trunk nets held from the repair"
   repair_design -verbose
   # Buffer removal crashed here (signal 11 in UnbufferMove on a routed
   # database), so it is left out.
   repair_timing -setup -skip_buffer_removal -skip_gate_cloning -max_passes 5 -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $before $name] && [$inst getPlacementStatus] == "PLACED"

@@ -171,7 +171,17 @@ foreach chain $chains {
     set members [concat [lreplace $members $position $position] [list $moved]]
   }
 
-  set previous $scan_in
+  # The scan-in pad net also feeds the UTOPIA transmit logic. The chain head
+  # takes it through a buffer of its own beside the head, so that the hold
+  # delay the flow adds for shift lands on this branch and not on the pad
+  # net ahead of the functional loads.
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
+  set branch_net [odb::dbNet_create $block "scan_in_branch_$index"]
+  [$branch findITerm A] connect $scan_in
+  [$branch findITerm X] connect $branch_net
+  $branch setLocation $head_x $head_y
+  $branch setPlacementStatus PLACED
+  set previous $branch_net
   set position 0
   foreach inst $members {
     [$inst findITerm SCE] connect $scan_enable

@@ -142,3 +142,11 @@ sources.VDD = [["TopMetal2", 1994.0, 3440.0], ["TopMetal2", 3440.0, 1415.0], ["T
                ["TopMetal2", 284.0, 1010.5], ["TopMetal2", 284.0, 2592.5]]
 sources.VSS = [["TopMetal2", 2020.7, 3420.0], ["TopMetal2", 3420.0, 1441.7], ["TopMetal2", 1924.7, 304.0],
                ["TopMetal2", 304.0, 1190.7], ["TopMetal2", 304.0, 2772.7]]
+
+# DRC
+# The kit's extra (maximum) rule set is left out, as a release of over 10,000
+# cells leaves it out. Its front-end part, which reads the memories flat, ran
+# for over 100 minutes on one thread without an end on this chip, so a run that
+# holds it has no DRC figure. The README lists this under what is not run.
+[decks]
+extra_rules = false
