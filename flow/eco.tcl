@@ -83,10 +83,7 @@ if { [catch {
   # router's grid, so a handful of edges may stay over capacity.
   source [file join [file dirname [info script]] route_layers.tcl]
   remove_fillers
-  global_route -start_incremental
-  # Clock nets stay as the tree and its trunks left them. On an earlier run
-  # the repair buffered the core-clock trunk, and the incremental route left
-  # the new trunk net, with its non-default rule, open.
+  # Clock nets stay as the tree and its trunks left them.
   set held_nets {}
   foreach net [$block getNets] {
     if { ![$net isDoNotTouch] && ([$net getSigType] == "CLOCK" || [$net getNonDefaultRule] != "NULL") } {
@@ -95,6 +92,22 @@ if { [catch {
     }
   }
   eco_note "[llength $held_nets] clock and trunk nets held from the repair"
+  # The incremental detailed route reroutes parts of nets that nobody
+  # changed. Where such a net has a non-default rule, it left the core and
+  # UTOPIA trunk nets open at a clock buffer's input (eco-2, and again with
+  # the clock nets held). The rules are therefore taken off for this route:
+  # wires already drawn keep their width, and a part drawn again is drawn
+  # at the default width. They are put back once the route is done.
+  set ruled_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" } {
+      lappend ruled_nets [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  eco_note "[llength $ruled_nets] nets routed without their non-default rule"
+  global_route -start_incremental
   repair_design -verbose
   # Buffer removal crashed here (signal 11 in UnbufferMove on a routed
   # database), so it is left out.
@@ -166,6 +179,10 @@ if { [catch {
   eco_note "after routing: $violations router violations, $antennas antenna violations, $rounds antenna rounds"
   if { $violations > 0 || $antennas > 0 } {
     error "the rerouted database is not clean"
+  }
+  foreach entry $ruled_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
   }
   filler_placement $::env(ECO_FILL_CELLS)
   check_placement
