@@ -90,6 +90,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # output registers on a branch of their own and a strong buffer beside each
 # clock pad. Timing is repaired in the post-tree hook, with the constraints
 # read again after the tree exists.
+# flow/wire_rc.tcl scales the wire capacitance of the estimates from the
+# placed repair on; the hooks of detailed placement, the tree and global
+# route read it.
+export WIRE_CAP_SCALE     ?= 1.0
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 200
 export PRE_CTS_TCL         = $(FLOW_DIR)/port_timing.tcl

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] wire_rc.tcl]
 source [file join [file dirname [info script]] route_layers.tcl]
 
 # SRAM INPUT DIODES

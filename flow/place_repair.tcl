@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] wire_rc.tcl]
 # PLACED TIMING REPAIR
 # The stock flow repairs setup only after the clock tree. Placed timing is
 # judged before that, so setup is repaired here on estimated wires.

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] wire_rc.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
