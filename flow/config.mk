@@ -92,8 +92,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # read again after the tree exists.
 # flow/wire_rc.tcl scales the wire capacitance of the estimates from the
 # placed repair on; the hooks of detailed placement, the tree and global
-# route read it.
-export WIRE_CAP_SCALE     ?= 1.0
+# route read it. From release-2's placement, a scale of 1.25 took extracted
+# setup on the routed chip from -1.50 to -0.82 ns, and slew, capacitance and
+# fanout misses from 303, 172 and 56 to 102, 96 and 42 (runs/wire_rc.rst).
+export WIRE_CAP_SCALE     ?= 1.25
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 200
 export PRE_CTS_TCL         = $(FLOW_DIR)/port_timing.tcl

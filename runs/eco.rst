@@ -118,3 +118,27 @@ markers on them and a Metal2 short at the ``utp_clk`` pad::
 None of the cells on these nets changed, so the ECO did not destroy their wires; the incremental detailed route redrew
 parts of them. The ECO keeps its result when the router and antenna counts are 0, so it has to check connectivity as well,
 or leave the trunk nets out of the route. Not fixed yet.
+
+Trunk nets: two trials on release-1's routed database
+-----------------------------------------------------
+
+Both trials ran the ECO on a copy of release-1's ``5_route.odb`` at 6 threads, and sign-off's routing check alone
+(``signoff run ... --only routing -D stage=6_1_fill``) then judged ``6_1_fill.odb``.
+
+- eco-3a (``build/flow_dev11``, ECO of 36d3328): the 3,016 clock nets and nets with a non-default rule are marked
+  do-not-touch for the repair. The repair touched the same 5,725 nets as in eco-2, and no cell on the trunk nets moved or
+  changed (their masters, places and status were compared between ``5_route.odb`` and ``6_1_fill.odb``). The router's
+  figures matched eco-2 (setup -0.936 ns, hold -0.001 ns after the ECO), and so did the routing check: both trunk nets
+  open, 7 minimum-area markers, the Metal2 short at the ``utp_clk`` pad. The wires of 159 clock nets had been redrawn
+  in part by the incremental route, although none of them had been destroyed. Holding the nets from the repair is kept,
+  but it was not the cause.
+- eco-3b (``build/flow_dev13``, ECO of 5b1bd3b): the 72 non-default rules are taken off for the incremental route and put
+  back afterwards. The core trunk net13085 and the short at the ``utp_clk`` pad are clean. The UTOPIA trunk net13086 is
+  still open at ``clkbuf_0_utp_clk_trunk/A`` (``does not reach wire13087/X``), with 2 Metal2 minimum-area markers. The ECO
+  took 67 minutes with five antenna rounds (62, 7, 2, 1 and 1 nets), the limit of its loop::
+
+      eco: after routing: 0 router violations, 0 antenna violations, 5 antenna rounds
+      eco: after: worst setup -1.038 ns, worst hold -0.051 ns, 231 slew, 115 capacitance and 20 fanout misses
+
+The router's own check passes the open net in both trials. The ECO therefore still needs a check of its own on the trunk
+nets, or a route of those nets from scratch after the incremental route; neither has been tried.
