@@ -77,7 +77,19 @@ flow's own, in its own wire model, so only the routed, extracted rows compare li
    * - Routed and extracted, before the ECO: slew / capacitance / fanout misses
      - 303 / 172 / 56
      - 102 / 96 / 42
+   * - After the ECO (flow's extraction): setup WNS / hold WNS
+     - -0.962 / -0.121 ns
+     - -1.004 / -0.103 ns
+   * - After the ECO: slew / capacitance / fanout misses
+     - 369 / 130 / 22
+     - 185 / 91 / 9
+   * - ECO: nets rerouted, antenna rounds
+     - 3,682, 2
+     - 2,439, 5
 
 With the heavier wires the repairs buffered more nets earlier, and the routed chip came out 0.68 ns better in setup, with
-a third of the slew misses. The flow's default is now 1.25. Sign-off was not run on wire-rc-1, and a scale other than
-1.25 was not tried.
+a third of the slew misses. The ECO then lost that lead in setup: on wire-rc-1 it ended 0.19 ns worse than it began,
+and both runs end near -1.0 ns in the ECO's own extraction. Which of the ECO's steps lost the setup (its new buffers are
+timed without wires, and its hold buffers follow) was not examined. The electrical misses stay at half.
+
+The flow's default is now 1.25. Sign-off was not run on wire-rc-1, and a scale other than 1.25 was not tried.
