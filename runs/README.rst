@@ -238,3 +238,43 @@ for the routed runs. Hold is the worst of the corners named. Records of the runs
      - not finished (1,061 Pad.fR, 7 minimum area, 0 density)
      - 1.57
      - release.rst
+   * - eco-3a
+     - release-1 with the ECO of 36d3328 (trial)
+     - ECO with the clock nets held; sign-off routing check only
+     - -0.94 (flow's extraction)
+     -
+     - -0.001
+     - 0
+     - 2 open trunk nets, 7 minimum area (routing check)
+     -
+     - eco.rst
+   * - eco-3b
+     - release-1 with the ECO of 5b1bd3b (trial)
+     - ECO routing without the non-default rules; sign-off routing check only
+     - -1.04 (flow's extraction)
+     -
+     - -0.051
+     - 0
+     - 1 open trunk net, 2 minimum area (routing check)
+     -
+     - eco.rst
+   * - release-2
+     - bac7b2e RTL, flow of 36d3328, ECO of 5b1bd3b
+     - ``make signoff`` from a clean checkout: GDS, sign-off in both modes with DRC and LVS, own checks
+     - -1.71 (sign-off)
+     - -221
+     - +0.06 fast (func); -0.13 fast (shift)
+     - 0
+     - 0 counted (1,061 Pad.fR noted; extra rules not run); LVS 24 of 25
+     - 1.52
+     - release.rst
+   * - wire-rc-1
+     - release-2 placement with ``WIRE_CAP_SCALE=1.25`` (trial, flow of b8cfe64)
+     - routed, extracted, ECO of 5b1bd3b; no sign-off
+     - -0.82 before the ECO, -1.00 after (flow's extraction)
+     -
+     - -0.33 before, -0.10 after
+     - 0
+     - 0 (router)
+     -
+     - wire_rc.rst

@@ -183,3 +183,86 @@ stopped. It took 224 minutes in all.
 
 On eco-2 the current density and the solve gave the same figures (worst Metal5 at 64.0%, VDD 1.44%, VSS 1.21%;
 ``build/checks_eco2``). Its clock report is not quoted, since two trunk nets of that database are open.
+
+Release-2
+=========
+
+``make signoff FLOW_CORES=8`` in a fresh clone of 36d3328 with an empty build folder (clone beside the main checkout, so
+that the sign-off run compares the lock; ``lock`` passes). 36d3328 adds, against release-1's flow, a buffer of its own for
+each chain head's scan input, the ECO's hold of clock nets, the global connection of the pad drivers (b490be7) and the DRC
+setting without the kit's extra rules. The run was paused when its fill step started (09:30), because the ECO trial eco-3a
+had just shown that holding the clock nets did not keep the trunk nets whole. Once eco-3b had been judged, the clone was
+moved to 5b1bd3b, which changes only ``flow/eco.tcl``, the fill step's partial output was deleted, and ``make signoff`` was
+started again in the same folder at 10:27. It went on from the fill step; every earlier stage comes from 36d3328.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+   * - Synthesis, floorplan, placement
+     - 10 min
+     - 125,020 cells; placed repair to -0.44 ns (core_clk, slow, ideal clocks)
+   * - Clock trees and repair
+     - 4 min
+     - 8 split buffers on the read clocks; setup -0.53 ns, hold +0.05 ns (estimate)
+   * - Global route and repair
+     - 32 min
+     - 498 buffers for slew and length; setup -0.54 ns (``utp_tx_clav``, global route wires), hold +0.027 ns; 9 hold
+       buffers
+   * - Detailed route
+     - 42 min
+     - 0 violations, 0 antennas
+   * - Fill step, ECO of 5b1bd3b
+     - 29 min
+     - before: setup -1.496 ns, hold -0.348 ns, 303 slew, 172 capacitance and 56 fanout misses; 2,596 clock nets held,
+       70 nets routed without their non-default rule, 3,682 nets rerouted, 2 antenna rounds; after: setup -0.962 ns, hold
+       -0.121 ns, 369 slew, 130 capacitance and 22 fanout misses (flow's extraction)
+   * - Final report, GDS
+     - 6 min, 12 min
+     - seal ring, the kit's metal fill and the project's Activ and GatPoly fill
+   * - Sign-off, both modes
+     - 35 min
+     - SIGNOFF FAIL; see below
+   * - Own checks
+     - 15 min
+     - CHECKS PASS
+
+Sign-off (``build/signoff/full`` of the clone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - func setup -1.714 ns slow (644 of 14,516 endpoints, -221.4 ns), +2.82 ns typical, +3.90 ns fast; func hold +0.278 /
+       +0.131 / +0.060 ns; shift setup met; shift hold -0.100 / -0.106 / -0.128 ns on one path (circuit 0's receive memory B
+       ``rdata[21]`` into a link request register's SCD)
+   * - electrical
+     - 695 slew and 173 capacitance pins over at the slow corner, 16 and 118 at the typical, 12 and 84 at the fast
+   * - clocks
+     - 9 of 11,860 register clock pins over 150 ps at the typical corner (784 ps); every port skew item passes
+   * - grid, ir
+     - pass: VDD 1.27%, VSS 1.07% at the workload's peak (limit 1.6%), worst at ``clkbuf_leaf_5_core_clk_trunk``
+   * - drc
+     - pass in the kit's 591 main and density rules (1,061 Pad.fR markers in the kit's I/O cell noted, not counted); extra
+       rules not run
+   * - routing, parasitics, lvs
+     - the UTOPIA trunk net net13082 open at ``clkbuf_0_utp_clk_trunk/A``, one Metal2 minimum-area marker; LVS 24 of 25;
+       the top_layer 'tool:' row as before
+   * - every other check
+     - pass, or N/A with its reason (frozen, rebuilt, levels, faults)
+
+The run's verdict was FAIL rather than OPEN for two reasons: the pending rows of grid, IR and DRC named misses that this
+run no longer has, and ``runs/signoff.csv`` had no row yet. The rows were taken out (ff691f3), and a second sign-off run on
+the same results at ff691f3 with ``--record`` wrote the figure record. The commits after 36d3328 change the ECO (run),
+the wire scale of the estimates (read only by the placed repair, the tree and global route, which release-2 ran at
+36d3328), records and pending rows, so none of them reaches a stage of release-2 other than its ECO.
+
+Own checks on release-2: scan shift 72,044 bits with no error over five patterns in eight chains; no control output unknown
+after reset; supply current density worst Metal5 61.3% of the derated limit, Metal1 55.2%, TopVia1 54.6%, vias 30.4%
+(279.6 mW at 1.25 x peak, every memory at 12 mW), own IR VDD 1.20% and VSS 1.45% at 1.25 x peak; UTOPIA insertion 1.41 to
+2.51 ns slow and 0.67 to 1.19 ns fast; the trunk nets on twice minimum width and spacing from pad to first branch; core
+utilization 51.9%; the west branch 0.58 ns from the port at the slow corner.

@@ -43,7 +43,7 @@ Trial
 -----
 
 wire-rc-1 (``build/flow_dev12``) starts from release-2's resized placement (``3_4_place_resized.odb`` of 36d3328) with
-``WIRE_CAP_SCALE=1.25`` and runs detailed placement, the tree, global route, detailed route and the ECO of 5b1bd3b, at
+``WIRE_CAP_SCALE=1.25`` (the flow as committed in b8cfe64) and runs detailed placement, the tree, global route, detailed route and the ECO of 5b1bd3b, at
 6 and 8 threads. Release-2 is the same database with the platform's values (scale 1.0). Figures at each stage are the
 flow's own, in its own wire model, so only the routed, extracted rows compare like with like.
 
