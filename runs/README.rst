@@ -4,6 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Setup timing is at the slow corner: with ideal clocks and wires
 estimated from placement up to the placed runs, with propagated clocks from the clock-tree runs on, and with extracted wires
 for the routed runs. Hold is the worst of the corners named. Records of the runs are the other files in this folder.
+``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-2's results, and
+sign-off's ``record`` check compares later runs with it.
 
 .. list-table::
    :header-rows: 1

@@ -203,7 +203,7 @@ started again in the same folder at 10:27. It went on from the fill step; every 
      - Result
    * - Synthesis, floorplan, placement
      - 10 min
-     - 125,020 cells; placed repair to -0.44 ns (core_clk, slow, ideal clocks)
+     - 125,017 cells; placed repair to -0.44 ns (core_clk, slow, ideal clocks)
    * - Clock trees and repair
      - 4 min
      - 8 split buffers on the read clocks; setup -0.53 ns, hold +0.05 ns (estimate)
@@ -257,7 +257,8 @@ Sign-off (``build/signoff/full`` of the clone):
 
 The run's verdict was FAIL rather than OPEN for two reasons: the pending rows of grid, IR and DRC named misses that this
 run no longer has, and ``runs/signoff.csv`` had no row yet. The rows were taken out (ff691f3), and a second sign-off run on
-the same results at ff691f3 with ``--record`` wrote the figure record. The commits after 36d3328 change the ECO (run),
+the same results at ff691f3 with ``--record`` wrote the figure record (``build/signoff/full2``, 36 minutes): SIGNOFF
+OPEN, 23 checks passed, every miss on its pending row, with the same figures as the first run. The commits after 36d3328 change the ECO (run),
 the wire scale of the estimates (read only by the placed repair, the tree and global route, which release-2 ran at
 36d3328), records and pending rows, so none of them reaches a stage of release-2 other than its ECO.
 

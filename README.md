@@ -39,7 +39,7 @@ them calls for an RTL change.
 | Tributary 38.88 MHz, 11.6 ns in and out | met | release-2 |
 | SPI and static pins, 4.8 ns | met; `irq_n` +1.88 ns at the typical corner | release-2 |
 | Decode: service cycles x width / 8 <= 1,000 | 840 (1,681 cycles at width 4, measured at the ports, an upper bound) | bench workload, e5fd656 |
-| About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 125,020 cells in the synthesized netlist with buffers and ties | synth-count; release-2 |
+| About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 125,017 cells in the synthesized netlist with buffers and ties | synth-count; release-2 |
 | Square core, 52% utilization | die 3,724.32 um, core 3,005.28 x 3,005.10 um; 51.9% in cells and macros after routing | release-2 |
 | Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,747 to 1,748 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 72,044 bits over five patterns with no error, and no control output is unknown after reset | own checks on release-2 |
 | Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass, 27.8 s of simulation | e5fd656 |
