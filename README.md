@@ -21,7 +21,8 @@ folder at 5b1bd3b, which changes only the ECO script; every stage before it come
 release-2's sign-off run unless a row names another run. The chip is not signed off: setup at the core clock, hold of one
 shift path, electrical limits, clock pin slew, and one open UTOPIA clock trunk net that the ECO leaves, with its routing,
 parasitics and LVS items, stay open, each in signoff/pending with its figure. Grid, IR, DRC (the kit's main and density
-rules), antennas, power, crossings and the other checks pass.
+rules), antennas, power, crossings and the other checks pass. A second sign-off run on the same results, at ff691f3,
+ended SIGNOFF OPEN (every miss on its pending row) and wrote the figure record runs/signoff.csv.
 
 Since release-2 the flow scales the wire capacitance of its estimates by 1.25 (runs/wire_rc.rst): from the same placement
 this took extracted setup on the routed chip from -1.50 to -0.82 ns before the ECO. No build of the whole flow with it has
