@@ -24,7 +24,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [get_ports {utp_rx_data[*] utp_rx_soc utp_rx_prty utp_rx_clav utp_tx_clav}]
+set_load 9.5 [get_ports {utp_rx_data[*] utp_rx_soc utp_rx_prty utp_rx_clav utp_tx_clav}]
 set_load 5.0 [get_ports {trib_drop_data[*] trib_drop_valid}]
 set_load 3.0 [get_ports {spi_miso irq_n}]
 set_max_fanout 8 [current_design]

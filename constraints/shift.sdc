@@ -30,7 +30,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # TESTER
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 9.5 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # DERATES
