@@ -116,8 +116,25 @@ $(SEAL_RING): flow/config.mk
 
 .PHONY: gds final
 final gds: $(SRAM_VIEWS) $(SEAL_RING)
+	$(FLOW_MAKE) WORK_HOME=$(FLOW_WORK) $(FLOW_RESULTS)/6_1_fill.odb
+	$(MAKE) eco-gate
 	$(FLOW_MAKE) WORK_HOME=$(FLOW_WORK) $(FLOW_MERGED)
 	$(MAKE) $(FLOW_GDS)
+
+# ECO GATE
+# The router's own check has passed nets that the ECO's incremental route
+# left open (release-2), so sign-off's routing and parasitics checks judge
+# the ECO's database before the GDS is streamed. If it fails them, the
+# routed database before the ECO is used instead, and judged the same way.
+ECO_GATE = signoff run signoff/ces_chip.toml --only routing,parasitics -D results=$(FLOW_RESULTS) -D stage=6_1_fill -j 8
+
+.PHONY: eco-gate
+eco-gate:
+	if ! $(ECO_GATE) --out build/signoff/eco_gate; then \
+	  echo "eco-gate: the ECO's database fails routing or parasitics, the routed database is used"; \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_1_fill.odb; \
+	  $(ECO_GATE) --out build/signoff/eco_gate_routed; \
+	fi
 
 $(FLOW_GDS): $(FLOW_MERGED) flow/chip_fill.py
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \

@@ -77,6 +77,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # (RSZ-2008, "wire step options empty", on a long-wire buffer), so timing is
 # repaired after placement instead.
 export GPL_TIMING_DRIVEN   = 0
+# UNIT_FENCES = 1 fences circuits 0 and 3, with the UTOPIA receive port and
+# the tributary port, into the north and south channels for global placement
+# (flow/unit_fences.tcl); the stitch hook takes the fences off again. It is
+# off: on trial fences-1 the placed repair ended at -5.02 ns against -0.87 ns
+# without them (runs/place_fences.rst).
+export UNIT_FENCES ?= 0
+ifeq ($(UNIT_FENCES),1)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/unit_fences.tcl
+endif
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Setup is repaired on the placed netlist so that placed timing can be judged
 # before the clock tree. CI places without it (PLACE_REPAIR_TIMING=0).
@@ -96,6 +105,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # setup on the routed chip from -1.50 to -0.82 ns, and slew, capacitance and
 # fanout misses from 303, 172 and 56 to 102, 96 and 42 (runs/wire_rc.rst).
 export WIRE_CAP_SCALE     ?= 1.25
+# Sign-off's corner parasitics are its extraction with the capacitance scaled
+# by 1.12 at the slow corner and 0.88 at the fast (the C_UNIT of its SPEF
+# files). The estimates and the ECO's extraction take the same factors.
+export WIRE_CAP_CORNER_SCALE ?= slow 1.12 fast 0.88
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 200
 export PRE_CTS_TCL         = $(FLOW_DIR)/port_timing.tcl

@@ -10,12 +10,25 @@ proc eco_note { text } {
 proc eco_misses { when } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
-  eco_note [format "%s: worst setup %.3f ns, worst hold %.3f ns, %d slew, %d capacitance and %d fanout misses" \
-    $when $setup $hold $slew $capacitance $fanout]
-  return [expr { $setup < 0 || $hold < 0 || $slew + $capacitance + $fanout > 0 }]
+  eco_note [format "%s: worst setup %.3f ns, setup TNS %.3f ns, worst hold %.3f ns, %d slew, %d capacitance and %d fanout misses" \
+    $when $setup $tns $hold $slew $capacitance $fanout]
+  return [list $setup $tns $hold [expr { $slew + $capacitance + $fanout }]]
+}
+
+# CORNER PARASITICS
+# Sign-off extracts once and scales the capacitance for each corner (the
+# C_UNIT of its corner SPEF files). The ECO's extraction is read the same
+# way, so that it repairs against the parasitics that sign-off will see.
+proc eco_read_spef { spef } {
+  foreach {corner scale} $::env(WIRE_CAP_CORNER_SCALE) {
+    set corner_spef [file rootname $spef]_$corner.spef
+    exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $spef > $corner_spef
+    read_spef -corner $corner $corner_spef
+  }
 }
 
 proc eco_stop { message } {
@@ -35,9 +48,7 @@ set spef $::env(OBJECTS_DIR)/6_eco_before.spef
 if { [catch {
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
     [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  eco_read_spef $spef
 } message] } {
   eco_stop $message
   return
@@ -48,7 +59,9 @@ report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::env(REPORTS_DIR)/6_eco_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/6_eco_misses.rpt
 
-if { ![eco_misses before] } {
+set before_figures [eco_misses before]
+lassign $before_figures before_setup before_tns before_hold before_misses
+if { $before_setup >= 0 && $before_hold >= 0 && $before_misses == 0 } {
   eco_note "nothing to repair, the routed database is kept"
   close $::eco_report
   return
@@ -192,24 +205,41 @@ if { [catch {
   return
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set eco_database $::env(RESULTS_DIR)/6_1_eco.odb
+orfs_write_db $eco_database
 
 # AFTER
 # Extracted only once the database is written, since extraction reorders the
-# wires.
+# wires. The repaired database replaces the routed one only if it is no worse
+# in worst setup, setup TNS, worst hold and the count of slew, capacitance
+# and fanout misses, over both corners.
+source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 set spef $::env(OBJECTS_DIR)/6_eco_after.spef
 if { [catch {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+  eco_read_spef $spef
+  lassign [eco_misses after] after_setup after_tns after_hold after_misses
+  set worse {}
+  foreach figure {setup tns hold} {
+    if { [set after_$figure] < [set before_$figure] - 0.0005 } {
+      lappend worse $figure
+    }
   }
-  eco_misses after
+  if { $after_misses > $before_misses } {
+    lappend worse "electrical misses"
+  }
+  if { $worse == {} } {
+    file copy -force $eco_database $::env(RESULTS_DIR)/6_1_fill.odb
+    eco_note "the repaired database replaces the routed one"
+  } else {
+    eco_note "the repaired database is worse in [join $worse {, }] and is not used; 6_1_fill.odb is the routed database unchanged"
+  }
   report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
   report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS_DIR)/6_eco_misses.rpt
 } message] } {
-  eco_note "after: not measured, [lindex [split $message \n] 0]"
+  eco_note "after: not measured, so the repaired database is not used: [lindex [split $message \n] 0]"
 }
 close $::eco_report

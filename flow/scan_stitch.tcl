@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] unit_fences_remove.tcl]
 set dbu [$block getDbUnitsPerMicron]
 
 # Core-side net of the I/O cell on a chip port (the bond pad has no such pin)
