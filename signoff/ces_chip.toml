@@ -150,3 +150,10 @@ sources.VSS = [["TopMetal2", 2020.7, 3420.0], ["TopMetal2", 3420.0, 1441.7], ["T
 # holds it has no DRC figure. The README lists this under what is not run.
 [decks]
 extra_rules = false
+
+# GENERATED PAGES
+# make pin-list writes doc/pins.rst from the routed database, and make signoff
+# builds the page afresh in build/pin_list for the comparison.
+[[rebuilt]]
+committed = "doc/pins.rst"
+built = "build/pin_list/pins.rst"
