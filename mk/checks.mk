@@ -4,9 +4,7 @@ FINAL_ODB      ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_RECORD    ?= $(subst /results/,/reports/,$(dir $(FINAL_ODB)))scan_chains.tsv
 SIGNOFF_CONFIG ?= signoff/ces_chip.toml
 SIGNOFF_RUN    ?= build/signoff/full
-POWER_TABLE    ?= $(SIGNOFF_RUN)/power/instances.tsv
 CURRENT_SCALE  ?= 1.25
-MACRO_WRITE_MW ?= 12
 CORE_VOLTS     ?= 1.2
 
 CHECKS = checks-scan checks-reset-x checks-current checks-clock
@@ -31,24 +29,17 @@ checks-reset-x:
 	python3 scripts/reset_x_check.py --out $(CHECKS_DIR)/reset_x
 
 # SUPPLY CURRENT DENSITY
-# Sign-off's own per-segment currents count the memories at their simulated
-# power, so the same solver runs again here, fed at the same points, with
-# each memory at its write power. Sign-off judges the drop itself.
+# Currents are those of sign-off's own IR solve in SIGNOFF_RUN, with every
+# memory at its budget, scaled to the margin on the workload's peak. Widths
+# and cut counts come from the database that the solve read.
 checks-current:
 	mkdir -p $(CHECKS_DIR)/current
 	GRID_ODB=$(FINAL_ODB) GRID_OUT=$(CHECKS_DIR)/current/grid.tsv \
 	  openroad -no_init -exit scripts/supply_grid.tcl > $(CHECKS_DIR)/current/grid.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/current/grid.log; exit 1; }
-	CURRENT_ODB=$(FINAL_ODB) CURRENT_POWER=$(POWER_TABLE) CURRENT_OUT=$(CHECKS_DIR)/current \
-	  CURRENT_SCALE=$(CURRENT_SCALE) CURRENT_MACRO_MW=$(MACRO_WRITE_MW) CURRENT_VOLTS=$(CORE_VOLTS) \
-	  CURRENT_SOURCES="$$(python3 -c 'import json, sys, tomllib; \
-	    print(json.dumps(tomllib.load(open(sys.argv[1], "rb")).get("power", {}).get("sources", {})))' $(SIGNOFF_CONFIG))" \
-	  openroad -no_init -threads 4 -exit scripts/supply_currents.tcl > $(CHECKS_DIR)/current/solve.log 2>&1 \
-	  || { tail -20 $(CHECKS_DIR)/current/solve.log; exit 1; }
-	grep "^supply currents:" $(CHECKS_DIR)/current/solve.log
-	! grep -E "PSM-00(39|69|7[0-3])" $(CHECKS_DIR)/current/solve.log
-	python3 scripts/current_density.py $(CHECKS_DIR)/current/grid.tsv \
-	  VDD=$(CHECKS_DIR)/current/VDD.current.csv VSS=$(CHECKS_DIR)/current/VSS.current.csv
+	python3 scripts/current_density.py $(SIGNOFF_RUN) --grid $(CHECKS_DIR)/current/grid.tsv --database $(FINAL_ODB) \
+	  --scale $(CURRENT_SCALE) --volts $(CORE_VOLTS) 2>&1 | tee $(CHECKS_DIR)/current/density.log; \
+	  exit $${PIPESTATUS[0]}
 
 # CLOCK TREE, TRUNKS AND CORE
 checks-clock:
@@ -106,17 +97,32 @@ bad-reset-x:
 	fi
 	grep "FAIL  trib_drop_data" $(BAD_DIR)/reset_x.log
 
-# The case within the limit must pass, so that the failure is the via's
+# Each case is a sign-off IR folder of its own, built from the small grid's
+# files. The case within the limit must pass, so that each failure is the
+# input's.
+CURRENT_CASES = $(BAD_DIR)/current
+CURRENT_CHECK = python3 scripts/current_density.py --grid tests/cases/supply_grid_small.tsv --power VDD --ground \
+  --scale $(CURRENT_SCALE)
+
 bad-current:
-	mkdir -p $(BAD_DIR)
-	python3 scripts/current_density.py tests/cases/supply_grid_small.tsv \
-	  VDD=tests/cases/current_within_limit.csv --scale 1.25 > $(BAD_DIR)/current_within.log 2>&1 \
-	  || { cat $(BAD_DIR)/current_within.log; exit 1; }
-	if python3 scripts/current_density.py tests/cases/supply_grid_small.tsv \
-	    VDD=tests/cases/current_via_over_limit.csv --scale 1.25 > $(BAD_DIR)/current.log 2>&1; then \
-	  echo "current density passed a via over its limit"; exit 1; \
-	fi
-	grep "FAIL  Via1 within 60% of the DC limit" $(BAD_DIR)/current.log
+	rm -rf $(CURRENT_CASES)
+	for case in within over garbled empty missing; do mkdir -p $(CURRENT_CASES)/$$case/ir; done
+	for case in within over garbled empty; do cp tests/cases/supply_voltage_small.csv $(CURRENT_CASES)/$$case/ir/VDD.voltage.csv; done
+	cp tests/cases/current_within_limit.csv $(CURRENT_CASES)/within/ir/VDD.current.csv
+	cp tests/cases/current_via_over_limit.csv $(CURRENT_CASES)/over/ir/VDD.current.csv
+	sed '4s/,[^,]*$$//' tests/cases/current_within_limit.csv > $(CURRENT_CASES)/garbled/ir/VDD.current.csv
+	head -1 tests/cases/current_within_limit.csv > $(CURRENT_CASES)/empty/ir/VDD.current.csv
+	cp tests/cases/current_within_limit.csv $(CURRENT_CASES)/missing/ir/VDD.current.csv
+	$(CURRENT_CHECK) $(CURRENT_CASES)/within > $(CURRENT_CASES)/within.log 2>&1 || { cat $(CURRENT_CASES)/within.log; exit 1; }
+	for case in over garbled empty missing; do \
+	  if $(CURRENT_CHECK) $(CURRENT_CASES)/$$case > $(CURRENT_CASES)/$$case.log 2>&1; then \
+	    echo "current density passed the $$case case"; exit 1; \
+	  fi; \
+	done
+	grep "FAIL  Via1 within 60% of the DC limit" $(CURRENT_CASES)/over.log
+	grep "VDD.current.csv line 4 does not parse" $(CURRENT_CASES)/garbled.log
+	grep "VDD.current.csv holds no segment" $(CURRENT_CASES)/empty.log
+	grep "VDD.voltage.csv is missing" $(CURRENT_CASES)/missing.log
 
 bad-clock:
 	mkdir -p $(BAD_DIR)/clock

@@ -1,0 +1,234 @@
+Supply analysis of both core rails from sign-off's solve (trial wire-rc-1, draft)
+=================================================================================
+
+The core rails ``VDD`` and ``VSS`` are each fed at five points, where a TopMetal2 strap of the core ring meets the pad
+ring beside one of the rail's five supply pads (``[power] sources`` in ``signoff/ces_chip.toml``). Sign-off's IR check
+solves each rail statically over the workload's decode burst at the typical corner (``typ_1p20V_25C``, 1.2 V), with
+every memory at its simulated power plus the 12 mW budget of ``power.macro_mw``. The drop and the per-segment currents
+for the hand-off now come from that one solve. We scale its currents and drops by 1.25, the margin on the workload's
+peak, and judge every core supply wire and via against 60% of the technology LEF's ``DCCURRENTDENSITY``.
+
+Every figure here is from trial wire-rc-1 (``build/flow_dev12``, ``6_1_fill.odb``), which is not the release database.
+The same commands are to be run again on the final data.
+
+Run
+---
+
+Sign-off ran the grid and IR checks alone on the trial's filled database (9 minutes, 4 threads)::
+
+    signoff run signoff/ces_chip.toml --only grid,ir -D results=build/flow_dev12/results/ihp-sg13g2/ces_chip/base \
+      -D stage=6_1_fill --out build/signoff/h3_ir -j 4
+
+    PASS  grid         11 of 11 items passed, 103 s
+    PASS  ir           2 of 2 items passed, 513 s
+          note: static, with ideal supplies: VSS at the 5 points of power.sources; VDD at the 5 points of power.sources
+    drop/VDD: 1.1659 % (at most 1.6), 14 mV at clkbuf_leaf_5_core_clk_trunk (2144.88, 1186.41)
+    drop/VSS: 0.99558 % (at most 1.6), 11.9 mV at clkbuf_leaf_2_core_clk_trunk (2152.56, 2717.43)
+
+The check and the report were then run on its ``ir/`` folder::
+
+    make checks-current SIGNOFF_RUN=build/signoff/h3_ir CHECKS_DIR=build/supply_dev/checks \
+      FINAL_ODB=build/flow_dev12/results/ihp-sg13g2/ces_chip/base/6_1_fill.odb
+    python3 scripts/supply_report.py build/signoff/h3_ir --grid build/supply_dev/checks/current/grid.tsv \
+      --label wire-rc-1 --out build/supply_dev/report
+
+``checks-current`` passes. It takes wire widths and via cut counts from the database through
+``scripts/supply_grid.tcl``, and fails unless that database has the checksum that the run's ``report.json`` lists among
+its inputs. ``make bad-current`` shows it failing on a via over its limit, on a truncated line, on a CSV with no row and
+on a missing voltage file. ``supply.txt`` and the two maps below are the report's output.
+
+Sign-off's files
+----------------
+
+Both files have a header line and are written by the solver (``analyze_power_grid``). Neither gives a wire width, a cut
+count or a segment kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Columns
+     - Rows on wire-rc-1
+   * - ``ir/NET.current.csv``
+     - Node0 Layer, Node0 X location, Node0 Y location, Node1 Layer, Node1 X location, Node1 Y location (um), Current (A,
+       signed; the check takes its magnitude)
+     - 740,938 (VDD), 725,378 (VSS)
+   * - ``ir/NET.voltage.csv``
+     - Instance (brackets escaped with a backslash), Terminal, Layer, X location, Y location (um), Voltage (V)
+     - 415,485 (VDD), 415,473 (VSS)
+
+A current row is one resistor of the solver's model. With both nodes on one layer it is a piece of wire, with nodes on
+adjacent layers a via of the cut layer between them. The two nodes of a via row can lie apart, because the solver merges
+nodes up to about 10 um apart, so a via row is given to the via array that holds one of its nodes, or else to the
+nearest one within 10 um. Rows also model the supply pins inside cells (Metal1), the memories' Metal4 pins and the pad
+ring cells' own rails (Metal2 to TopMetal2). These are not grid wires and are listed but not judged.
+
+A voltage row is one supply pin of an instance: 415,048 cell pins, the memories' ``VDD!`` and ``VDDARRAY!`` (or
+``VSS!``), the five bond pads and 408 pad ring cells. X is the middle of the instance and Y the rail that the pin sits
+on; a memory pin is one point of its abstract. The layer column reads Metal1 on every row, whatever the pin's layer.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Window
+     - 2,912,293 to 3,009,059 ns of ``test=workload`` (96.8 us, the decode burst), from the bench's
+       ``power_window_start_ns`` and ``power_window_end_ns``
+   * - Corner
+     - ``typ_1p20V_25C``, 1.20 V
+   * - Logic cells
+     - 79.6 mW simulated
+   * - Memories
+     - 12 x 12 mW budget plus 1.04 mW simulated, 145.0 mW (estimate)
+   * - Solved
+     - 224.6 mW, 280.8 mW at 1.25 x peak
+   * - Pad ring
+     - 23.1 mW simulated, left out of the solve
+
+The memory budget is the typical-corner power of a macro writing every cycle, not a simulated figure, and the solve
+puts it on the pins of the macro's abstract. Figures marked (E) below rest on it directly and are estimates. Every other
+figure carries it too, since the memories draw two thirds of the solved power.
+
+Results at 1.25 x peak
+----------------------
+
+.. list-table:: Static drop (limit 2%, 24.0 mV)
+   :header-rows: 1
+
+   * - Rail
+     - Worst
+     - Mean
+     - Where
+     - Worst memory pin (E)
+   * - VDD
+     - 17.5 mV (1.46%)
+     - 12.5 mV
+     - column gap between the receive A and B memories, where the rows of circuits 2 and 3 meet (2121, 1187)
+     - 13.7 mV, circuit 2 receive A
+   * - VSS
+     - 14.9 mV (1.24%)
+     - 9.2 mV
+     - column gap between circuit 0's receive A and B memories (2146, 2718)
+     - 10.3 mV, circuit 1 receive B
+
+.. list-table:: Current density, worst segment as a share of the derated limit
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+     - VDD
+     - VSS
+     - Worst segment
+   * - Metal1
+     - 0.6 mA/um
+     - 52.2%
+     - 49.7%
+     - 0.138 mA on a 0.44 um rail at the west core edge (342, 1550)
+   * - Via1 to Via4
+     - 0.24 mA a cut
+     - 28.7%
+     - 22.4%
+     - the two-cut stack from that rail to the ring
+   * - Metal5
+     - 1.2 mA/um
+     - 36.1%
+     - 29.5%
+     - 0.865 mA on a 2 um strap over circuit 2's receive B memory (E)
+   * - TopVia1
+     - 0.84 mA a cut
+     - 18.2%
+     - 11.4%
+     - 1.685 mA in 11 cuts over circuit 0's transmit memory (E)
+   * - TopMetal1
+     - 9 mA/um
+     - 20.9%
+     - 19.0%
+     - 22.6 mA in the 12 um ring beside ``u_pad_vdd_1``
+   * - TopVia2
+     - 6 mA a cut
+     - 21.8%
+     - 14.6%
+     - 47.1 mA in 36 cuts at the entry from ``u_pad_vdd_4``
+   * - TopMetal2
+     - 9.6 mA/um
+     - 56.1%
+     - 34.9%
+     - 44.9 mA in the 8.33 um entry strap from ``u_pad_vdd_4``
+
+By part of the grid, the worst segments are:
+
+- Via stacks over the memories (E): Via4 9.0% (0.52 mA in 24 cuts) and TopVia1 18.2%, both on ``VDD`` over circuit 0's
+  transmit memory.
+- Pad entries (within 120 um of a feed point): TopMetal2 56.1% from ``u_pad_vdd_4`` and 42.7% from ``u_pad_vdd_1``
+  (``VDD``), 34.9% from ``u_pad_vss_3`` (``VSS``); TopVia2 21.8%; the ring beside the entries 20.9%.
+- Metal5 straps (E): 36.1%, 33.1% and 31.2%, at the east end of the receive B memories of circuits 2 and 3 and at the west
+  end of circuit 0's transmit memory.
+- TopMetal1 and TopMetal2 straps away from the entries: 12.9% and 13.1%.
+
+Not judged, because the grid has no wire there: 59,369 (``VDD``) and 53,763 (``VSS``) pin pieces inside cells, up to
+0.115 mA; 7,296 and 8,160 pieces of the memories' Metal4 pins, up to 0.74 mA (E); and the pad ring cells' own rails, up to
+29.5 mA on TopMetal1 inside a pad cell.
+
+.. figure:: supply_vdd.png
+
+   Static drop of ``VDD`` at 1.25 x peak on wire-rc-1, drawn by ``scripts/supply_report.py``. The scale runs over the
+   rail's own range, 9 to 18 mV, with red kept for drops over 24 mV. Memories are drawn flat at their worst pin (E).
+   White frames are the memories and the ``VDD`` pads, squares the feed points, and the cross the worst drop.
+
+.. figure:: supply_vss.png
+
+   Static drop of ``VSS`` at 1.25 x peak on wire-rc-1, as above, 6 to 15 mV.
+
+Why the two solves disagreed
+----------------------------
+
+The solve that ``checks-current`` ran until now used the same solver, the same feed points and each memory at 12 mW, yet
+differed from sign-off's. We ran it once more on wire-rc-1 with sign-off's instance power (``build/supply_dev/own_solve``)
+and judged both with the new check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 1.25 x peak
+     - Own solve
+     - Sign-off's solve
+   * - VDD drop
+     - 13.8 mV (1.15%)
+     - 17.5 mV (1.46%)
+   * - VSS drop
+     - 18.1 mV (1.51%)
+     - 14.9 mV (1.24%)
+   * - Metal1
+     - 49.7%
+     - 52.2%
+   * - Via1 to Via4
+     - 28.9%
+     - 28.7%
+   * - Metal5
+     - 61.2%
+     - 36.1%
+   * - TopVia1
+     - 54.6%
+     - 18.2%
+   * - TopMetal2
+     - 38.2%
+     - 56.1%
+
+The memory power was not the cause: sign-off puts 12.04 to 12.16 mW on each memory, and the own solve 12.00 mW. The
+cause is the layer resistance. The own solve read the database's values, which the flow's ``set_layer_rc`` writes
+(Metal1 1.37 ohm/sq, Via1 to Via4 2 ohm a cut, TopVia1 0.4 ohm), whereas sign-off uses the technology LEF's (Metal1
+0.135 ohm/sq, Via1 to Via4 20 ohm, TopVia1 4 ohm). With ten times the via resistance, less current takes the Metal5
+straps and TopVia1 over the memories and more stays on the top metals up to the pad entries. Which set matches the
+silicon was not examined. The own solve's figures on release-2 (Metal5 61.3%, TopVia1 54.6%) are those of the first
+column, not sign-off's.
+
+Open
+----
+
+- Sign-off's other checks were not run on wire-rc-1 for this record, and release-2 was not solved again.
+- The pad ring cells' own rails, the pin pieces inside cells and the memories' pins are not judged (see above).
+- The drop map shows instance pins only. Between the Metal5 straps over a memory there is no pin to show.
