@@ -83,6 +83,7 @@ export GPL_TIMING_DRIVEN   = 0
 # off: on trial fences-1 the placed repair ended at -5.02 ns against -0.87 ns
 # without them (runs/place_fences.rst).
 export UNIT_FENCES ?= 0
+export UNIT_FENCE_SHARE ?= 0.6
 ifeq ($(UNIT_FENCES),1)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/unit_fences.tcl
 endif
@@ -134,6 +135,11 @@ export USE_FILL            = 0
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_FILL_CELLS      = $(FILL_CELLS)
 export ECO_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+# Only hold is repaired. On trial eco-4 the slew, setup and hold repairs
+# together took the flow's extracted setup from -1.045 to -2.180 ns, on the
+# decoder's write data to the link registers of all four circuits, and the
+# guard kept the routed database (runs/eco.rst).
+export ECO_REPAIRS        ?= hold
 
 # GDS
 # The seal ring is streamed with the database. The Makefile writes it.

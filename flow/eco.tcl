@@ -90,7 +90,8 @@ foreach inst [$block getInsts] {
 # its routing stops, that copy stands, and the report says so, so that the
 # chip is still streamed and judged as routed.
 if { [catch {
-  # Sizing and buffering only, on the extracted wires. Only new and resized
+  # Sizing and buffering only, on the extracted wires, by the repairs that
+  # ECO_REPAIRS names. Only new and resized
   # cells are legalized, and every other cell stays where it is. This stage
   # sets no routing layers of its own, and the routed wires fill the global
   # router's grid, so a handful of edges may stay over capacity.
@@ -121,11 +122,17 @@ if { [catch {
   }
   eco_note "[llength $ruled_nets] nets routed without their non-default rule"
   global_route -start_incremental
-  repair_design -verbose
-  # Buffer removal crashed here (signal 11 in UnbufferMove on a routed
-  # database), so it is left out.
-  repair_timing -setup -skip_buffer_removal -skip_gate_cloning -max_passes 5 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  if { "design" in $::env(ECO_REPAIRS) } {
+    repair_design -verbose
+  }
+  if { "setup" in $::env(ECO_REPAIRS) } {
+    # Buffer removal crashed here (signal 11 in UnbufferMove on a routed
+    # database), so it is left out.
+    repair_timing -setup -skip_buffer_removal -skip_gate_cloning -max_passes 5 -verbose
+  }
+  if { "hold" in $::env(ECO_REPAIRS) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
   foreach net $held_nets {
     $net setDoNotTouch 0
   }

@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the later stages, so that the tree and repair buffers may go anywhere.
 set groups_file $::env(OBJECTS_DIR)/unit_groups.txt
 exec $::env(OPENROAD_EXE) -no_init -python -exit [file join [file dirname [info script]] unit_groups.py] \
-  $::env(RESULTS_DIR)/3_2_place_iop.odb $groups_file >@ stdout 2>@ stderr
+  $::env(RESULTS_DIR)/3_2_place_iop.odb $groups_file $::env(UNIT_FENCE_SHARE) >@ stdout 2>@ stderr
 set members [dict create]
 set file [open $groups_file]
 while { [gets $file line] >= 0 } {

@@ -1,8 +1,8 @@
 # Unit of every standard cell, for the placement fences of unit_fences.tcl.
 # Registers and macros take the unit of their instance path. Other cells
 # take the unit that holds most of their neighbours over nets of up to 20
-# pins, if that unit has at least 60% of them, so that each unit's logic
-# goes with its registers.
+# pins, if that unit has at least the given share of them (60% unless
+# given), so that each unit's logic goes with its registers.
 import collections
 import re
 import sys
@@ -10,6 +10,7 @@ import sys
 import odb
 
 database_file, output_file = sys.argv[1], sys.argv[2]
+share = float(sys.argv[3]) if len(sys.argv) > 3 else 0.6
 database = odb.dbDatabase.create()
 odb.read_db(database, database_file)
 block = database.getChip().getBlock()
@@ -68,7 +69,7 @@ for sweep in range(20):
         if not votes:
             continue
         unit, count = votes.most_common(1)[0]
-        new = unit if count >= 0.6 * sum(votes.values()) else None
+        new = unit if count >= share * sum(votes.values()) else None
         if new != label.get(name):
             changes[name] = new
     for name, unit in changes.items():
