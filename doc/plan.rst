@@ -70,8 +70,13 @@ Units
      - 500
 
 The estimates add up to about 36,000 cells before scan, against the planned 32,000. The first synthesis counts the chip at
-``DEC_WIDTH`` 4, 8 and 16, and the width nearest 32,000 cells is kept, as long as it meets the decode goal below. The counts
-and the choice are in the runs record.
+``DEC_WIDTH`` 4, 8 and 16, and the width nearest 32,000 cells is kept, as long as it meets the decode goal below.
+
+As built, the first synthesis (run synth-count) found about 57,200 logic cells without buffers and ties at every width.
+Width 4 is kept, with 57,178 cells, since it lands nearest the planned size and meets the decode goal (779 in the
+decoder's unit test, 840 on the bench's workload). No function was cut, and the planned size is corrected to about
+57,000 cells. The largest parts are the decoder (about 9,700), the four playout units (6,600) and the twelve memory ports
+(5,100). With buffers and ties the synthesized netlist of release-2 has 125,017 cells.
 
 Memories
 --------
@@ -183,10 +188,43 @@ Clock trees
   pads on a short branch of their own, within 300 ps of each other. Macro clock pins must not be later than their read data
   registers.
 
+  As built, ``flow/port_timing.tcl`` prepares the trees before the tree builder runs:
+
+  - Each clock pad drives a ``sg13g2_buf_16`` beside it, which drives the trunk. The pad alone took 1.6 ns to reach the
+    UTOPIA root over the trunk wire (run cts-1).
+  - The ``spi_miso`` and ``irq_n`` registers are moved beside the ``core_clk`` pad onto a branch of one ``sg13g2_buf_8``
+    (``core_clk_west``). ``flow/cts_repair.tcl`` joins the branch to the pad once the tree is built, since joined earlier its
+    buffer would become a sink of the main tree.
+  - Each memory's clock gate is placed beside its ``A_CLK`` pin, and its net gets no tree. Placed by its logic, the gate put
+    the macro clock up to 0.35 ns after the read data registers (run cts-3).
+  - The UTOPIA, SPI and interrupt output pads get a ``sg13g2_buf_8`` beside the pad on each input, and a ``sg13g2_buf_16`` at
+    the source when that is over 300 um away.
+
+  The builder clusters 8 sinks and buffers every 200 um, against the Liberty fanout limit of 8. Buffers every 100 um gave the
+  core tree 20 to 21 levels, at 200 um it has 14 to 15. After the tree ``flow/cts_repair.tcl`` splits every clock net that the
+  builder left with more than 8 loads into groups of 8 behind a ``sg13g2_buf_8`` each, repairs setup and hold at both
+  corners, and puts the ``clock_trunk`` rule (twice the minimum width and spacing on Metal2 to Metal5) on the core and UTOPIA
+  nets from the pad to the first net with two or more loads. ``trib_clk`` has no trunk rule, as the specification asks it
+  for the core and UTOPIA trunks only.
+
+  .. release-3: update
+
+  On release-2 the insertion delay at the slow corner is 0.47 to 3.99 ns on ``core_clk``, 1.41 to 2.51 ns on ``utp_clk`` and
+  1.62 to 2.54 ns on ``trib_clk``, and the west branch is 0.58 ns from the port with no spread (the project's clock report).
+  UTOPIA insertion misses the plan's 2.0 ns by up to 0.5 ns and meets the limit of 3.5 ns. The UTOPIA root lies at the centre
+  of the UTOPIA registers along the north and east edges, so part of the trunk wire remains. Placing the transmit slot clock
+  gates at the middle of their registers (run cts-7) kept the slot registers within the limit with placement wires, but was
+  routed only in a failed trial, so it is not in the flow.
+
 Modes
   ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at 1, with all three clock pads at 25 MHz. There
   are eight chains, each inside one clock domain and balanced as far as the domains allow, entering on ``utp_tx_data[7:0]``
   and leaving on ``utp_rx_data[7:0]``. Clock gates are ``sg13g2_slgcp_1`` with the scan enable on the test pin.
+
+  As built, ``flow/scan_stitch.tcl`` gives each domain one chain and each further chain to the domain whose chains are then
+  the longest. Chains 0 to 5 are on ``core_clk`` (1,747 and 1,748 flops), chain 6 on ``utp_clk`` (970) and chain 7 on
+  ``trib_clk`` (403). Flops are ordered in 40 um bands from south to north, and each chain head takes its scan input through
+  a ``sg13g2_buf_2`` of its own, so that the hold delay added for shift stays off the ``utp_tx_data`` pad nets.
 
 Timing budgets
 --------------
@@ -195,20 +233,40 @@ SRAM read
   9.615 - 0.3 - 7.3 x 1.05 leaves 1.65 ns from ``A_DOUT`` to the wrapper register, so the register sits at the macro pins and
   the macro clock must not arrive later than the register's clock.
 
+  .. release-3: update
+
+  With each clock gate beside its ``A_CLK`` pin, every macro was clocked 0.46 to 0.84 ns before the earliest of its read
+  registers (run cts-5, slow corner, placement wires).
+
 Clav
   30.303 - 19.7 - 1.0 leaves 9.6 ns for clock insertion, clock-to-output, the address compare and the tri-state pad at 10 pF
   (4.6 ns at the slow corner with derate). With UTOPIA insertion held to about 2.0 ns against the limit of 3.5 ns, about 1 ns
   remains. The poll answer comes in the cycle after the address, so the compare gets no extra stage: the address is registered
   at the pad, the four PHY addresses are precomputed, and each PHY's Clav is registered ahead, leaving a 4-way compare and mux.
 
+  .. release-3: update
+
+  On release-2 ``utp_rx_clav`` is the worst UTOPIA output with +0.07 ns at the slow corner, with insertion up to 2.51 ns. A
+  ``sg13g2_buf_8`` beside each UTOPIA output pad gives the pad a sharp edge, since a slow input edge costs a 10 pF tri-state
+  pad about 0.3 ns.
+
 SPI output
   9.615 - 4.8 - 0.3 leaves 4.5 ns, of which the pad takes 3.2 ns at 3 pF with derate, so the port registers need a short
   clock branch of under 0.6 ns. In ``shift`` the chain ends at the UTOPIA pads are core-clock port registers on the main tree,
   so the west branch registers are listed as offset registers for that mode.
 
+  .. release-3: update
+
+  The built branch is 0.58 ns from the port at the slow corner on release-2, and the SPI and interrupt outputs meet their
+  budget at every corner.
+
 UTOPIA input hold
   The 2.0 ns minimum input delay covers up to about 2.1 ns of insertion at the slow corner. Beyond that the inputs need hold
   delay, which the flow adds because the pad ports are timed against the clock at the pin.
+
+  In ``shift`` the UTOPIA inputs and the scan-in pads have a 0 ns minimum, so the flow repairs hold against that minimum
+  (``constraints/flow_scan.sdc``). On trial wire-rc-1 ``utp_tx_soc`` reached a slot's clock gate 0.23 ns early at the fast
+  corner against the functional minimum alone.
 
 Floorplan
 ---------
@@ -221,9 +279,24 @@ cells and macros). The core is therefore sized for 52% after routing: 4.68 / 0.5
 by 795 rows), with the placed design at about 49%. The die adds the core ring and a routing gap of about 40 um a side, and
 the pad ring of 180 um pads set 140 um in for the bond pad and seal ring, which gives 3,724 um a side.
 
+As built (``flow/config.mk``), the die is 3,724.32 um square and the core 3,005.28 x 3,005.10 um, from (359.52, 359.10) to
+(3,364.80, 3,364.20). From the die edge inward, 70 um of seal ring offset and 70 um of bond pad come first, then the 180 um
+pads, and 39.5 um between the pads and the core hold the core ring. The core size and the die are frozen with the RTL, and
+the die area is a goal of sign-off.
+
+.. release-3: update
+
+On release-2 cells and macros fill 51.9% of the core after routing (1.52 mm2 of cells). The floorplan check in CI holds the
+placed design to 49.2 +- 1.5%.
+
 The twelve macros form one block of three columns and four rows, one circuit a row (transmit, receive A, receive B), centred,
 with 60 um between columns. The pins are on one long edge, so the rows are placed back to back in pairs 10 um apart, because the
 macro's Metal2 comes within 0.025 um of its back edge, and every pin edge faces a logic channel.
+
+``flow/floorplan.tcl`` finds the macros by their instance paths and places each row from the north, snapped down to the
+3.78 um row grid and the 0.48 um site grid. The snapping widens each pair gap to 11.3 um and leaves 59.84 um between
+columns. The columns start at x = 479.94, 1,324.26 and 2,168.58 um. Every macro has a 10 um halo, and soft blockages in the
+column gaps beside each pair of rows keep global placement out while still letting repair buffers and link registers in.
 
 .. list-table::
    :header-rows: 1
@@ -232,26 +305,31 @@ macro's Metal2 comes within 0.025 um of its back edge, and every pin edge faces 
      - Circuit
      - Orientation
      - Pins face
+     - Lower edge (um)
    * - 1 (top)
      - 0
      - MX
      - north channel
+     - 2,536.38
    * - 2
      - 1
      - R0
      - middle channel
+     - 2,188.62
    * - 3
      - 2
      - MX
      - middle channel
+     - 1,190.70
    * - 4 (bottom)
      - 3
      - R0
      - south channel
+     - 842.94
 
-The block is 3 x 784.48 + 2 x 60 = 2,473 um wide and 4 x 336.46 + 2 x 10 = 1,366 um tall without its middle channel. That
-leaves 3,005 - 1,366 = 1,639 um of height for the channels: 661 um in the middle, 491 um north and 484 um south, and
-3,005 - 2,473 = 532 um of width for the margins, 120 um west and 412 um east.
+The block is 3 x 784.48 + 2 x 59.84 = 2,473 um wide and 4 x 336.46 + 2 x 11.3 = 1,368 um tall without its middle channel.
+That leaves 3,005 - 1,368 = 1,637 um of height for the channels: 661 um in the middle (660 um asked, then snapped), 491 um
+north and 484 um south, and 3,005 - 2,473 = 532 um of width for the margins, 120 um west and 412 um east.
 
 - The north channel holds circuit 0's logic and ``utp_rx_port`` beside the north pads.
 - The middle channel holds circuits 1 and 2, ``rs_decoder``, ``spi_regs`` and ``mbist``.
@@ -260,14 +338,47 @@ leaves 3,005 - 1,366 = 1,639 um of height for the channels: 661 um in the middle
 
 Circuits 0 and 3 reach the decoder over registered links through the margins and column gaps. No macro is rotated.
 
+The placed design departs from this in one respect. Most of circuit 0's and circuit 3's logic, and part of ``trib_port``,
+is placed in the middle channel beside the decoder and the register file, while the north and south channels are lightly
+used. Placement runs at a target density of 0.6 without timing-driven placement, which stops in its own buffering on this
+design (RSZ-2008).
+
+.. release-3: update
+
+From release-2's floorplan, global placement puts 82.7% of circuit 0's cell area and 76.1% of circuit 3's in the middle
+channel, about 710 um from the pin edges of their macro rows (the run without fences in the fences-1 record).
+
+Two attempts to hold the circuits in their channels failed. Inclusive regions for their registers kept global placement
+from converging (run regions). Fences for circuits 0 and 3 with the UTOPIA receive and tributary ports held them beside
+their macros, but with 1.5 times the wire length, and the placed repair ended at -5.02 ns against -0.87 ns without them
+(trial fences-1), with the worst paths moved into the decoder. The fences remain in the flow, switched off
+(``UNIT_FENCES = 0``).
+
+.. release-3: update
+
+The long links that result carry the worst setup paths of release-2 (-1.71 ns at the slow corner, the decoder's write data
+into circuit 3's link request registers).
+
+``flow/place_repair.tcl`` places a ``sg13g2_buf_2`` beside every BIST input of every macro that is not tied off. The BIST
+address, data and controls come from the register file in the middle channel, and the routed nets reach round the macro
+rows, so the macros' 0.6 ns slew limit was missed (1.9 ns on trial wire-rc-1). With the buffer beside the pin, only its
+input sees the long net.
+
 Pads
   The ring has 96 pads: 80 signal pads, five ``VDD``, five ``VSS``, three ``IOVDD`` and three ``IOVSS``. UTOPIA receive and its
   clock are on the north side (30 pads), transmit on the east (29), the tributary bus on the south (24) and the rest on the west
   (13). Core supply pairs are one on each of north, east and south and two on the west, and the I/O pairs one on each of north,
   east and south.
 
+  As built, the pads sit at a pitch of 102 um on the north side, 105 um on the east, 126 um on the south and 226 um on the
+  west, each on a 70 um bond pad. ``core_clk`` is west pad 7 at y = 1,862 um, inside the middle channel's span, ``utp_clk``
+  the last north pad and ``trib_clk`` south pad 12. On the north, east and south sides the core supply pair sits between the
+  I/O supply pads. The Pin list gives every position.
+
 Signals are routed on Metal1 to Metal5, and only Metal5 crosses a macro. TopMetal1 and TopMetal2 carry the grid, the ring and
-the pad connections.
+the pad connections. The router takes Metal2 to Metal5, and Metal1 is left to the cells. The bond pads are the chip's ports
+on TopMetal2, so sign-off's routing bound is TopMetal2, and the floorplan check in CI traces every signal wire to hold it to
+Metal5.
 
 Power grid
 ----------
@@ -278,6 +389,20 @@ typical corner) plus 60 mW of logic, about 1.5 times an estimate for 32,000 cell
 104 MHz. That is 204 mW, or 170 mA at 1.2 V, and 215 mA per rail at 1.25 times peak.
 These figures are estimates and are replaced once the workload's power is measured.
 
+.. release-3: update
+
+The workload's power is now measured. Sign-off's power check on release-2 reads
+248.6 mW over the decode burst. On trial wire-rc-1, sign-off's IR solve puts
+224.6 mW on the core rails (79.6 mW of simulated logic and 145.0 mW of memories at
+the 12 mW budget) and leaves out the 23.1 mW of the pad ring. At 1.25 times peak
+that is 280.8 mW, or 234 mA a rail, 9% above the estimate. The derivations below
+keep the estimate, and each bullet gives what was measured. The memory budget
+stays an estimate, since the simulated memories draw far less.
+
+Each rail is fed at five points, where a TopMetal2 strap of the core ring meets the
+pad ring beside one of its pads (``[power] sources`` of the sign-off configuration).
+``flow/pdn.tcl`` builds the grid as derived here, with the ring joined to the pads.
+
 Limits are 60% of the technology LEF's DC figures: Metal1 0.6 mA/um, Metal2 to Metal5
 1.2 mA/um, Via1 to Via4 0.24 mA a cut, TopVia1 0.84 mA a cut, TopMetal1 9 mA/um,
 TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
@@ -285,7 +410,16 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
 * **Ring.** Five pads a rail bring 43 mA each. A ring segment beside a pad carries at
   most that pad's current plus a neighbour's share, 86 mA, which needs 9.6 um of
   TopMetal1. The ring is 12 um wide on TopMetal1 and TopMetal2, 2 um apart, 4 um from
-  the core, and fits the 39 um between core and pads.
+  the core, and fits the 39 um between core and pads. At the measured 234 mA a rail,
+  a segment carries 94 mA and needs 10.4 um, so 12 um still holds.
+
+  .. release-3: update
+
+  On wire-rc-1 (sign-off's solve at 1.25 times peak) the ring carries at most
+  22.6 mA, beside ``u_pad_vdd_1`` (20.9% of its limit). The most loaded part of the
+  grid is the pad entry, which the plan did not size. The 8.33 um TopMetal2 strap
+  from ``u_pad_vdd_4`` carries 44.9 mA (56.1%), and its 36 TopVia2 cuts 47.1 mA
+  (21.8%).
 * **Mesh.** Static drop, not current density, sets the mesh. With stripes of width w
   at pitch p the mesh is a sheet of R x p / w: 0.105 ohm/sq on TopMetal1 and 0.073 on
   TopMetal2 for w = 10 um and p = 50 um (VDD and VSS 25 um apart). A uniformly loaded
@@ -293,10 +427,27 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   five 80 um pads adds I_pad x R / pi x ln(1400 / 40), or 4.2 mV. The mesh therefore
   takes about 5.6 mV (0.47%) of the 1.6% budget. A stripe carries 1 mA in the core
   and about 21 mA beside a pad, 2.1 mA/um against 9.
+
+  .. release-3: update
+
+  With rails and stacks included, the grid drops 1.27% on ``VDD`` and 1.07% on
+  ``VSS`` at the workload's peak on release-2 (sign-off, limit 1.6%). On
+  wire-rc-1 the drop at 1.25 times peak is 17.5 mV (1.46%) on ``VDD`` at worst and
+  12.5 mV on average, worst in the column gap between the receive memories where the
+  rows of circuits 2 and 3 meet. The TopMetal1 and TopMetal2 stripes away from the
+  pad entries reach at most 13.1% of their limit.
 * **Rails and stacks.** Metal1 followpin rails (0.44 um) are joined to TopMetal1 at
   every crossing. A rail draws about 2.5 uA between stacks 25 um apart, against a
   limit of 0.26 mA, so each stack is limited to two cuts a level. Full-width stacks
   under the 10 um stripes would block a fifth of the Metal2 and Metal4 tracks.
+
+  .. release-3: update
+
+  The rails also end on the core ring, and a rail end carries far more than a rail
+  between stacks. The worst Metal1 segment is such an end at the west core edge,
+  0.138 mA on the 0.44 um rail (52.2%, wire-rc-1), and its two-cut stack to the ring
+  reaches 28.7% of the via limit. The project's solve on release-2 read Metal1 at
+  55.2% and the vias at 30.4%.
 * **Macros.** A macro draws 12.5 mA a rail at 1.25 times 12 mW. Metal5 straps 2 um
   wide every 36 um (VDD and VSS 18 um apart) cross every Metal4 VDD!, VDDARRAY! and
   VSS! pin, and at least one pair of them lies in the 39 um VDD! band along the pin
@@ -304,3 +455,15 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   (52 needed) and 1,485 and 1,760 TopVia1 cuts (15 needed). A strap carries under
   0.7 mA (0.35 mA/um). The straps take 11% of Metal5 over the macros, which leaves
   the rest to the signals that cross a macro row.
+
+  .. release-3: update
+
+  Both solves put more than 0.7 mA on the worst strap. Sign-off's solve on wire-rc-1
+  gives 0.865 mA on a strap over circuit 2's receive memory B (36.1% of the limit),
+  and the project's solve on release-2 gave 61.3% (1.47 mA). Over circuit 0's
+  transmit memory, Via4 reaches 9.0% (0.52 mA in 24 cuts) and TopVia1 18.2%
+  (1.685 mA in 11 cuts) on wire-rc-1, against 54.6% for TopVia1 in the project's
+  solve on release-2. The project's solve took its via resistance from the
+  database, a tenth of the technology LEF's value that sign-off uses, so more of the
+  current flowed through the straps and vias over the memories. Every figure here
+  rests on the 12 mW memory budget and is an estimate.

@@ -10,7 +10,9 @@ source $::env(CES_CONSTRAINTS)/flow_scan.sdc
 # corner. Repair buffered them for wires lighter than the routed ones, which
 # reach round the macro rows (1.9 ns on trial wire-rc-1). Each BIST input
 # that is not tied gets a buffer of its own beside its pin, so that only the
-# buffer's input sees the long net.
+# buffer's input sees the long net. The buffers are left free for the
+# repairs: held with dont_touch, they stopped the repair at global route
+# (RSZ-3006, no buffer can go before a dont_touch load).
 set block [ord::get_db_block]
 set bist_master [[ord::get_db] findMaster sg13g2_buf_2]
 set bist_count 0
@@ -45,7 +47,6 @@ foreach macro [$block getInsts] {
     [$buffer findITerm X] connect $pin_net
     $buffer setLocation $pin_x $buffer_y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     incr bist_count
   }
 }
