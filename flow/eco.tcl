@@ -97,6 +97,20 @@ if { [catch {
   # router's grid, so a handful of edges may stay over capacity.
   source [file join [file dirname [info script]] route_layers.tcl]
   remove_fillers
+  # CHAIN HEADS
+  # The hold repair left a chain head's scan input 0.21 ns short in shift at
+  # the fast corner (eco-5, from utp_tx_data[2]), so each chain's scan-in
+  # branch buffer becomes a delay cell. Shift leaves those paths 20 ns of
+  # setup, and func does not time them.
+  set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set heads 0
+  foreach inst [$block getInsts] {
+    if { [string match scan_in_buffer_* [$inst getName]] } {
+      $inst swapMaster $delay_master
+      incr heads
+    }
+  }
+  eco_note "$heads scan-in branch buffers made delay cells"
   # Clock nets stay as the tree and its trunks left them.
   set held_nets {}
   foreach net [$block getNets] {

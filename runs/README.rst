@@ -273,10 +273,60 @@ sign-off's ``record`` check compares later runs with it.
    * - wire-rc-1
      - release-2 placement with ``WIRE_CAP_SCALE=1.25`` (trial, flow of b8cfe64)
      - routed, extracted, ECO of 5b1bd3b; no sign-off
-     - -0.82 before the ECO, -1.00 after (flow's extraction)
-     -
-     - -0.33 before, -0.10 after
+     - -0.82 before the ECO, -1.00 after (flow's extraction); -1.87 after (sign-off, timing checks only)
+     - -72 (sign-off)
+     - -0.33 before, -0.10 after; sign-off -0.011 fast (func), -0.228 fast (shift)
      - 0
      - 0 (router)
      -
-     - wire_rc.rst
+     - wire_rc.rst, eco.rst
+   * - fences-1
+     - release-2 floorplan, flow of e1c944d with ``UNIT_FENCES=1`` (trial)
+     - placed repair
+     - -5.02
+     - -345
+     -
+     -
+     -
+     -
+     - place_fences.rst
+   * - fences-2
+     - as fences-1, strict unit assignment (trial)
+     - placed repair
+     - -5.20
+     - -461
+     -
+     -
+     -
+     -
+     - place_fences.rst
+   * - no fences
+     - release-2 placement, flow of e1c944d (trial)
+     - placed repair
+     - -0.87
+     - -3.05
+     -
+     -
+     -
+     -
+     - place_fences.rst
+   * - eco-4
+     - wire-rc-1's routed database, ECO of e1c944d (trial)
+     - ECO with corner parasitics, all repairs; result refused by its guard
+     - -1.045 before, -2.180 after (flow's extraction, corner-scaled)
+     - -79.9 before, -67.7 after
+     - -0.262 before, -0.198 after
+     - 0
+     - 0 (router)
+     -
+     - eco.rst
+   * - eco-5
+     - wire-rc-1's routed database, ECO of be55fd6 (trial)
+     - ECO repairing hold only; result kept
+     - -1.044 after (flow's extraction, corner-scaled)
+     - -79.6
+     - -0.211 after
+     - 0
+     - 0 (router)
+     -
+     - eco.rst

@@ -142,3 +142,47 @@ Both trials ran the ECO on a copy of release-1's ``5_route.odb`` at 6 threads, a
 
 The router's own check passes the open net in both trials. The ECO therefore still needs a check of its own on the trunk
 nets, or a route of those nets from scratch after the incremental route; neither has been tried.
+
+Corner parasitics, the guard and the gate (eco-4)
+-------------------------------------------------
+
+Sign-off on wire-rc-1's ECO result (``signoff run ... --only parasitics,slack,electrical,clocks``, ``build/signoff/wrc1_timing``)
+read setup -1.868 ns where the ECO's own extraction had read -1.004 ns. Sign-off extracts once with the technology LEF's
+cut resistance (20 ohm for Via1 to Via4, where the platform's settings leave 2 ohm in the database) and then scales the
+capacitance by 1.12 for the slow corner and 0.88 for the fast one (the ``*C_UNIT`` line of its corner SPEF files). The ECO
+now does both: ``flow/cut_resistance.tcl`` sets the LEF's cut resistance before each extraction, and each corner reads the
+SPEF with its capacitance unit scaled. The estimates of the earlier stages take the same factors (``flow/wire_rc.tcl``).
+The cut resistance changed nothing in the flow's extraction: eco-5, with it, wrote a SPEF of the same size and read the
+same slack before the repair as eco-4, without it. Where the rest of the gap to sign-off's figure comes from was not
+found.
+
+The ECO also writes its result to ``6_1_eco.odb`` first, and ``6_1_fill.odb`` takes it only if it is no worse than the
+routed database in worst setup, setup TNS, worst hold and the count of electrical misses. After the ECO stage, ``make``
+runs sign-off's routing and parasitics checks on ``6_1_fill.odb`` (``eco-gate``) and falls back to the routed database if
+they fail, so an open net can no longer reach the GDS unseen.
+
+eco-4 (``build/flow_eco4``, 6 threads, e1c944d, wire-rc-1's ``5_route.odb``; the cut resistance was not yet in) ran the
+electrical, setup and hold repairs as before, with the corner-scaled SPEF::
+
+    eco: before: worst setup -1.045 ns, setup TNS -79.867 ns, worst hold -0.262 ns, 224 slew, 143 capacitance and 42 fanout misses
+    eco: 3337 nets touched by the repair, 3086 routed nets to route again
+    eco: after routing: 0 router violations, 0 antenna violations, 3 antenna rounds
+    eco: after: worst setup -2.180 ns, setup TNS -67.745 ns, worst hold -0.198 ns, 247 slew, 108 capacitance and 10 fanout misses
+    eco: the repaired database is worse in setup and is not used; 6_1_fill.odb is the routed database unchanged
+
+Before the ECO the worst setup paths were circuit 0's receive memory B read data (-1.04 ns). After it they were the
+decoder's write data into the link request registers of all four circuits (``skid_data[59]``, -2.10 to -2.18 ns), the
+same paths as the worst in sign-off's reading of wire-rc-1: the repair buffered these four-circuit nets for wires that the
+new buffers did not yet have. The ECO therefore repairs hold only by default (``ECO_REPAIRS ?= hold``).
+
+eco-5 (``build/flow_eco5``, 6 threads, be55fd6, the same database) repaired hold only. It took 50 minutes, with two
+antenna rounds::
+
+    eco: before: worst setup -1.045 ns, setup TNS -79.867 ns, worst hold -0.262 ns, 224 slew, 143 capacitance and 42 fanout misses
+    eco: 752 nets touched by the repair, 501 routed nets to route again
+    eco: after routing: 0 router violations, 0 antenna violations, 2 antenna rounds
+    eco: after: worst setup -1.044 ns, setup TNS -79.587 ns, worst hold -0.211 ns, 224 slew, 143 capacitance and 42 fanout misses
+    eco: the repaired database replaces the routed one
+
+The repair found 178 hold endpoints and inserted 124 buffers. It left the scan input of a link response register of
+circuit 3 at -0.211 ns, and why it stopped there was not examined. Sign-off's routing check was not run on eco-5.

@@ -92,4 +92,20 @@ a third of the slew misses. The ECO then lost that lead in setup: on wire-rc-1 i
 and both runs end near -1.0 ns in the ECO's own extraction. Which of the ECO's steps lost the setup (its new buffers are
 timed without wires, and its hold buffers follow) was not examined. The electrical misses stay at half.
 
-The flow's default is now 1.25. Sign-off was not run on wire-rc-1, and a scale other than 1.25 was not tried.
+The flow's default is now 1.25, and a scale other than 1.25 was not tried.
+
+Sign-off's parasitics, slack, electrical and clocks checks were run later on wire-rc-1's result after the ECO
+(``build/signoff/wrc1_timing``, 2026-12-23)::
+
+    setup/func/slow_1p08V_125C  -1.8683 ns, u_core.u_decoder.write_data_q[51]$_DFFE_PN0P_/Q to
+        u_core.gen_circuit[3].g_bank[1].g_link.u_link.u_request.skid_data[59]$_DFFE_PN0P_/D; 280 of 14516 endpoints miss, by 72.38 ns in all
+    output_setup/func/slow_1p08V_125C  -0.4325 ns, u_core.u_utp_tx.u_phy.poll_addr_q[0]$_DFF_PN1_/Q to utp_tx_clav
+    hold/func/fast_1p32V_m40C   -0.01091 ns; hold/shift/fast_1p32V_m40C  -0.2275 ns, utp_tx_soc to u_core.u_utp_tx.g_slot[0].u_gate.u_gate/GATE
+    slew/func/slow_1p08V_125C   303 pins over; worst u_core.gen_circuit[3].u_tx_mem.u_sram.u_macro/A_BIST_WEN 1.901 ns (at most 0.5952)
+    capacitance/func/slow_1p08V_125C  121 pins over
+    slew/func/typ_1p20V_25C     573.51 ps (at most 150), 4 of 11860 clock pins over
+
+Against release-2 the worst setup is 0.15 ns worse but the total is a third (-72 against -221 ns), and every net had
+its parasitics (the trunk net stayed connected in this ECO). The gap of 0.86 ns between the flow's and sign-off's reading
+of the same database led to the corner parasitics of runs/eco.rst; the UTOPIA and shift hold misses led to the shift
+minimum on the UTOPIA inputs in the flow's constraints, and the BIST slew to a buffer beside each BIST input.
