@@ -185,4 +185,14 @@ antenna rounds::
     eco: the repaired database replaces the routed one
 
 The repair found 178 hold endpoints and inserted 124 buffers. It left the scan input of a link response register of
-circuit 3 at -0.211 ns, and why it stopped there was not examined. Sign-off's routing check was not run on eco-5.
+circuit 3 at -0.211 ns, and why it stopped there was not examined. Sign-off's parasitics and slack checks on eco-5's
+result (``build/signoff/eco5_timing``) read what the ECO read::
+
+    setup/func/slow_1p08V_125C  -1.044 ns, u_core.gen_circuit[0].u_rx_mem_b.u_sram.u_macro/A_DOUT[21] to
+        u_core.gen_circuit[0].u_rx_mem_b.rdata[21]$_DFF_PN0_/D; 296 of 14515 endpoints miss, by 79.05 ns in all
+    output_setup/func/slow_1p08V_125C  -0.19936 ns, u_core.u_utp_rx.u_phy.phy_addr_q[15]$_DFF_PN0_/Q to utp_rx_clav
+    hold/func/fast_1p32V_m40C   0.043353 ns
+    hold/shift/fast_1p32V_m40C  -0.21139 ns, utp_tx_data[2] to u_core.gen_circuit[3].g_bank[0].g_link.u_link.response_data[5]$_DFF_PN0_/SCD
+
+With the corner parasitics the flow and sign-off now agree on this database. The ECO then makes each chain's scan-in
+branch buffer a delay cell (dbfeb6b); sign-off's routing check was not run on eco-5.
