@@ -134,3 +134,18 @@ bad-clock:
 	  echo "clock report passed a UTOPIA trunk at default width"; exit 1; \
 	fi
 	grep "FAIL  utp_clk trunk .*: default width and spacing" $(BAD_DIR)/clock.log
+
+# PLACEMENT BY UNIT
+# Each unit's share of cell area in the north, middle and south channels and
+# each circuit's distance from its own macro row, on the placed database.
+# A report, not a check.
+.PHONY: placement-report
+placement-report:
+	mkdir -p $(CHECKS_DIR)/placement
+	openroad -no_init -python -exit flow/unit_groups.py $(FLOW_RESULTS)/3_2_place_iop.odb \
+	  $(CHECKS_DIR)/placement/unit_groups.txt > $(CHECKS_DIR)/placement/unit_groups.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/placement/unit_groups.log; exit 1; }
+	openroad -no_init -python -exit scripts/placement_report.py $(FLOW_RESULTS)/3_place.odb \
+	  $(CHECKS_DIR)/placement/unit_groups.txt > $(CHECKS_DIR)/placement/report.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/placement/report.log; exit 1; }
+	grep "|" $(CHECKS_DIR)/placement/report.log
