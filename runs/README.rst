@@ -5,7 +5,8 @@ Each row is one run of the flow that decided something. Setup timing is at the s
 estimated from placement up to the placed runs, with propagated clocks from the clock-tree runs on, and with extracted wires
 for the routed runs. Hold is the worst of the corners named. Records of the runs are the other files in this folder.
 ``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-2's results, and
-sign-off's ``record`` check compares later runs with it.
+``--only slack,exceptions --record`` renewed the slack and exception figures from release-3's. Sign-off's ``record``
+check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,13 @@ sign-off's ``record`` check compares later runs with it.
      - 0 (router)
      -
      - eco.rst
+   * - release-3
+     - bac7b2e RTL, flow of dde55ff to resizing, 87a3312 on, ECO of dbfeb6b (refused by its guard)
+     - ``make signoff`` from a clean checkout, restarted once from detailed placement: GDS, ECO gate, sign-off in both modes with DRC and LVS, own checks
+     - -1.41 (sign-off)
+     - -25.0
+     - -0.076 fast (func); -0.056 fast (shift)
+     - 0
+     - 0 counted (1,061 Pad.fR noted; extra rules not run); LVS passes
+     - 1.52
+     - release.rst

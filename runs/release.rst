@@ -267,3 +267,105 @@ after reset; supply current density worst Metal5 61.3% of the derated limit, Met
 (279.6 mW at 1.25 x peak, every memory at 12 mW), own IR VDD 1.20% and VSS 1.45% at 1.25 x peak; UTOPIA insertion 1.41 to
 2.51 ns slow and 0.67 to 1.19 ns fast; the trunk nets on twice minimum width and spacing from pad to first branch; core
 utilization 51.9%; the west branch 0.58 ns from the port at the slow corner.
+
+Release-3
+=========
+
+``make signoff FLOW_CORES=8`` in a fresh clone of dde55ff beside the main checkout, started at 16:40. Against release-2,
+the flow scales the wire capacitance of its estimates by 1.25 and by sign-off's corner factors (1.40 slow, 1.10 fast),
+buffers each SRAM BIST input beside its pin, repairs hold against the shift minimum on the UTOPIA inputs, reads the ECO's
+extraction with sign-off's corner scaling, keeps the ECO's result only if it is no worse, and gates the ECO stage with
+sign-off's routing and parasitics checks; the board loads are 9.5 pF. The run stopped in global route at 17:40: the repair
+could not buffer ahead of the BIST buffers, which were held with dont_touch (``RSZ-3006``). The clone was moved to
+87a3312, which drops the dont_touch, the results from detailed placement on were deleted, and ``make signoff`` was
+started again at 17:46; synthesis, floorplan, global placement and resizing come from dde55ff. Before its fill step began,
+the clone was moved to dbfeb6b, whose ECO script also makes the scan-in branch buffers delay cells and which changes
+nothing that an earlier stage reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+   * - Synthesis, floorplan, placement
+     - 21 min to resizing, then 6 min of detailed placement and placed repair
+     - 936 BIST buffers; placed repair to -0.87 ns, TNS -3.05 ns (slow, estimate)
+   * - Clock trees and repair
+     - 7 min
+     - 8 split buffers on the read clocks; setup -1.35 ns, hold +0.04 ns (estimate, ``utp_rx_clav`` worst)
+   * - Global route and repair
+     - 28 min
+     - 355 buffers in 349 nets for the limits; setup -1.75 ns (``utp_tx_clav``, global route wires), hold -0.033 ns left
+       after 20 hold buffers (RSZ-0064)
+   * - Detailed route
+     - 42 min
+     - 0 violations, 0 antennas
+   * - Fill step, ECO (hold only)
+     - 22 min
+     - before: setup -1.407 ns, TNS -25.032 ns, hold -0.076 ns, 167 slew, 102 capacitance and 40 fanout misses; 8 scan-in
+       buffers made delay cells, 340 nets touched, 238 rerouted; after: setup -1.408 ns, TNS -25.096 ns, hold +0.016 ns,
+       the same misses. The guard refused the result for 1 ps of setup, so ``6_1_fill.odb`` is the routed database
+   * - ECO gate
+     - 7 min
+     - sign-off's routing (0 opens, 0 shorts, 0 rule markers) and parasitics (0 nets without) pass
+   * - Final report, GDS
+     - about 20 min
+     - seal ring, the kit's metal fill and the project's Activ and GatPoly fill
+   * - Sign-off, both modes
+     - 36 min
+     - SIGNOFF FAIL: 27 checks passed; record failed; slack, clocks and electrical open (below)
+
+Sign-off (``build/signoff/full`` of the clone)::
+
+    SIGNOFF FAIL ces_chip (not signed off): 27 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, levels, faults
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 444, recorded as 446 (within 0.02)
+            fail setup_slack_ns: -1.4065, recorded as -1.7137 (within 0.192)
+
+The record check failed because runs/signoff.csv still held release-2's figures; ``signoff run ... --only
+slack,exceptions --record`` on release-3's results then wrote the two figures that moved. Every other check passed:
+routing (0 opens, 0 shorts, 0 rule markers), parasitics, LVS (416,280 instances, 82,387 nets, 84 ports), DRC (0 markers
+in 591 rules and density; 1,061 Pad.fR markers inside the I/O cell noted; extra rules not run), antennas, grid, IR
+(VDD 1.22%, VSS 1.02% at the workload's peak of 247.6 mW), power, crossings, equivalence, the bench on the netlist,
+coverage, mutants, the rebuilt pin list and the die area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - release-2
+     - release-3
+   * - setup, func, slow / typical / fast
+     - -1.714 (644 endpoints, -221 ns) / +2.82 / +3.90 ns
+     - -1.407 (52 endpoints, -25.0 ns) / +1.83 / +2.67 ns
+   * - hold, func, slow / typical / fast
+     - +0.278 / +0.131 / +0.060 ns
+     - +0.236 / +0.033 / -0.076 ns (6 endpoints)
+   * - hold, shift, slow / typical / fast
+     - -0.100 / -0.106 / -0.128 ns
+     - +0.227 / +0.099 / -0.056 ns (4 endpoints)
+   * - setup, shift, slow
+     - +14.4 ns
+     - +4.79 ns
+   * - slew / capacitance pins over, slow
+     - 695 / 173
+     - 136 / 70
+   * - slew / capacitance pins over, typical
+     - 16 / 118
+     - 3 / 33
+   * - register clock pins over 150 ps, typical
+     - 9 (784 ps)
+     - 9 (680 ps)
+   * - routing, parasitics, LVS
+     - one open trunk net
+     - pass
+   * - IR at the workload's peak, VDD / VSS
+     - 1.27% / 1.07%
+     - 1.22% / 1.02%
+
+The typical and fast setup figures of this table are the worst of all endpoints in func, outputs included (the core-clock
+paths alone have +2.89 and +4.12 ns). The worst setup path at the slow corner runs from the reassembly's bank valid flag
+into the decoder's bank 0 request data register, then circuit 3's receive memory B read data. The hold misses at the fast
+corner are a tributary frame register (``framed_q`` to ``frame_q[2]``) and the scan-in chain heads; the ECO had mended
+both.
