@@ -207,8 +207,6 @@ Clock trees
   nets from the pad to the first net with two or more loads. ``trib_clk`` has no trunk rule, as the specification asks it
   for the core and UTOPIA trunks only.
 
-  .. release-3: update
-
   On release-2 the insertion delay at the slow corner is 0.47 to 3.99 ns on ``core_clk``, 1.41 to 2.51 ns on ``utp_clk`` and
   1.62 to 2.54 ns on ``trib_clk``, and the west branch is 0.58 ns from the port with no spread (the project's clock report).
   UTOPIA insertion misses the plan's 2.0 ns by up to 0.5 ns and meets the limit of 3.5 ns. The UTOPIA root lies at the centre
@@ -233,8 +231,6 @@ SRAM read
   9.615 - 0.3 - 7.3 x 1.05 leaves 1.65 ns from ``A_DOUT`` to the wrapper register, so the register sits at the macro pins and
   the macro clock must not arrive later than the register's clock.
 
-  .. release-3: update
-
   With each clock gate beside its ``A_CLK`` pin, every macro was clocked 0.46 to 0.84 ns before the earliest of its read
   registers (run cts-5, slow corner, placement wires).
 
@@ -244,9 +240,8 @@ Clav
   remains. The poll answer comes in the cycle after the address, so the compare gets no extra stage: the address is registered
   at the pad, the four PHY addresses are precomputed, and each PHY's Clav is registered ahead, leaving a 4-way compare and mux.
 
-  .. release-3: update
-
-  On release-2 ``utp_rx_clav`` is the worst UTOPIA output with +0.07 ns at the slow corner, with insertion up to 2.51 ns. A
+  On release-3 ``utp_rx_clav`` is the worst UTOPIA output with +0.20 ns at the slow corner and 9.5 pF of board load (the
+  ECO's corner-scaled extraction of the routed database, which reads as sign-off does). A
   ``sg13g2_buf_8`` beside each UTOPIA output pad gives the pad a sharp edge, since a slow input edge costs a 10 pF tri-state
   pad about 0.3 ns.
 
@@ -254,8 +249,6 @@ SPI output
   9.615 - 4.8 - 0.3 leaves 4.5 ns, of which the pad takes 3.2 ns at 3 pF with derate, so the port registers need a short
   clock branch of under 0.6 ns. In ``shift`` the chain ends at the UTOPIA pads are core-clock port registers on the main tree,
   so the west branch registers are listed as offset registers for that mode.
-
-  .. release-3: update
 
   The built branch is 0.58 ns from the port at the slow corner on release-2, and the SPI and interrupt outputs meet their
   budget at every corner.
@@ -284,9 +277,7 @@ As built (``flow/config.mk``), the die is 3,724.32 um square and the core 3,005.
 pads, and 39.5 um between the pads and the core hold the core ring. The core size and the die are frozen with the RTL, and
 the die area is a goal of sign-off.
 
-.. release-3: update
-
-On release-2 cells and macros fill 51.9% of the core after routing (1.52 mm2 of cells). The floorplan check in CI holds the
+On release-3, as on release-2, cells and macros fill 51.9% of the core after routing (1.52 mm2 of cells). The floorplan check in CI holds the
 placed design to 49.2 +- 1.5%.
 
 The twelve macros form one block of three columns and four rows, one circuit a row (transmit, receive A, receive B), centred,
@@ -343,10 +334,8 @@ is placed in the middle channel beside the decoder and the register file, while 
 used. Placement runs at a target density of 0.6 without timing-driven placement, which stops in its own buffering on this
 design (RSZ-2008).
 
-.. release-3: update
-
-From release-2's floorplan, global placement puts 82.7% of circuit 0's cell area and 76.1% of circuit 3's in the middle
-channel, about 710 um from the pin edges of their macro rows (the run without fences in the fences-1 record).
+On release-3, global placement puts 82.7% of circuit 0's cell area and 76.1% of circuit 3's in the middle channel, 714
+and 709 um from the pin edges of their macro rows (``make placement-report``).
 
 Two attempts to hold the circuits in their channels failed. Inclusive regions for their registers kept global placement
 from converging (run regions). Fences for circuits 0 and 3 with the UTOPIA receive and tributary ports held them beside
@@ -354,15 +343,13 @@ their macros, but with 1.5 times the wire length, and the placed repair ended at
 (trial fences-1), with the worst paths moved into the decoder. The fences remain in the flow, switched off
 (``UNIT_FENCES = 0``).
 
-.. release-3: update
-
-The long links that result carry the worst setup paths of release-2 (-1.71 ns at the slow corner, the decoder's write data
-into circuit 3's link request registers).
+The long links that result carry the worst setup paths of release-3 (-1.41 ns at the slow corner on 52 endpoints, the
+reassembly's bank flags into the decoder's request registers and the receive memories' read data).
 
 ``flow/place_repair.tcl`` places a ``sg13g2_buf_2`` beside every BIST input of every macro that is not tied off. The BIST
 address, data and controls come from the register file in the middle channel, and the routed nets reach round the macro
 rows, so the macros' 0.6 ns slew limit was missed (1.9 ns on trial wire-rc-1). With the buffer beside the pin, only its
-input sees the long net.
+input sees the long net, and on release-3 no BIST input is over its limit.
 
 Pads
   The ring has 96 pads: 80 signal pads, five ``VDD``, five ``VSS``, three ``IOVDD`` and three ``IOVSS``. UTOPIA receive and its
@@ -389,10 +376,8 @@ typical corner) plus 60 mW of logic, about 1.5 times an estimate for 32,000 cell
 104 MHz. That is 204 mW, or 170 mA at 1.2 V, and 215 mA per rail at 1.25 times peak.
 These figures are estimates and are replaced once the workload's power is measured.
 
-.. release-3: update
-
-The workload's power is now measured. Sign-off's power check on release-2 reads
-248.6 mW over the decode burst. On trial wire-rc-1, sign-off's IR solve puts
+The workload's power is now measured. Sign-off's power check on release-3 reads
+247.6 mW over the decode burst (248.6 mW on release-2). On trial wire-rc-1, sign-off's IR solve puts
 224.6 mW on the core rails (79.6 mW of simulated logic and 145.0 mW of memories at
 the 12 mW budget) and leaves out the 23.1 mW of the pad ring. At 1.25 times peak
 that is 280.8 mW, or 234 mA a rail, 9% above the estimate. The derivations below
@@ -413,8 +398,6 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   the core, and fits the 39 um between core and pads. At the measured 234 mA a rail,
   a segment carries 94 mA and needs 10.4 um, so 12 um still holds.
 
-  .. release-3: update
-
   On wire-rc-1 (sign-off's solve at 1.25 times peak) the ring carries at most
   22.6 mA, beside ``u_pad_vdd_1`` (20.9% of its limit). The most loaded part of the
   grid is the pad entry, which the plan did not size. The 8.33 um TopMetal2 strap
@@ -428,10 +411,8 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   takes about 5.6 mV (0.47%) of the 1.6% budget. A stripe carries 1 mA in the core
   and about 21 mA beside a pad, 2.1 mA/um against 9.
 
-  .. release-3: update
-
-  With rails and stacks included, the grid drops 1.27% on ``VDD`` and 1.07% on
-  ``VSS`` at the workload's peak on release-2 (sign-off, limit 1.6%). On
+  With rails and stacks included, the grid drops 1.22% on ``VDD`` and 1.02% on
+  ``VSS`` at the workload's peak on release-3 (sign-off, limit 1.6%). On
   wire-rc-1 the drop at 1.25 times peak is 17.5 mV (1.46%) on ``VDD`` at worst and
   12.5 mV on average, worst in the column gap between the receive memories where the
   rows of circuits 2 and 3 meet. The TopMetal1 and TopMetal2 stripes away from the
@@ -440,8 +421,6 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   every crossing. A rail draws about 2.5 uA between stacks 25 um apart, against a
   limit of 0.26 mA, so each stack is limited to two cuts a level. Full-width stacks
   under the 10 um stripes would block a fifth of the Metal2 and Metal4 tracks.
-
-  .. release-3: update
 
   The rails also end on the core ring, and a rail end carries far more than a rail
   between stacks. The worst Metal1 segment is such an end at the west core edge,
@@ -455,8 +434,6 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   (52 needed) and 1,485 and 1,760 TopVia1 cuts (15 needed). A strap carries under
   0.7 mA (0.35 mA/um). The straps take 11% of Metal5 over the macros, which leaves
   the rest to the signals that cross a macro row.
-
-  .. release-3: update
 
   Both solves put more than 0.7 mA on the worst strap. Sign-off's solve on wire-rc-1
   gives 0.865 mA on a strap over circuit 2's receive memory B (36.1% of the limit),

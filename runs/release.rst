@@ -1,5 +1,5 @@
 Clean build and sign-off (release-1), and the ECO on its routed database (eco-2)
-===============================================================================
+================================================================================
 
 release-1 is ``make signoff FLOW_CORES=8`` in a fresh clone of 8ef2d5e with an empty build folder (clone under
 ``/var/cache/pika-ces/release``). Synthesis, floorplan and global placement ran at 8ef2d5e. The run was stopped during
@@ -369,3 +369,24 @@ paths alone have +2.89 and +4.12 ns). The worst setup path at the slow corner ru
 into the decoder's bank 0 request data register, then circuit 3's receive memory B read data. The hold misses at the fast
 corner are a tributary frame register (``framed_q`` to ``frame_q[2]``) and the scan-in chain heads; the ECO had mended
 both.
+
+Own checks (``make checks`` in the same run): CHECKS PASS. The scan shift simulation shifted 72,044 bits over five
+patterns in the eight chains with no error (576 s), no control output was unknown after reset, every supply segment is
+within 60% of the LEF's DC limit on sign-off's solve at 1.25 x peak (worst TopMetal2 56.1%, Metal1 50.8%), and the clock
+report gives ``utp_clk`` insertion of 1.48 to 2.68 ns at the slow corner and 0.72 to 1.24 ns at the fast. ``make
+signoff`` ended with exit 1, because the sign-off verdict was FAIL.
+
+After the run, from its database (``6_final.odb``) and outside ``make signoff``:
+
+- ``make handoff`` wrote 14 views in 2 minutes: the GDS, the LEF abstract, the netlist with and without supply pins, the
+  nominal SPEF and its slow and fast scalings, three timing models of ``func`` (their sessions read setup -1.41 ns slow
+  and hold -0.08 ns fast, as sign-off does), the SDC of both modes and the pin list, with ``manifest.json`` (run from the
+  main checkout at 3bc32ef, whose changes since 87a3312 reach no stage of the flow).
+- ``make bist-netlist`` on its ``6_final.v``: 12 of 12 memories pass, 20,479 core cycles each, 1,810 s of wall time.
+  ``make bist-netlist-bad`` was not run on this netlist.
+- ``make placement-report``: 82.7% of circuit 0's and 76.1% of circuit 3's cell area in the middle channel, 714 and
+  709 um from their pin edges; channel densities north 11.2%, middle 52.7%, south 3.5%.
+- ``signoff run ... --only slack,exceptions --record`` renewed runs/signoff.csv (SIGNOFF PARTIAL, slack open).
+
+Whole run: 16:40 to 17:40 (stopped in global route), then 17:46 to 20:51, so about 4 h 5 min of flow, sign-off and
+checks in all.

@@ -1,5 +1,5 @@
-Supply analysis of both core rails from sign-off's solve (trial wire-rc-1, draft)
-=================================================================================
+Supply analysis of both core rails from sign-off's solve
+========================================================
 
 The core rails ``VDD`` and ``VSS`` are each fed at five points, where a TopMetal2 strap of the core ring meets the pad
 ring beside one of the rail's five supply pads (``[power] sources`` in ``signoff/ces_chip.toml``). Sign-off's IR check
@@ -8,8 +8,8 @@ every memory at its simulated power plus the 12 mW budget of ``power.macro_mw``.
 for the hand-off now come from that one solve. We scale its currents and drops by 1.25, the margin on the workload's
 peak, and judge every core supply wire and via against 60% of the technology LEF's ``DCCURRENTDENSITY``.
 
-Every figure here is from trial wire-rc-1 (``build/flow_dev12``, ``6_1_fill.odb``), which is not the release database.
-The same commands are to be run again on the final data.
+The check and the report were first written and run on trial wire-rc-1 (``build/flow_dev12``, ``6_1_fill.odb``), and the
+sections below give those figures. Release-3 comes after them, in its own section, and the two maps are release-3's.
 
 Run
 ---
@@ -175,13 +175,36 @@ Not judged, because the grid has no wire there: 59,369 (``VDD``) and 53,763 (``V
 
 .. figure:: supply_vdd.png
 
-   Static drop of ``VDD`` at 1.25 x peak on wire-rc-1, drawn by ``scripts/supply_report.py``. The scale runs over the
-   rail's own range, 9 to 18 mV, with red kept for drops over 24 mV. Memories are drawn flat at their worst pin (E).
+   Static drop of ``VDD`` at 1.25 x peak on release-3, drawn by ``scripts/supply_report.py``. The scale runs over the
+   rail's own range, 9 to 19 mV, with red kept for drops over 24 mV. Memories are drawn flat at their worst pin (E).
    White frames are the memories and the ``VDD`` pads, squares the feed points, and the cross the worst drop.
 
 .. figure:: supply_vss.png
 
-   Static drop of ``VSS`` at 1.25 x peak on wire-rc-1, as above, 6 to 15 mV.
+   Static drop of ``VSS`` at 1.25 x peak on release-3, as above, 6 to 16 mV.
+
+Release-3
+---------
+
+``make signoff`` on release-3 ran ``checks-current`` on its own sign-off run (``CURRENT DENSITY PASS``), and
+``scripts/supply_report.py`` was run on the same folder afterwards. The solve carries 224.5 mW (280.6 mW at 1.25 x), of
+which 145.0 mW is the memories' budget (E). At 1.25 x peak::
+
+    VDD       18.4   1.53     12.5  FILLER_219_3722/VDD (2148.0, 1186.9)
+    VSS       15.3   1.28      9.2  FILLER_218_3740/VSS (2156.6, 1183.1)
+    Metal1        0.6 mA/um     992604   50.8%   48.5%  VDD 0.134 mA, 0.44 um wide, (342.1, 1549.8), 602 um from u_pad_vdd_3
+    Via1         0.24 mA/cut     31496   27.9%   26.7%  VDD 0.134 mA, 2 cuts, (335.5, 1549.8), 601 um from u_pad_vdd_3
+    Metal5        1.2 mA/um      26524   36.0%   29.5%  VDD 0.865 mA, 2.00 um wide, (2948.9, 1500.7), over u_core.gen_circuit[2].u_rx_mem_b.u_sram.u_macro (E)
+    TopVia1      0.84 mA/cut     35144   18.2%   11.4%  VDD 1.682 mA, 11 cuts, (504.5, 2846.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
+    TopMetal1       9 mA/um      39900   20.9%   19.0%  VDD 22.613 mA, 12.00 um wide, (3389.2, 1383.5), 118 um from u_pad_vdd_1
+    TopVia2         6 mA/cut      8096   21.8%   14.6%  VDD 47.026 mA, 36 cuts, (289.0, 2592.5), 79 um from u_pad_vdd_4
+    TopMetal2     9.6 mA/um      44866   56.1%   34.9%  VDD 44.850 mA, 8.33 um wide, (289.6, 2592.5), 79 um from u_pad_vdd_4
+
+The worst memory via stacks are Via4 at 9.0% and TopVia1 at 18.2% over circuit 0's transmit memory (E); the worst pad
+entry is the TopMetal2 strap from ``u_pad_vdd_4`` at 56.1%, the highest share on the chip; the worst Metal5 strap is 36.0%
+over circuit 2's receive memory B (E); the TopMetal1 and TopMetal2 straps away from the entries reach 12.9% and 13.1%.
+Sign-off's own drop at the workload's peak is VDD 1.22% and VSS 1.02% (limit 1.6%). The figures differ from wire-rc-1's
+by at most 0.1 points, since the grid and the placement are the same.
 
 Why the two solves disagreed
 ----------------------------

@@ -1,0 +1,495 @@
+Integration notes
+=================
+
+``ces_chip`` is a flat chip with its own pad ring in IHP SG13G2. The die is 3,724.32 um square and carries 96 pads on
+70 um bond pads (TopMetal2), with a seal ring and metal, Activ and GatPoly fill in the GDS. Inside, a 3,005 um square core
+holds the twelve memories and the logic of four DS3/E3 circuits. The behaviour at the ports and registers is given in the
+interface specification, and the bond pad of every port is listed, with its coordinates, in the Pin list.
+
+The chip is not signed off (see `Not signed off`_). Figures that depend on the routed chip (slack, insertion delay,
+power, IR drop and current density) are from run release-3 unless a figure names another run. Ports, clocks, registers,
+pads and scan chains follow the frozen RTL and the floorplan script, and do not change with the layout.
+
+Pad ring
+--------
+
+The pads are placed by ``flow/floorplan.tcl`` in a fixed order. Pads are numbered from west to east on the north and south
+sides and from south to north on the east and west sides, as in the Pin list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Signal
+     - ``VDD``, ``VSS``
+     - ``IOVDD``, ``IOVSS``
+     - Pitch (um)
+     - Ports
+   * - north
+     - 30
+     - 26
+     - 1, 1
+     - 1, 1
+     - 102
+     - UTOPIA receive interface, ``utp_clk``
+   * - east
+     - 29
+     - 25
+     - 1, 1
+     - 1, 1
+     - 105
+     - UTOPIA transmit interface
+   * - south
+     - 24
+     - 20
+     - 1, 1
+     - 1, 1
+     - 126
+     - tributary bus, ``trib_clk``
+   * - west
+     - 13
+     - 9
+     - 2, 2
+     - 0, 0
+     - 226
+     - ``core_clk``, ``rst_n``, SPI, ``irq_n``, ``test_mode``, ``scan_en``
+   * - all
+     - 96
+     - 80
+     - 5, 5
+     - 3, 3
+     -
+     -
+
+Every input, the three clocks included, is a ``sg13g2_IOPadIn``. The UTOPIA outputs (``utp_rx_data[15:0]``,
+``utp_rx_soc``, ``utp_rx_prty``, ``utp_rx_clav`` and ``utp_tx_clav``) are tri-state ``sg13g2_IOPadTriOut16mA`` pads,
+which the chip leaves undriven whenever the UTOPIA protocol lets it. The tributary, SPI and interrupt outputs are
+``sg13g2_IOPadOut16mA``. The UTOPIA, SPI and interrupt output pads are driven from a ``sg13g2_buf_8`` beside the pad.
+
+Supply pads
+-----------
+
+The core rails have five pads each and the I/O rails three each. Every side but the west carries one pad of each rail,
+and the west side two core supply pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad cell
+     - Pads (side and order)
+     - Slow / typical / fast
+   * - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     - north 16, east 10, south 11, west 3, west 10
+     - 1.08 / 1.20 / 1.32 V
+   * - ``VSS``
+     - ``sg13g2_IOPadVss``
+     - north 17, east 11, south 13, west 4, west 11
+     - 0 V
+   * - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     - north 15, east 9, south 10
+     - 3.0 / 3.3 / 3.6 V
+   * - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     - north 18, east 12, south 14
+     - 0 V
+
+The corners are those of the timing: 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C for the core, with the pad
+Liberty at the I/O voltage shown. The part runs at 125 C junction. The core supply pads were placed by the IR analysis and
+are fixed with the RTL. Each core pad feeds the core ring through a TopMetal2 strap. Every core supply pad must be bonded,
+because the IR figures below assume all five pads of each rail.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other and each comes from its own pad. In scan shift the tester drives all three
+in phase at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad (side, order)
+     - Period, functional
+     - Period, shift
+     - Setup / hold uncertainty
+     - Scan flops
+   * - ``core_clk``
+     - west 7
+     - 9.615 ns (104 MHz)
+     - 40 ns
+     - 0.3 / 0.05 ns
+     - 10,487
+   * - ``utp_clk``
+     - north 30
+     - 30.303 ns (33 MHz at most)
+     - 40 ns
+     - 1.0 / 0.05 ns
+     - 970
+   * - ``trib_clk``
+     - south 12
+     - 25.720 ns (38.88 MHz)
+     - 40 ns
+     - 1.0 / 0.05 ns
+     - 403
+
+Each clock pad drives a ``sg13g2_buf_16`` beside it, which drives the trunk to the tree. The core and UTOPIA trunks run at
+twice the minimum width and spacing from the pad to the first branch. The ``spi_miso`` and ``irq_n`` registers sit beside
+the ``core_clk`` pad on a branch of their own, so that their outputs meet the 4.8 ns budget at the pin.
+
+Insertion delay is measured from the clock port, through its pad, to the clock pins of the registers. It counts against
+every port budget, because the ports are timed against the clock at the pin.
+
+.. list-table:: Insertion delay on release-3 (the project's clock report on the extracted routed chip)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - ``core_clk``
+     - 0.47 to 3.47 ns
+     - 0.19 to 1.80 ns
+     -
+   * - ``core_clk``, west branch
+     - 0.58 ns, no spread
+     -
+     - spread of 0.3 ns at most
+   * - ``utp_clk``
+     - 1.48 to 2.68 ns
+     - 0.72 to 1.24 ns
+     - 3.5 ns
+   * - ``trib_clk``
+     - 1.37 to 2.29 ns
+     - 0.64 to 1.25 ns
+     -
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low. It must be held low for at least four cycles of the slowest running clock. Its
+release passes a reset synchronizer in each clock domain, so the first SPI transfer may start four core cycles after
+``rst_n`` rises. After ``rst_n`` the CONTROL register reads 0x000000F0, which holds all four circuits in reset while the
+UTOPIA and tributary ports run. The transmit PHY of a circuit in reset answers its polls with Clav = 0 and accepts no
+cell, and the circuit drops its add octets (counted in ADD_DROPPED).
+
+The software resets in CONTROL each reset one part of the chip. The interface specification (Resets of one domain or
+circuit) gives what each one does to the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Bit
+     - Resets
+     - Released through
+   * - ``rst_n``
+     - pad
+     - everything, the SPI port and the registers included
+     - a synchronizer in each domain
+   * - UTP_RESET
+     - CONTROL 0
+     - both UTOPIA interfaces and their six cell slots
+     - the ``utp_clk`` synchronizer
+   * - TRIB_RESET
+     - CONTROL 1
+     - the tributary port and its add and drop buffers
+     - the ``trib_clk`` synchronizer
+   * - CIRCUIT_RESET[n]
+     - CONTROL 4 + n
+     - circuit n's matrices, ring, playout, clock recovery and decoder job
+     - the ``core_clk`` synchronizer
+
+When a reset ends, the logic behind it accepts a transfer in the first cycle after the release has passed its
+synchronizer (three cycles of that clock). The SPI port is reset only by ``rst_n``, so no register write is lost to a
+software reset.
+
+A bring-up order that follows from these rules:
+
+1. Hold ``rst_n`` low for at least four cycles of the slowest running clock, then release it.
+2. Four core cycles later, set UTP_RESET (CONTROL = 0x000000F1) and write PHY_BASE. The base must be changed only while
+   UTP_RESET is 1.
+3. Write CONFIG, TX_HEADER, RX_HEADER and FILL_TARGET of each circuit in use.
+4. Clear UTP_RESET, then clear CIRCUIT_RESET[n] of each circuit in use. A circuit left in reset answers polls with
+   Clav = 0.
+
+In ``test_mode`` the reset synchronizers pass ``rst_n`` straight through and the software resets are masked.
+
+Test mode and scan
+------------------
+
+In functional operation ``test_mode`` and ``scan_en`` must be held at 0 on the board. The constraints have two modes,
+``func`` and ``shift``. In ``shift``:
+
+- ``test_mode`` and ``scan_en`` are 1.
+- ``rst_n`` is held high, because with the synchronizers bypassed a low ``rst_n`` clears every chain.
+- ``core_clk``, ``utp_clk`` and ``trib_clk`` are driven in phase at 25 MHz (40 ns).
+- The tester changes its inputs and strobes the outputs at half the period, 20 ns after the clock edge.
+
+``test_mode`` forces on the output enables of ``utp_rx_data[7:0]``, so these pads drive the UTOPIA bus for as long as
+``test_mode`` is 1. Test mode must therefore not be entered while other PHYs share the bus.
+
+Every flip-flop is a scan flop (``sg13g2_sdfrbpq``). The stitch step (``flow/scan_stitch.tcl``) gives each clock domain
+one chain and the remaining five chains to the domain with the longest chains, which puts six chains on ``core_clk``. Each
+chain stays within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Scan in
+     - Scan out
+   * - 0
+     - ``core_clk``
+     - 1,747
+     - ``utp_tx_data[0]``
+     - ``utp_rx_data[0]``
+   * - 1 to 5
+     - ``core_clk``
+     - 1,748 each
+     - ``utp_tx_data[1]`` to ``utp_tx_data[5]``
+     - ``utp_rx_data[1]`` to ``utp_rx_data[5]``
+   * - 6
+     - ``utp_clk``
+     - 970
+     - ``utp_tx_data[6]``
+     - ``utp_rx_data[6]``
+   * - 7
+     - ``trib_clk``
+     - 403
+     - ``utp_tx_data[7]``
+     - ``utp_rx_data[7]``
+
+The chains hold 11,860 flops in all. A full load of the longest chain takes 1,748 shift cycles, 69.9 us at 25 MHz. The
+scan-in pads are east pads 1 to 8 and the scan-out pads north pads 7 to 14. Each chain head takes its scan input through
+a buffer of its own, so the hold delay that the flow adds for shift stays off the ``utp_tx_data`` pad nets.
+
+The order of the flops along each chain follows the placement. The stitch step writes it to ``scan_chains.tsv`` among
+the flow's reports, and a pattern set must be built from the order of the same database.
+
+``scripts/scan_shift.py`` traces the chains in the routed database, compares them with that record and shifts five
+patterns through all eight chains at 40 ns in Icarus (``make checks-scan``). Two of the patterns set and clear every
+flop that reaches an asynchronous reset, the six software reset bits included. On release-3 it shifted 72,044 bits with
+no error.
+
+Memory BIST
+-----------
+
+The twelve memories are tested one at a time through their BIST ports. Memory 3n is circuit n's transmit memory, 3n + 1
+and 3n + 2 its receive memories A and B. A test runs only while the memory's circuit is held in reset, since BIST and
+functional access must never meet on a memory, and only one memory draws test current at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Register
+     - Bits used for BIST
+   * - 0x01
+     - CONTROL
+     - 7:4 CIRCUIT_RESET[3:0]
+   * - 0x03
+     - IRQ_STATUS
+     - 4 BIST done
+   * - 0x04
+     - IRQ_ENABLE
+     - 4 enables ``irq_n`` on BIST done
+   * - 0x05
+     - BIST_CONTROL
+     - 0 START, 7:4 MACRO (0 to 11)
+   * - 0x06
+     - BIST_STATUS
+     - 0 BUSY, 1 DONE, 2 FAIL, 3 REFUSED, 7:4 last MACRO
+
+To test memory m:
+
+1. Set CIRCUIT_RESET[m div 3].
+2. Write BIST_CONTROL with START = 1 and MACRO = m.
+3. Wait for DONE, by polling BIST_STATUS or on ``irq_n`` with IRQ_ENABLE bit 4 set, then read FAIL.
+
+A start while the circuit is not in reset or another test runs sets REFUSED and does nothing else. Each test is a March C-
+over all 1,024 words, with an all-zeros background and then a checkerboard, and takes about 21,000 core cycles (0.2 ms at
+104 MHz), so all twelve take about 2.4 ms. The circuit stays in reset while its memory is under test, whatever
+CIRCUIT_RESET says, and starts again from its first matrix once the test has ended and CIRCUIT_RESET[n] is 0.
+
+The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-3 (its gatesim check). That
+simulation has no cell delays. ``make bist-netlist`` runs BIST alone on release-3's routed netlist, over the chip's pins,
+one memory at a time with its circuit in reset: all twelve pass, each in 20,479 core cycles, with 0.1 ns on every
+flip-flop and no other delay. ``make bist-netlist-bad`` holds one read-data bit of memory 7 and sees that memory fail.
+
+Board loads and port timing
+---------------------------
+
+Every port is timed against its clock at the pin, with the board's share of the cycle as input and output delay. Inputs
+are driven by a ``sg13g2_buf_4``. Each output drives the board load below in addition to the pad's own 0.24 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Load
+   * - func
+     - ``utp_*``
+     - ``utp_clk``
+     - 19.7 / 2.0 ns
+     - 19.7 / 0 ns
+     - 9.5 pF
+   * - func
+     - ``trib_*``
+     - ``trib_clk``
+     - 11.6 / 0 ns
+     - 11.6 / 0 ns
+     - 5 pF
+   * - func
+     - ``spi_*``, ``irq_n`` and the static pins
+     - ``core_clk``
+     - 4.8 / 0 ns
+     - 4.8 / 0 ns
+     - 3 pF
+   * - shift
+     - every port
+     - clock of the chain or logic behind it
+     - 20 / 0 ns
+     - 20 / 0 ns
+     - 9.5 pF
+
+The UTOPIA budget is 65% of the cycle for a shared multi-PHY backplane, and the tributary budget 45%, since the mapper
+sits beside the chip. ``rst_n``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` reach the logic only through synchronizers.
+Their paths are bounded to one core period, and hold is not checked on them. SPI runs in mode 0 at up to 10 MHz.
+
+On release-3 every UTOPIA, tributary and SPI budget is met at every corner, with 9.5 pF on the UTOPIA outputs. Every
+output has at least +0.06 ns at the slow corner (``irq_n`` is the worst).
+
+Power, IR drop and supply current
+---------------------------------
+
+Power is taken over the workload's decode burst, with four DS3 circuits both ways and cell loss forcing erasure decoding on
+every matrix, at the typical corner (1.2 V). Each memory is counted at its simulated power plus 12 mW, its power when
+written every cycle, because the simulated figure is far below that. Figures that rest on this budget are estimates.
+
+The IR drop is solved statically, with each core rail fed at five ideal points where the core ring's TopMetal2 straps
+meet the pad ring beside the rail's pads. The drop in the package, the bond wires and the pad cells adds to the figures
+below. The pads' own current is left out, and ``IOVDD`` and ``IOVSS`` are not analysed. The specification's limit is 2%
+of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at the workload's peak.
+
+.. list-table:: Power and static drop
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power, sign-off's power check
+     - 247.6 mW
+     - release-3
+   * - Logic cells, memories (estimate), pad ring
+     - 79.5, 145.0 and 23.1 mW
+     - release-3
+   * - Core rail power at 1.25 x peak
+     - 280.6 mW
+     - release-3
+   * - Drop at the workload's peak, sign-off (limit 1.6%)
+     - ``VDD`` 1.22%, ``VSS`` 1.02%
+     - release-3
+   * - Drop at 1.25 x peak, sign-off's solve scaled (limit 2%)
+     - ``VDD`` 1.53% (18.4 mV), ``VSS`` 1.28% (15.3 mV)
+     - release-3
+
+Every core supply wire and via must stay within 60% of the technology LEF's DC limit at 1.25 times the peak. The
+per-segment currents come from sign-off's solve, which takes its layer resistance from the technology LEF. The project's
+earlier solve on release-2 took it from the database, with a tenth of the via resistance, and put the current in other
+places, so its figures are given beside release-3's.
+
+.. list-table:: Worst supply segment as a share of the derated limit, at 1.25 x peak
+   :header-rows: 1
+
+   * - Layer
+     - Derated limit
+     - release-2, project's solve
+     - release-3, sign-off's solve
+   * - Metal1
+     - 0.6 mA/um
+     - 55.2%
+     - 50.8%
+   * - Via1 to Via4
+     - 0.24 mA a cut
+     - 30.4%
+     - 27.9%
+   * - Metal5
+     - 1.2 mA/um
+     - 61.3% (E)
+     - 36.0% (E)
+   * - TopVia1
+     - 0.84 mA a cut
+     - 54.6% (E)
+     - 18.2% (E)
+   * - TopMetal1
+     - 9 mA/um
+     - not reported
+     - 20.9%
+   * - TopVia2
+     - 6 mA a cut
+     - not reported
+     - 21.8%
+   * - TopMetal2
+     - 9.6 mA/um
+     - not reported
+     - 56.1%
+
+(E) marks figures over the memories, which rest directly on the 12 mW budget. On wire-rc-1 the most loaded pad entry is
+that of ``u_pad_vdd_4`` (west 10), with 44.9 mA at 1.25 times the peak in its 8.33 um TopMetal2 strap.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into one folder, with a manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ces_chip.gds``
+     - layout with seal ring and fill
+   * - ``ces_chip.lef``
+     - abstract, with the 16 supply pins on their bond pads
+   * - ``ces_chip.v``, ``ces_chip.pg.v``
+     - netlist, without and with supply connections
+   * - ``ces_chip.nom.spef`` and one SPEF for each of the slow and fast corners
+     - parasitics from the flow's extraction, with the capacitance scaled by 1.12 (slow) and 0.88 (fast)
+   * - ``ces_chip_<corner>.lib``
+     - timing model for each of the three corners
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of both modes
+   * - ``pins.rst``
+     - the Pin list
+
+Not signed off
+--------------
+
+The items below stay open on release-3. Each stands in ``signoff/pending`` or in the README with its figure.
+
+- Setup at ``core_clk`` misses by up to 1.41 ns at the slow corner (52 of 14,515 endpoints, 25.0 ns in all), on the long
+  links between the outer circuits' macro rows and the middle channel. The typical and fast corners pass. The chip does
+  not yet reach 104 MHz at the slow corner.
+- Hold misses at the fast corner by up to 0.076 ns on six functional endpoints (a tributary frame register) and by up to
+  0.056 ns on four scan-in chain heads in ``shift``.
+- Electrical limits: 136 slew and 70 capacitance pins over at the slow corner, 3 and 33 at the typical and 0 and 12 at the
+  fast. The memory BIST inputs and the UTOPIA pads are within their limits.
+- Clock pin slew: 9 of 11,860 register clock pins are slower than 150 ps at the typical corner (worst 680 ps).
+- DRC is run with the kit's main and density rules only. The extra rule set is left out, and 1,061 Pad.fR markers inside
+  the kit's I/O cells are noted and not counted.
+- The IR and current figures carry the 12 mW memory budget. ``IOVDD``, ``IOVSS`` and the pads' own current are not
+  analysed.
+- Memory BIST has been simulated on the final netlist of release-3 with 0.1 ns on every flip-flop and no other delays.
+- The Reed-Solomon field and generator polynomials are those that the specification gives for ITU-T I.363.1. They have not
+  been checked against the recommendation itself, and a far end built to the recommendation decodes correctly only if they
+  agree.
