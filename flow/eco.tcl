@@ -233,7 +233,11 @@ orfs_write_db $eco_database
 # Extracted only once the database is written, since extraction reorders the
 # wires. The repaired database replaces the routed one only if it is no worse
 # in worst setup, setup TNS, worst hold and the count of slew, capacitance
-# and fanout misses, over both corners.
+# and fanout misses, over both corners. A slack that is still met after the
+# ECO (zero or more) counts as no worse, since sign-off judges it met either
+# way: on release-3 the guard refused a hold repair (-0.076 to +0.016 ns) for
+# 1 ps of setup that was missed before and after, and a met setup slack
+# that gave up a picosecond to a hold buffer would have been refused too.
 source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 set spef $::env(OBJECTS_DIR)/6_eco_after.spef
@@ -244,7 +248,8 @@ if { [catch {
   lassign [eco_misses after] after_setup after_tns after_hold after_misses
   set worse {}
   foreach figure {setup tns hold} {
-    if { [set after_$figure] < [set before_$figure] - 0.0005 } {
+    if { [set after_$figure] < [set before_$figure] - 0.0005
+         && ($figure eq "tns" || [set after_$figure] < 0) } {
       lappend worse $figure
     }
   }

@@ -443,44 +443,37 @@ module ces_core #(
     assign play_rdata = play_rvalid_bank[1] ? macro_rdata[3*n+2] : macro_rdata[3*n+1];
 
     // DECODER LINK
-    // Circuits 0 and 3 sit at the north and south edges, far from the
-    // decoder, so their requests and responses pass a register stage.
+    // Every circuit's requests and responses pass a register stage. Circuits
+    // 0 and 3 sit at the north and south edges, far from the decoder. For
+    // circuits 1 and 2 the stage keeps the memory port's arbitration out of
+    // the decoder's request register: without it, the port's ready, which
+    // depends on the reassembly's write valid, reached the decoder in the same
+    // cycle (the worst setup path of the routed chip). The decoder has many
+    // times the throughput it needs, so the extra cycles cost nothing that
+    // matters.
     for (genvar b = 0; b < 2; b++) begin : g_bank
       logic decoder_valid;
+      logic [82:0] link_data;
 
       assign decoder_valid = mem_valid[b] && (mem_circuit == 2'(n));
 
-      if ((n == 0) || (n == 3)) begin : g_link
-        logic [82:0] link_data;
+      mem_link #(.WIDTH(83)) u_link (
+        .clk               (core_clk),
+        .rst_n             (core_rst_n),
+        .up_valid          (decoder_valid),
+        .up_ready          (decoder_ready[b][n]),
+        .up_data           ({mem_write[b], mem_addr[b*10 +: 10], mem_wdata[b*64 +: 64], mem_lanes[b*8 +: 8]}),
+        .down_valid        (port_valid[b]),
+        .down_ready        (port_ready[b]),
+        .down_data         (link_data),
+        .response_valid_in (port_rvalid[b]),
+        .response_data_in  (port_rdata[b]),
+        .response_valid    (decoder_rvalid[b][n]),
+        .response_data     (decoder_rdata[b][n]),
+        .empty             (link_empty[b])
+      );
 
-        mem_link #(.WIDTH(83)) u_link (
-          .clk               (core_clk),
-          .rst_n             (core_rst_n),
-          .up_valid          (decoder_valid),
-          .up_ready          (decoder_ready[b][n]),
-          .up_data           ({mem_write[b], mem_addr[b*10 +: 10], mem_wdata[b*64 +: 64], mem_lanes[b*8 +: 8]}),
-          .down_valid        (port_valid[b]),
-          .down_ready        (port_ready[b]),
-          .down_data         (link_data),
-          .response_valid_in (port_rvalid[b]),
-          .response_data_in  (port_rdata[b]),
-          .response_valid    (decoder_rvalid[b][n]),
-          .response_data     (decoder_rdata[b][n]),
-          .empty             (link_empty[b])
-        );
-
-        assign {port_write[b], port_addr[b], port_wdata[b], port_lanes[b]} = link_data;
-      end else begin : g_direct
-        assign port_valid[b] = decoder_valid;
-        assign decoder_ready[b][n] = port_ready[b];
-        assign port_write[b] = mem_write[b];
-        assign port_addr[b] = mem_addr[b*10 +: 10];
-        assign port_wdata[b] = mem_wdata[b*64 +: 64];
-        assign port_lanes[b] = mem_lanes[b*8 +: 8];
-        assign decoder_rvalid[b][n] = port_rvalid[b];
-        assign decoder_rdata[b][n] = port_rdata[b];
-        assign link_empty[b] = 1'b1;
-      end
+      assign {port_write[b], port_addr[b], port_wdata[b], port_lanes[b]} = link_data;
     end
 
     assign port_rdata[0] = macro_rdata[3*n+1];
