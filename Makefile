@@ -145,11 +145,15 @@ $(FLOW_GDS): $(FLOW_MERGED) flow/chip_fill.py
 
 # SIGN-OFF (outside CI, hours)
 # A clean checkout is built to GDS, then judged. Both parts run, and the
-# target fails if either does.
+# target fails if either does. After a change that moves the recorded
+# figures (size, area, wire length, power, slack), RECORD=1 makes the run
+# write its figures to runs/signoff.csv in place of comparing them; the
+# record check is then N/A, and the file is committed with the run's record.
+RECORD ?= 0
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run signoff/ces_chip.toml --out build/signoff/full -j 8 || status=1; \
+	signoff run signoff/ces_chip.toml --out build/signoff/full -j 8 $(if $(filter 1,$(RECORD)),--record) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

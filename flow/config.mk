@@ -87,6 +87,9 @@ export UNIT_FENCE_SHARE ?= 0.6
 ifeq ($(UNIT_FENCES),1)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/unit_fences.tcl
 endif
+# The global placement hook first moves each SRAM read register beside its
+# macro's A_DOUT pin (flow/read_register_place.tcl), then stitches the scan
+# chains by location.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Setup is repaired on the placed netlist so that placed timing can be judged
 # before the clock tree. CI places without it (PLACE_REPAIR_TIMING=0).

@@ -56,6 +56,9 @@ detailed_placement
 if { $::env(PLACE_REPAIR_TIMING) } {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100 -max_passes 5
+  # Chains of rebuffer cells left by the repair (flow/rebuffer_chains.tcl)
+  source [file join [file dirname [info script]] rebuffer_chains.tcl]
+  ces_remove_rebuffer_chains
   detailed_placement
   check_placement
   estimate_parasitics -placement
