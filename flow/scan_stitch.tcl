@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] unit_fences_remove.tcl]
-source [file join [file dirname [info script]] read_register_place.tcl]
+if { [info exists ::env(READ_REGISTER_PLACE)] && $::env(READ_REGISTER_PLACE) } {
+  source [file join [file dirname [info script]] read_register_place.tcl]
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # Core-side net of the I/O cell on a chip port (the bond pad has no such pin)
