@@ -149,13 +149,20 @@ $(FLOW_GDS): $(FLOW_MERGED) flow/chip_fill.py
 # figures (size, area, wire length, power, slack), RECORD=1 makes the run
 # write its figures to runs/signoff.csv in place of comparing them; the
 # record check is then N/A, and the file is committed with the run's record.
+# SIGNOFF_CORES sets the sign-off run's cores (memory allows one run at a
+# time). make release-bars runs sign-off again with --release, into its own
+# folder: nothing may then be open.
 RECORD ?= 0
-.PHONY: signoff
+SIGNOFF_CORES ?= 8
+.PHONY: signoff release-bars
 signoff: gds
 	status=0; \
-	signoff run signoff/ces_chip.toml --out build/signoff/full -j 8 $(if $(filter 1,$(RECORD)),--record) || status=1; \
+	signoff run signoff/ces_chip.toml --out build/signoff/full -j $(SIGNOFF_CORES) $(if $(filter 1,$(RECORD)),--record) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+release-bars:
+	signoff run signoff/ces_chip.toml --release --out build/signoff/release -j $(SIGNOFF_CORES)
 
 # Own checks, kept in their own files
 -include $(wildcard mk/*.mk)
