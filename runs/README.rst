@@ -341,3 +341,23 @@ check compares later runs with it.
      - 0 counted (1,061 Pad.fR noted; extra rules not run); LVS passes
      - 1.52
      - release.rst
+   * - base
+     - 51b2159 (release-3's design), rebuilt on this machine
+     - placed repair
+     - -0.87
+     - -3.05
+     -
+     -
+     -
+     -
+     - link_stage.rst
+   * - c1
+     - 0870db0 (link on every circuit) with the read-register move
+     - global route, stopped in its hold repair
+     - -0.92 placed (-0.64 core clock); -1.41 tree, -0.94 with rebuffer chains removed; -1.27 global route
+     - -10.3 placed; -15.1 tree; -13.9 global route (end points)
+     - +0.04 after the tree; -2.08 at global route (952 endpoints)
+     - 0 after 15 extra iterations
+     -
+     -
+     - link_stage.rst
