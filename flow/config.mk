@@ -90,12 +90,12 @@ endif
 # With READ_REGISTER_PLACE = 1 the global placement hook first moves each
 # SRAM read register beside its macro's A_DOUT pin
 # (flow/read_register_place.tcl); it then stitches the scan chains by
-# location. The move is off: on trial c1 it took the read registers out of
-# the worst placed paths, but global route then needed 15 extra iterations to
-# clear overflow along the crowded macro pin edges, and hold at global route
-# fell to -2.08 ns (a tributary input register, whose clock tree runs along
-# circuit 3's pin edge) over 952 endpoints, against +0.04 ns after the tree.
-export READ_REGISTER_PLACE ?= 0
+# location. The move is on. Trial c1 (with it) and run release-4 (without it,
+# the same RTL) compare at global route: 15 against 29 extra iterations to
+# clear overflow, setup after repair -1.27 ns on 24 endpoints against
+# -1.32 ns on 479, and hold before repair -2.08 ns on 952 endpoints against
+# -2.04 ns on 2,133 (runs/link_stage.rst). Release-4 was built without it.
+export READ_REGISTER_PLACE ?= 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Setup is repaired on the placed netlist so that placed timing can be judged
 # before the clock tree. CI places without it (PLACE_REPAIR_TIMING=0).

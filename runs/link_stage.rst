@@ -77,8 +77,68 @@ ended with no overflow (19.15% of the resources). The repair then reached:
   mended about 40 endpoints in 20 minutes (worst -1.32 ns), and the run was stopped.
 
 The tributary port lies in the south channel along circuit 3's macro pin edge, where the move had put 192 read
-registers in two rows beside the BIST buffers and antenna diodes. The overflow iterations and the slower tree are read
-as the cost of that crowding; no run separated the two causes.
+registers in two rows beside the BIST buffers and antenna diodes. The overflow iterations and the slower tree were read
+at first as the cost of that crowding, and the move was switched off for release-4 (5aec030). Release-4 then refuted
+that reading (below).
+
+Release-4, without the move
+---------------------------
+
+Release-4 is ``make gds FLOW_CORES=8`` in a fresh clone (``/work/release4``): synthesis and floorplan of 4c3e247, global
+placement on of 5aec030 (the same RTL as c1, the move off, rebuffer chains removed). It was meant as release 1.0 and
+was stopped in the hold repair of global route, because the rest of the flow and sign-off could no longer end within
+the session. Figures at the slow corner for setup, the fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - c1 (move on)
+     - release-4 (move off)
+   * - Placed repair, worst / TNS (ns)
+     - -0.92 / -10.31
+     - -1.24 / -13.79 (``u_reasm.slot_word[14]``, then the circuit 3 counter at -0.43)
+   * - Tree and repair, setup / hold (ns)
+     - -1.41 / +0.04 (no chain removal yet)
+     - -0.91 / -0.51 (hold repair stopped with RSZ-0064 on ``u_utp_tx.g_slot[0].data_q[3]`` before the 66 chain
+       cells were removed)
+   * - Global route: extra iterations to clear overflow
+     - 15
+     - 29 (``Total 5805825 1108245 19.09% 0 / 0 / 0`` at the end)
+   * - Global route: setup at the start of repair
+     - -3.06 ns, 407 endpoints (circuit 0's playout)
+     - -4.27 ns, 1,042 endpoints (circuit 0's receive memory read data)
+   * - Global route: setup after repair
+     - -1.265 ns, 24 endpoints, end-point TNS -13.9 ns
+     - -1.318 ns, 479 endpoints, end-point TNS -246.6 ns
+   * - Global route: hold before its repair
+     - -2.076 ns, 952 endpoints
+     - -2.035 ns, 2,133 endpoints, TNS -1,116.7 ns (``gen_circuit[1].u_rx_mem_b`` ``A_DIN[45]``)
+   * - Hold repair at global route
+     - about 40 endpoints in 20 minutes, stopped
+     - -1.047 ns, TNS -596.3 ns after 14 minutes (iteration 540), stopped
+
+So the move did not cause the overflow iterations or the hold at global route: without it both were worse, and setup
+was worse on twenty times the endpoints.
+
+Cause of the hold at global route
+---------------------------------
+
+A timing session of our own on release-4's tree database (``4_cts.odb``) read hold with placement estimates, ran the
+global router with the flow's 0.3 adjustment, and read it again with global-route parasitics. Worst hold at the fast
+corner went from -0.51 to -1.47 ns. On the worst core-clock paths, single leaf buffers of the register tree took
+``2.056 3.668 ^ clkbuf_leaf_1640_core_clk_trunk_regs/X`` and ``1.909 3.652 ^ clkbuf_leaf_840_core_clk_trunk_regs/X``
+(delay, then arrival, in ns), where the other stages of the same trees took 0.05 to 0.6 ns. A scan path between two
+neighbouring link registers of circuit 3 (``skid_data[48]`` to ``skid_data[46]``) missed by 1.282 ns for that reason
+alone. The clock leaf nets are therefore routed far longer by the global router than the tree was built for, most
+likely by the rerouting that clears overflow. Release-3, whose RTL had links only on circuits 0 and 3, ended the repair
+of global route with hold at -0.033 ns after 20 hold buffers; its hold before that repair was not recorded. The links of
+circuits 1 and 2 add about 920 registers and their wiring to the middle channel, where most of the logic lies; where the
+overflow lay was not read from the congestion report.
+
+Next steps, none of them run: route the clock nets ahead of the signal nets or keep them off the overflow repair; make
+the links of circuits 1 and 2 lighter (their memory ports lie beside the decoder, so only the ready needs a register,
+not the 64-bit write data); keep the read-register move on, as HEAD now does.
 
 Decisions
 ---------
@@ -91,5 +151,6 @@ Decisions
   release 1.0 had already been synthesized without it, so it was not committed. It is the next step for the counter
   paths.
 - Flow: rebuffer chains are removed after the placed and tree repairs.
-- Flow: the read-register move stays in the flow, switched off (``READ_REGISTER_PLACE = 0``). A move that spreads the
-  registers over more rows, away from the pin edge, was not tried.
+- Flow: the read-register move was switched off for release-4 on the crowding reading above, which release-4 refuted;
+  it is on again from the commit after release-4 (``READ_REGISTER_PLACE = 1``). A move that spreads the registers over
+  more rows, away from the pin edge, was not tried.
