@@ -328,9 +328,10 @@ north and 484 um south, and 3,005 - 2,473 = 532 um of width for the margins, 120
 - ``utp_tx_port`` sits in the east margin, and the west margin carries routing and the core-clock port registers.
 
 Every circuit reaches the decoder over a registered link (circuits 0 and 3 through the margins and column gaps). No macro
-is rotated. Circuits 1 and 2 had no link until release 1.0: their memory ports answered the decoder's request register
-within the cycle, and that path, from the reassembly's write valid through the port's arbitration, was the worst setup
-path of release-3.
+is rotated. Circuits 1 and 2 had no link up to release-3, whose figures this page quotes: their memory ports answered the
+decoder's request register within the cycle, and that path, from the reassembly's write valid through the port's
+arbitration, was release-3's worst setup path. The links of circuits 1 and 2 (RTL of 0870db0) have been built to global
+route only (runs/link_stage.rst).
 
 The placed design departs from this in one respect. Most of circuit 0's and circuit 3's logic, and part of ``trib_port``,
 is placed in the middle channel beside the decoder and the register file, while the north and south channels are lightly

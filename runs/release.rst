@@ -390,3 +390,38 @@ After the run, from its database (``6_final.odb``) and outside ``make signoff``:
 
 Whole run: 16:40 to 17:40 (stopped in global route), then 17:46 to 20:51, so about 4 h 5 min of flow, sign-off and
 checks in all.
+
+Release-4 (stopped at global route)
+===================================
+
+Release-4 was meant as release 1.0: ``make gds FLOW_CORES=8`` in a fresh clone beside the main checkout
+(``/work/release4``), then the sign-off run with ``--record``, the own checks and ``make handoff``. Synthesis and
+floorplan ran at 4c3e247 (the RTL of 0870db0, links on every circuit). Global placement was started at 4c3e247 and
+restarted at 5aec030, which switched the read-register move off; from there on the flow is 5aec030's. The run was
+stopped twice more by hand: once at the start of global route to read the tree's hold (resumed from the same tree
+database a minute later, nothing rebuilt), and finally in the hold repair of global route, 1 h 56 min after global
+placement began, because detailed route, the ECO, the GDS and sign-off (about 2 h 10 min more) could no longer end
+within the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+   * - Global placement to the placed repair
+     - 24 min
+     - ``worst slack max -1.24``, ``tns max -13.79`` (``u_reasm.slot_word[14]``); one rebuffer chain of 4 cells removed
+   * - Clock trees and repair
+     - 18 min (the hold repair alone 970 s)
+     - 4 split buffers on the read clocks; ``worst slack max -0.91``, ``worst slack min -0.51``, ``tns max -15.53``; the
+       hold repair stopped with RSZ-0064 at -0.500 ns on ``u_utp_tx.g_slot[0].data_q[3]``; 66 rebuffer chain cells
+       removed
+   * - Global route and repair, stopped
+     - 64 min
+     - 29 extra iterations to clear overflow (19.09% of the resources used, no overflow at the end); setup repair from
+       -4.267 ns on 1,042 endpoints to -1.318 ns on 479 (end-point TNS -246.6 ns); hold 2,133 endpoints at -2.035 ns, at
+       -1.047 ns when stopped
+
+runs/link_stage.rst compares these figures with trial c1 and gives the cause of the hold misses at global route. No
+database of release-4 beyond the tree was written, and nothing of it was judged by sign-off.

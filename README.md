@@ -34,11 +34,28 @@ the hold misses (+0.016 ns) but lost 1 ps of setup, so its guard kept the routed
 database's.
 
 The hand-off views of release-3 build with `make handoff` (runs/release.rst lists them). Release 1.0 is not named: the
-chip is not signed off, and `signoff run --release` has not been run.
+chip is not signed off, no release run of the current RTL has reached sign-off, and `signoff run --release` has not been
+run.
 
-The RTL is frozen at bac7b2e. The remaining setup misses are long links between the outer circuits' macro rows and the
-middle channel; fencing the circuits beside their macros made the decoder's paths worse (runs/place_fences.rst), and a
-register stage in those links is the next step, which would be an RTL change with the placed repair as its reason.
+**The figures in this README and in doc/ are release-3's, whose RTL is bac7b2e. The RTL at HEAD differs from it** (0870db0):
+every circuit's decoder requests and responses now pass a link register (`mem_link`), not only those of circuits 0 and 3,
+because release-3's worst setup path ran from the reassembly's bank valid flag through circuit 1's or 2's memory port
+arbitration into the decoder's request register within one cycle. The bench (16 of 16), coverage and mutants pass on it
+(the same three survivors as before), and the synthesized netlist has 131,803 cells (size passes). That RTL was built
+to global route twice and never routed (runs/link_stage.rst):
+
+- Trial c1, with the SRAM read registers moved beside their macros (`flow/read_register_place.tcl`): setup after the
+  repair at global route -1.27 ns on 24 endpoints (release-3: -1.75 ns at the same stage), but hold before that repair
+  -2.08 ns on 952 endpoints.
+- Run release-4, a fresh clone meant as release 1.0, with the move off: setup -1.32 ns on 479 endpoints, hold -2.04 ns on
+  2,133 endpoints. Its hold repair at global route had reached -1.05 ns after 14 minutes, and the run was stopped there,
+  since the flow and sign-off could no longer end within the session. A timing session on its tree database found single
+  clock leaf buffers at 1.9 to 2.1 ns with global-route parasitics: the global router routes some clock leaf nets far
+  longer than the tree was built for.
+
+HEAD keeps the move on (`READ_REGISTER_PLACE = 1`), and removes chains of four or more `rebuffer*` cells after the placed
+and tree repairs (on c1's tree database: -1.41 to -0.94 ns). The ECO's guard now counts a setup or hold slack that stays
+at zero or more as no worse. `make signoff RECORD=1` records the figures of a run whose design change moves them.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -72,9 +89,23 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - Setup at the core clock misses by up to 1.41 ns on release-3 (52 endpoints, 25.0 ns in all): the reassembly's bank
   flags into the decoder's request registers and the receive memories' read data of the outer circuits, long links between
   the macro rows and the middle channel. Unit fences held circuits 0 and 3 beside their macros but made the placed repair
-  end at -5.0 ns (runs/place_fences.rst); a register stage in the links is the next attempt.
-- Hold: six functional endpoints (-0.076 ns) and four shift chain heads (-0.056 ns) miss at the fast corner. The ECO
-  mended them, but its guard refuses any result that is worse in setup, and setup was 1 ps worse (runs/release.rst).
+  end at -5.0 ns (runs/place_fences.rst). The register stage in the links is in the RTL at HEAD, but has not been routed.
+- The RTL at HEAD misses hold by about 2 ns on 950 to 2,100 endpoints at global route, from clock leaf nets that the global
+  router draws far longer than the tree's estimate (runs/link_stage.rst). Routing the clock nets ahead of the others, or
+  lighter links for circuits 1 and 2 (only their ready needs a register), are the next attempts; neither has been run.
+- Circuit 3's `add_dropped` counter in the register file misses by about 0.4 to 0.55 ns in the placed and tree
+  estimates of the HEAD RTL: its event crosses the die from circuit 3's reset synchronizer and then a 16-bit ripple
+  increment. A register on each counter event passed the bench, coverage and mutants in a working tree but is not
+  committed. The reassembly's slot word register (`u_reasm.slot_word`, -1.24 ns placed on release-4) is a wide
+  multiplexer read in the UTOPIA receive port behind a decoded address.
+- Hold: six functional endpoints (-0.076 ns) and four shift chain heads (-0.056 ns) miss at the fast corner on
+  release-3. The ECO mended them, but its guard refused the result, since setup, missed before and after, was 1 ps worse
+  (runs/release.rst). The guard at HEAD counts a slack that stays at zero or more as no worse; a result that loses
+  setup already missed is still refused, so the same case would be refused again.
+- Release 1.0 is not named and `signoff run --release` (`make release-bars`) has not been run: release-4, meant as
+  release 1.0, was stopped at global route (above). runs/signoff.csv holds release-2's and release-3's figures; a full
+  run of HEAD moves the synthesized cell count by 5.4% (131,803 against 125,017), so its record check needs
+  `make signoff RECORD=1`.
 - The ECO's slew and setup repairs lost 1.1 ns of setup on trial eco-4, because new buffers are sized without their wires,
   so the ECO repairs hold only.
 - Electrical: 136 slew and 70 capacitance pins over at the slow corner (worst a gate input at 4.70 ns against 2.51 ns, and
@@ -143,6 +174,7 @@ Other targets:
 | `make synth-count` | first-synthesis size at decoder widths 4, 8 and 16 |
 | `make place`, `make cts`, `make route`, `make gds` | the flow's stages; `gds` ends with the seal ring and fill, after the ECO and its gate |
 | `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI, about 3.5 hours) |
+| `make signoff RECORD=1`, `make release-bars` | the same, writing runs/signoff.csv in place of comparing it (after a change that moves the recorded figures); sign-off with `--release` into build/signoff/release |
 | `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run, and each of them on its bad input |
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
 | `make handoff` | the hand-off views of the final database into build/handoff, with a manifest |
