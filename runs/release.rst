@@ -410,15 +410,15 @@ within the session.
      - Time (8 threads)
      - Result
    * - Global placement to the placed repair
-     - 24 min
+     - 25 min
      - ``worst slack max -1.24``, ``tns max -13.79`` (``u_reasm.slot_word[14]``); one rebuffer chain of 4 cells removed
    * - Clock trees and repair
-     - 18 min (the hold repair alone 970 s)
+     - 21 min (the hold repair alone 970 s)
      - 4 split buffers on the read clocks; ``worst slack max -0.91``, ``worst slack min -0.51``, ``tns max -15.53``; the
        hold repair stopped with RSZ-0064 at -0.500 ns on ``u_utp_tx.g_slot[0].data_q[3]``; 66 rebuffer chain cells
        removed
    * - Global route and repair, stopped
-     - 64 min
+     - 65 min
      - 29 extra iterations to clear overflow (19.09% of the resources used, no overflow at the end); setup repair from
        -4.267 ns on 1,042 endpoints to -1.318 ns on 479 (end-point TNS -246.6 ns); hold 2,133 endpoints at -2.035 ns, at
        -1.047 ns when stopped
