@@ -7,8 +7,11 @@ holds the twelve memories and the logic of four DS3/E3 circuits. The behaviour a
 interface specification, and the bond pad of every port is listed, with its coordinates, in the Pin list.
 
 The chip is not signed off (see `Not signed off`_). Figures that depend on the routed chip (slack, insertion delay,
-power, IR drop and current density) are from run release-3 unless a figure names another run. Ports, clocks, registers,
-pads and scan chains follow the frozen RTL and the floorplan script, and do not change with the layout.
+power, IR drop and current density) are from run release-3 (RTL of bac7b2e) unless a figure names another run. Ports,
+clocks, registers, pads and scan chains follow the RTL and the floorplan script, and do not change with the layout. The
+RTL at HEAD adds a link register stage between the decoder and the memories of circuits 1 and 2; it changes no port,
+register or pad, adds about 920 flip-flops to the core-clock scan chains (their lengths below are release-3's), and has not
+been routed.
 
 Pad ring
 --------
