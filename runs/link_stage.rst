@@ -130,14 +130,22 @@ corner went from -0.51 to -1.47 ns. On the worst core-clock paths, single leaf b
 ``2.056 3.668 ^ clkbuf_leaf_1640_core_clk_trunk_regs/X`` and ``1.909 3.652 ^ clkbuf_leaf_840_core_clk_trunk_regs/X``
 (delay, then arrival, in ns), where the other stages of the same trees took 0.05 to 0.6 ns. A scan path between two
 neighbouring link registers of circuit 3 (``skid_data[48]`` to ``skid_data[46]``) missed by 1.282 ns for that reason
-alone. The clock leaf nets are therefore routed far longer by the global router than the tree was built for, most
-likely by the rerouting that clears overflow. Release-3, whose RTL had links only on circuits 0 and 3, ended the repair
+alone. The two leaf nets are small: 5 and 6 pins within boxes of 13 x 26 um and 18 x 35 um, at (1840, 809) and
+(1930, 2918) um, that is just below circuit 3's macro row and just above circuit 0's, beside the rows' pin edges. A delay
+of 2 ns on such a net means a route far longer than its box: the global router detours them through the crowded pin
+edges (every memory has about 350 signal pins on that edge, with a diode and, for each BIST input, a buffer beside them).
+
+A second session on the same tree database routed the clock nets on Metal4 and Metal5 only (``set_routing_layers
+-clock Metal4-Metal5``), the signal nets as before. ``clkbuf_leaf_1640`` then took 1.106 ns, and the scan path above
+-0.206 ns against -1.282 ns; but worst hold stayed at -1.52 ns (``tns min -266.25``), now on neighbouring link
+registers of circuit 3 behind other leaves of about 1 ns. So the layers move the detours but do not remove them. Release-3, whose RTL had links only on circuits 0 and 3, ended the repair
 of global route with hold at -0.033 ns after 20 hold buffers; its hold before that repair was not recorded. The links of
 circuits 1 and 2 add about 920 registers and their wiring to the middle channel, where most of the logic lies; where the
 overflow lay was not read from the congestion report.
 
-Next steps, none of them run: route the clock nets ahead of the signal nets or keep them off the overflow repair; make
-the links of circuits 1 and 2 lighter (their memory ports lie beside the decoder, so only the ready needs a register,
+Next steps, none of them run: read the global router's congestion map along the pin edges and keep cells and detours
+off them (a wider halo on the pin side, soft placement blockages, or the diodes and BIST buffers set back by a row or
+two); route the clock nets ahead of the signal nets; make the links of circuits 1 and 2 lighter (their memory ports lie beside the decoder, so only the ready needs a register,
 not the 64-bit write data); keep the read-register move on, as HEAD now does.
 
 Decisions
