@@ -8,67 +8,47 @@ every memory at its simulated power plus the 12 mW budget of ``power.macro_mw``.
 for the hand-off now come from that one solve. We scale its currents and drops by 1.25, the margin on the workload's
 peak, and judge every core supply wire and via against 60% of the technology LEF's ``DCCURRENTDENSITY``.
 
-The check and the report were first written and run on trial wire-rc-1 (``build/flow_dev12``, ``6_1_fill.odb``), and the
-sections below give those figures. Release-3 comes after them, in its own section, and the two maps are release-3's.
+The hand-off figures are release-3's (the first section below, with both maps). The check and the report were first
+written and run on trial wire-rc-1 (``build/flow_dev12``, ``6_1_fill.odb``); the later sections give that run, whose
+figures differ from release-3's by at most 0.1 points, and the format of sign-off's files.
 
-Run
----
+Release-3: hand-off figures
+---------------------------
 
-Sign-off ran the grid and IR checks alone on the trial's filled database (9 minutes, 4 threads)::
+``make signoff`` on release-3 ran ``checks-current`` on its own sign-off run (``CURRENT DENSITY PASS``), and
+``scripts/supply_report.py`` was run on the same folder afterwards. The solve carries 224.5 mW (280.6 mW at 1.25 x), of
+which 145.0 mW is the memories' budget (E). At 1.25 x peak, from the report's ``supply.txt`` (per rail: worst drop in mV
+and in % of 1.2 V, mean drop in mV, and the worst pin; per layer: the LEF's limit, the segments judged, the worst share of
+the derated limit on ``VDD`` and on ``VSS``, and the worst segment)::
 
-    signoff run signoff/ces_chip.toml --only grid,ir -D results=build/flow_dev12/results/ihp-sg13g2/ces_chip/base \
-      -D stage=6_1_fill --out build/signoff/h3_ir -j 4
+    VDD       18.4   1.53     12.5  FILLER_219_3722/VDD (2148.0, 1186.9)
+    VSS       15.3   1.28      9.2  FILLER_218_3740/VSS (2156.6, 1183.1)
+    Metal1        0.6 mA/um     992604   50.8%   48.5%  VDD 0.134 mA, 0.44 um wide, (342.1, 1549.8), 602 um from u_pad_vdd_3
+    Via1         0.24 mA/cut     31496   27.9%   26.7%  VDD 0.134 mA, 2 cuts, (335.5, 1549.8), 601 um from u_pad_vdd_3
+    Metal5        1.2 mA/um      26524   36.0%   29.5%  VDD 0.865 mA, 2.00 um wide, (2948.9, 1500.7), over u_core.gen_circuit[2].u_rx_mem_b.u_sram.u_macro (E)
+    TopVia1      0.84 mA/cut     35144   18.2%   11.4%  VDD 1.682 mA, 11 cuts, (504.5, 2846.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
+    TopMetal1       9 mA/um      39900   20.9%   19.0%  VDD 22.613 mA, 12.00 um wide, (3389.2, 1383.5), 118 um from u_pad_vdd_1
+    TopVia2         6 mA/cut      8096   21.8%   14.6%  VDD 47.026 mA, 36 cuts, (289.0, 2592.5), 79 um from u_pad_vdd_4
+    TopMetal2     9.6 mA/um      44866   56.1%   34.9%  VDD 44.850 mA, 8.33 um wide, (289.6, 2592.5), 79 um from u_pad_vdd_4
 
-    PASS  grid         11 of 11 items passed, 103 s
-    PASS  ir           2 of 2 items passed, 513 s
-          note: static, with ideal supplies: VSS at the 5 points of power.sources; VDD at the 5 points of power.sources
-    drop/VDD: 1.1659 % (at most 1.6), 14 mV at clkbuf_leaf_5_core_clk_trunk (2144.88, 1186.41)
-    drop/VSS: 0.99558 % (at most 1.6), 11.9 mV at clkbuf_leaf_2_core_clk_trunk (2152.56, 2717.43)
+The worst memory via stacks are Via4 at 9.0% and TopVia1 at 18.2% over circuit 0's transmit memory (E); the worst pad
+entry is the TopMetal2 strap from ``u_pad_vdd_4`` at 56.1%, the highest share on the chip; the worst Metal5 strap is 36.0%
+over circuit 2's receive memory B (E); the TopMetal1 and TopMetal2 straps away from the entries reach 12.9% and 13.1%.
+Sign-off's own drop at the workload's peak is VDD 1.22% and VSS 1.02% (limit 1.6%). The figures differ from wire-rc-1's
+by at most 0.1 points, since the grid and the placement are the same.
 
-The check and the report were then run on its ``ir/`` folder::
+.. figure:: supply_vdd.png
 
-    make checks-current SIGNOFF_RUN=build/signoff/h3_ir CHECKS_DIR=build/supply_dev/checks \
-      FINAL_ODB=build/flow_dev12/results/ihp-sg13g2/ces_chip/base/6_1_fill.odb
-    python3 scripts/supply_report.py build/signoff/h3_ir --grid build/supply_dev/checks/current/grid.tsv \
-      --label wire-rc-1 --out build/supply_dev/report
+   Static drop of ``VDD`` at 1.25 x peak on release-3, drawn by ``scripts/supply_report.py``. The scale runs over the
+   rail's own range, 9 to 19 mV, with red kept for drops over 24 mV. Memories are drawn flat at their worst pin (E).
+   White frames are the memories and the ``VDD`` pads, squares the feed points, and the cross the worst drop.
 
-``checks-current`` passes. It takes wire widths and via cut counts from the database through
-``scripts/supply_grid.tcl``, and fails unless that database has the checksum that the run's ``report.json`` lists among
-its inputs. ``make bad-current`` shows it failing on a via over its limit, on a truncated line, on a CSV with no row and
-on a missing voltage file. ``supply.txt`` and the two maps below are the report's output.
+.. figure:: supply_vss.png
 
-Sign-off's files
-----------------
+   Static drop of ``VSS`` at 1.25 x peak on release-3, as above, 6 to 16 mV.
 
-Both files have a header line and are written by the solver (``analyze_power_grid``). Neither gives a wire width, a cut
-count or a segment kind.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Columns
-     - Rows on wire-rc-1
-   * - ``ir/NET.current.csv``
-     - Node0 Layer, Node0 X location, Node0 Y location, Node1 Layer, Node1 X location, Node1 Y location (um), Current (A,
-       signed; the check takes its magnitude)
-     - 740,938 (VDD), 725,378 (VSS)
-   * - ``ir/NET.voltage.csv``
-     - Instance (brackets escaped with a backslash), Terminal, Layer, X location, Y location (um), Voltage (V)
-     - 415,485 (VDD), 415,473 (VSS)
-
-A current row is one resistor of the solver's model. With both nodes on one layer it is a piece of wire, with nodes on
-adjacent layers a via of the cut layer between them. The two nodes of a via row can lie apart, because the solver merges
-nodes up to about 10 um apart, so a via row is given to the via array that holds one of its nodes, or else to the
-nearest one within 10 um. Rows also model the supply pins inside cells (Metal1), the memories' Metal4 pins and the pad
-ring cells' own rails (Metal2 to TopMetal2). These are not grid wires and are listed but not judged.
-
-A voltage row is one supply pin of an instance: 415,048 cell pins, the memories' ``VDD!`` and ``VDDARRAY!`` (or
-``VSS!``), the five bond pads and 408 pad ring cells. X is the middle of the instance and Y the rail that the pin sits
-on; a memory pin is one point of its abstract. The layer column reads Metal1 on every row, whatever the pin's layer.
-
-Power
------
+Power (wire-rc-1; release-3 solved 224.5 mW)
+---------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +73,34 @@ The memory budget is the typical-corner power of a macro writing every cycle, no
 puts it on the pins of the macro's abstract. Figures marked (E) below rest on it directly and are estimates. Every other
 figure carries it too, since the memories draw two thirds of the solved power.
 
-Results at 1.25 x peak
-----------------------
+Trial wire-rc-1: run
+--------------------
+
+Sign-off ran the grid and IR checks alone on the trial's filled database (9 minutes, 4 threads)::
+
+    signoff run signoff/ces_chip.toml --only grid,ir -D results=build/flow_dev12/results/ihp-sg13g2/ces_chip/base \
+      -D stage=6_1_fill --out build/signoff/h3_ir -j 4
+
+    PASS  grid         11 of 11 items passed, 103 s
+    PASS  ir           2 of 2 items passed, 513 s
+          note: static, with ideal supplies: VSS at the 5 points of power.sources; VDD at the 5 points of power.sources
+    drop/VDD: 1.1659 % (at most 1.6), 14 mV at clkbuf_leaf_5_core_clk_trunk (2144.88, 1186.41)
+    drop/VSS: 0.99558 % (at most 1.6), 11.9 mV at clkbuf_leaf_2_core_clk_trunk (2152.56, 2717.43)
+
+The check and the report were then run on its ``ir/`` folder::
+
+    make checks-current SIGNOFF_RUN=build/signoff/h3_ir CHECKS_DIR=build/supply_dev/checks \
+      FINAL_ODB=build/flow_dev12/results/ihp-sg13g2/ces_chip/base/6_1_fill.odb
+    python3 scripts/supply_report.py build/signoff/h3_ir --grid build/supply_dev/checks/current/grid.tsv \
+      --label wire-rc-1 --out build/supply_dev/report
+
+``checks-current`` passes. It takes wire widths and via cut counts from the database through
+``scripts/supply_grid.tcl``, and fails unless that database has the checksum that the run's ``report.json`` lists among
+its inputs. ``make bad-current`` shows it failing on a via over its limit, on a truncated line, on a CSV with no row and
+on a missing voltage file. ``supply.txt`` and the two maps below are the report's output.
+
+Results at 1.25 x peak on wire-rc-1
+-----------------------------------
 
 .. list-table:: Static drop (limit 2%, 24.0 mV)
    :header-rows: 1
@@ -173,38 +179,35 @@ Not judged, because the grid has no wire there: 59,369 (``VDD``) and 53,763 (``V
 0.115 mA; 7,296 and 8,160 pieces of the memories' Metal4 pins, up to 0.74 mA (E); and the pad ring cells' own rails, up to
 29.5 mA on TopMetal1 inside a pad cell.
 
-.. figure:: supply_vdd.png
+Sign-off's files
+----------------
 
-   Static drop of ``VDD`` at 1.25 x peak on release-3, drawn by ``scripts/supply_report.py``. The scale runs over the
-   rail's own range, 9 to 19 mV, with red kept for drops over 24 mV. Memories are drawn flat at their worst pin (E).
-   White frames are the memories and the ``VDD`` pads, squares the feed points, and the cross the worst drop.
+Both files have a header line and are written by the solver (``analyze_power_grid``). Neither gives a wire width, a cut
+count or a segment kind.
 
-.. figure:: supply_vss.png
+.. list-table::
+   :header-rows: 1
 
-   Static drop of ``VSS`` at 1.25 x peak on release-3, as above, 6 to 16 mV.
+   * - File
+     - Columns
+     - Rows on wire-rc-1
+   * - ``ir/NET.current.csv``
+     - Node0 Layer, Node0 X location, Node0 Y location, Node1 Layer, Node1 X location, Node1 Y location (um), Current (A,
+       signed; the check takes its magnitude)
+     - 740,938 (VDD), 725,378 (VSS)
+   * - ``ir/NET.voltage.csv``
+     - Instance (brackets escaped with a backslash), Terminal, Layer, X location, Y location (um), Voltage (V)
+     - 415,485 (VDD), 415,473 (VSS)
 
-Release-3
----------
+A current row is one resistor of the solver's model. With both nodes on one layer it is a piece of wire, with nodes on
+adjacent layers a via of the cut layer between them. The two nodes of a via row can lie apart, because the solver merges
+nodes up to about 10 um apart, so a via row is given to the via array that holds one of its nodes, or else to the
+nearest one within 10 um. Rows also model the supply pins inside cells (Metal1), the memories' Metal4 pins and the pad
+ring cells' own rails (Metal2 to TopMetal2). These are not grid wires and are listed but not judged.
 
-``make signoff`` on release-3 ran ``checks-current`` on its own sign-off run (``CURRENT DENSITY PASS``), and
-``scripts/supply_report.py`` was run on the same folder afterwards. The solve carries 224.5 mW (280.6 mW at 1.25 x), of
-which 145.0 mW is the memories' budget (E). At 1.25 x peak::
-
-    VDD       18.4   1.53     12.5  FILLER_219_3722/VDD (2148.0, 1186.9)
-    VSS       15.3   1.28      9.2  FILLER_218_3740/VSS (2156.6, 1183.1)
-    Metal1        0.6 mA/um     992604   50.8%   48.5%  VDD 0.134 mA, 0.44 um wide, (342.1, 1549.8), 602 um from u_pad_vdd_3
-    Via1         0.24 mA/cut     31496   27.9%   26.7%  VDD 0.134 mA, 2 cuts, (335.5, 1549.8), 601 um from u_pad_vdd_3
-    Metal5        1.2 mA/um      26524   36.0%   29.5%  VDD 0.865 mA, 2.00 um wide, (2948.9, 1500.7), over u_core.gen_circuit[2].u_rx_mem_b.u_sram.u_macro (E)
-    TopVia1      0.84 mA/cut     35144   18.2%   11.4%  VDD 1.682 mA, 11 cuts, (504.5, 2846.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
-    TopMetal1       9 mA/um      39900   20.9%   19.0%  VDD 22.613 mA, 12.00 um wide, (3389.2, 1383.5), 118 um from u_pad_vdd_1
-    TopVia2         6 mA/cut      8096   21.8%   14.6%  VDD 47.026 mA, 36 cuts, (289.0, 2592.5), 79 um from u_pad_vdd_4
-    TopMetal2     9.6 mA/um      44866   56.1%   34.9%  VDD 44.850 mA, 8.33 um wide, (289.6, 2592.5), 79 um from u_pad_vdd_4
-
-The worst memory via stacks are Via4 at 9.0% and TopVia1 at 18.2% over circuit 0's transmit memory (E); the worst pad
-entry is the TopMetal2 strap from ``u_pad_vdd_4`` at 56.1%, the highest share on the chip; the worst Metal5 strap is 36.0%
-over circuit 2's receive memory B (E); the TopMetal1 and TopMetal2 straps away from the entries reach 12.9% and 13.1%.
-Sign-off's own drop at the workload's peak is VDD 1.22% and VSS 1.02% (limit 1.6%). The figures differ from wire-rc-1's
-by at most 0.1 points, since the grid and the placement are the same.
+A voltage row is one supply pin of an instance: 415,048 cell pins, the memories' ``VDD!`` and ``VDDARRAY!`` (or
+``VSS!``), the five bond pads and 408 pad ring cells. X is the middle of the instance and Y the rail that the pin sits
+on; a memory pin is one point of its abstract. The layer column reads Metal1 on every row, whatever the pin's layer.
 
 Why the two solves disagreed
 ----------------------------
