@@ -130,22 +130,54 @@ corner went from -0.51 to -1.47 ns. On the worst core-clock paths, single leaf b
 ``2.056 3.668 ^ clkbuf_leaf_1640_core_clk_trunk_regs/X`` and ``1.909 3.652 ^ clkbuf_leaf_840_core_clk_trunk_regs/X``
 (delay, then arrival, in ns), where the other stages of the same trees took 0.05 to 0.6 ns. A scan path between two
 neighbouring link registers of circuit 3 (``skid_data[48]`` to ``skid_data[46]``) missed by 1.282 ns for that reason
-alone. The two leaf nets are small: 5 and 6 pins within boxes of 13 x 26 um and 18 x 35 um, at (1840, 809) and
-(1930, 2918) um, that is just below circuit 3's macro row and just above circuit 0's, beside the rows' pin edges. A delay
-of 2 ns on such a net means a route far longer than its box: the global router detours them through the crowded pin
-edges (every memory has about 350 signal pins on that edge, with a diode and, for each BIST input, a buffer beside them).
+alone. A stage's delay in these reports includes the wire to its input. The two leaf nets themselves are small (5 and 6 pins
+within boxes of 13 x 26 um and 18 x 35 um, at (1840, 809) and (1930, 2918) um, beside the pin edges of circuit 3's and
+circuit 0's macro rows); the wires that feed them are not. A third session ran the global router with the flow's
+route-time adjustments (``flow/route_layers.tcl``) on the same database and summed each clock net's route guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Pins
+     - Half-perimeter (um)
+     - Guides, summed (um)
+   * - ``clknet_8_42_0_core_clk_trunk_regs`` (feeds ``clkbuf_leaf_1640``)
+     - 9
+     - 995
+     - 2,729
+   * - ``clknet_8_193_0_core_clk_trunk_regs`` (feeds ``clkbuf_leaf_1545``)
+     - 9
+     - 984
+     - 4,277
+   * - ``clknet_8_247_0_core_clk_trunk_regs`` (feeds ``clkbuf_leaf_840``)
+     - 8
+     - 1,029
+     - 4,262
+   * - ``clknet_leaf_5_core_clk_trunk`` (the memory clock tree)
+     - 5
+     - 1,561
+     - 5,249
+
+The guide sum is an upper bound of a route's length, since each via guide counts one cell of the routing grid; only
+one clock net of 3,088 had guides over five times its half-perimeter plus 200 um. The long stage delays therefore come
+from the tree's last branch level: nets of about 1 mm from the level-8 buffers to the leaf buffers, whose guides run two
+to four times their half-perimeter. Where those routes run was not drawn. runs/clock_slew.rst found branches of the
+same kind (up to 2.1 mm) behind the clock slew misses.
 
 A second session on the same tree database routed the clock nets on Metal4 and Metal5 only (``set_routing_layers
 -clock Metal4-Metal5``), the signal nets as before. ``clkbuf_leaf_1640`` then took 1.106 ns, and the scan path above
 -0.206 ns against -1.282 ns; but worst hold stayed at -1.52 ns (``tns min -266.25``), now on neighbouring link
-registers of circuit 3 behind other leaves of about 1 ns. So the layers move the detours but do not remove them. Release-3, whose RTL had links only on circuits 0 and 3, ended the repair
+registers of circuit 3 behind other leaves of about 1 ns. So the layers shorten the delays but do not remove them.
+
+Release-3, whose RTL had links only on circuits 0 and 3, ended the repair
 of global route with hold at -0.033 ns after 20 hold buffers; its hold before that repair was not recorded. The links of
 circuits 1 and 2 add about 920 registers and their wiring to the middle channel, where most of the logic lies; where the
 overflow lay was not read from the congestion report.
 
-Next steps, none of them run: read the global router's congestion map along the pin edges and keep cells and detours
-off them (a wider halo on the pin side, soft placement blockages, or the diodes and BIST buffers set back by a row or
-two); route the clock nets ahead of the signal nets; make the links of circuits 1 and 2 lighter (their memory ports lie beside the decoder, so only the ready needs a register,
+Next steps, none of them run: a tree with short branches (a buffer distance under 200 um, or a smaller clustering
+diameter), which runs/clock_slew.rst had already named; the clock nets routed ahead of the signal nets; lighter links
+for circuits 1 and 2 (their memory ports lie beside the decoder, so only the ready needs a register,
 not the 64-bit write data); keep the read-register move on, as HEAD now does.
 
 Decisions

@@ -50,8 +50,8 @@ to global route twice and never routed (runs/link_stage.rst):
 - Run release-4, a fresh clone meant as release 1.0, with the move off: setup -1.32 ns on 479 endpoints, hold -2.04 ns on
   2,133 endpoints. Its hold repair at global route had reached -1.05 ns after 14 minutes, and the run was stopped there,
   since the flow and sign-off could no longer end within the session. A timing session on its tree database found single
-  clock leaf buffers at 1.9 to 2.1 ns with global-route parasitics, on nets of five or six pins beside the macro rows'
-  pin edges: the global router detours them far beyond their boxes.
+  clock leaf buffers at 1.9 to 2.1 ns with global-route parasitics. The wires ahead of them are the tree's last branch
+  nets, about 1 mm across, whose global routes run two to four times their half-perimeter.
 
 HEAD keeps the move on (`READ_REGISTER_PLACE = 1`), and removes chains of four or more `rebuffer*` cells after the placed
 and tree repairs (on c1's tree database: -1.41 to -0.94 ns). The ECO's guard now counts a setup or hold slack that stays
@@ -90,11 +90,11 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   flags into the decoder's request registers and the receive memories' read data of the outer circuits, long links between
   the macro rows and the middle channel. Unit fences held circuits 0 and 3 beside their macros but made the placed repair
   end at -5.0 ns (runs/place_fences.rst). The register stage in the links is in the RTL at HEAD, but has not been routed.
-- The RTL at HEAD misses hold by about 2 ns on 950 to 2,100 endpoints at global route, from small clock leaf nets beside
-  the macro rows' pin edges that the global router detours far beyond their boxes (runs/link_stage.rst). Clock nets on
-  Metal4 and Metal5 only halved one such leaf but left worst hold at -1.52 ns. Keeping cells and detours off the pin
-  edges, routing the clock nets first, or lighter links for circuits 1 and 2 (only their ready needs a register) are
-  the next attempts; none has been run.
+- The RTL at HEAD misses hold by about 2 ns on 950 to 2,100 endpoints at global route, from the clock tree's last branch
+  nets (about 1 mm across), whose global routes run two to four times their half-perimeter (runs/link_stage.rst). Clock
+  nets on Metal4 and Metal5 only halved one such stage but left worst hold at -1.52 ns. A tree with short branches,
+  routing the clock nets first, or lighter links for circuits 1 and 2 (only their ready needs a register) are the next
+  attempts; none has been run.
 - Circuit 3's `add_dropped` counter in the register file misses by about 0.4 to 0.55 ns in the placed and tree
   estimates of the HEAD RTL: its event crosses the die from circuit 3's reset synchronizer and then a 16-bit ripple
   increment. A register on each counter event passed the bench, coverage and mutants in a working tree but is not
