@@ -164,8 +164,8 @@ The test command, which CI runs on every landing (CI passes `NUM_CORES=8`):
 
 It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/ces_chip.toml --only
 lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. CI then places the chip without the placed repair
-and checks it (`make ci-flow`, with `FLOW_CORES=8`). CI took 23 min 30 s on a clean clone of 6ae1818 with an empty HOME,
-while a flow run shared the machine.
+and checks it (`make ci-flow`, with `FLOW_CORES=8`). CI took 39 min 37 s on a clean clone of 5d1966d with an empty HOME, while two timing sessions of six threads shared the
+machine (23 min 30 s on 6ae1818 beside one flow run); the commits after 5d1966d change only records and documents.
 
     make ci-flow
 
