@@ -330,13 +330,32 @@ module spi_regs #(
       assign count_clear[r] = read_strobe && (read_address == 7'(16 * n + 16 + 6 + r));
     end
 
+    // The events come from across the core (circuits 0 and 3 and the
+    // tributary port lie beside the outer macro rows), so they are registered
+    // here before they reach the counters. A counter then moves one cycle
+    // after its event; the interrupt status, two registers from the event,
+    // still rises no earlier than the count.
+    logic [7:0] count_amount_q [15];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int k = 0; k < 15; k++) begin
+          count_amount_q[k] <= '0;
+        end
+      end else begin
+        for (int k = 0; k < 15; k++) begin
+          count_amount_q[k] <= count_amount[n][k];
+        end
+      end
+    end
+
     for (genvar k = 0; k < 15; k++) begin : g_count
       localparam int AMOUNT_WIDTH = (k == 3) ? 8 : 1;
 
       spi_counter #(.AMOUNT_WIDTH(AMOUNT_WIDTH)) u_count (
         .clk    (clk),
         .rst_n  (rst_n),
-        .amount (count_amount[n][k][AMOUNT_WIDTH-1:0]),
+        .amount (count_amount_q[k][AMOUNT_WIDTH-1:0]),
         .clear  (count_clear[k/2]),
         .count  (count[n][k])
       );
