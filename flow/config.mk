@@ -119,6 +119,11 @@ export WIRE_CAP_SCALE     ?= 1.25
 # by 1.12 at the slow corner and 0.88 at the fast (the C_UNIT of its SPEF
 # files). The estimates and the ECO's extraction take the same factors.
 export WIRE_CAP_CORNER_SCALE ?= slow 1.12 fast 0.88
+# One clock tree for each channel of the core (flow/clock_channels.tcl), and
+# the tree's gated and channel groups balanced after it is built
+# (flow/clock_balance.tcl). The reasons and figures are in those files.
+export CLOCK_CHANNELS     ?= 1
+export CLOCK_BALANCE      ?= 1
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 200
 export PRE_CTS_TCL         = $(FLOW_DIR)/port_timing.tcl

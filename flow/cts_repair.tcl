@@ -69,6 +69,12 @@ foreach driver [$block getInsts] {
 }
 puts "clock fanout: $split_count buffers added"
 
+# CLOCK GROUP BALANCE (flow/clock_balance.tcl)
+if { [info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) == 1 } {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  ces_balance_clock_groups core_clk_trunk 3
+}
+
 # TIMING REPAIR
 # Setup and hold at both corners, with the margins of the configuration.
 estimate_parasitics -placement

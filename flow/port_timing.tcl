@@ -185,6 +185,12 @@ foreach macro [$block getInsts] {
   lappend skip_nets $clock_net
 }
 
+# CLOCK CHANNELS (flow/clock_channels.tcl)
+if { [info exists ::env(CLOCK_CHANNELS)] && $::env(CLOCK_CHANNELS) == 1 } {
+  source [file join [file dirname [info script]] clock_channels.tcl]
+  ces_clock_channels core_clk_trunk
+}
+
 # By database net, since the timer's name patterns miss escaped brackets
 foreach net $skip_nets {
   cts::set_skip_clock_nets $net
