@@ -133,8 +133,9 @@ proc ces_balance::load_count { net } {
   return $count
 }
 
-# One round: returns the number of roots moved.
-proc ces_balance::round { trunk_name round_number } {
+# One round over the roots of one kind (feed or gate): returns the number of
+# roots moved.
+proc ces_balance::round { trunk_name kind round_number } {
   variable groups
   variable taps
   variable roots
@@ -156,8 +157,8 @@ proc ces_balance::round { trunk_name round_number } {
     }
   }
   set target [mean $groups($target_root)]
-  utl::info FLW 971 [format "clock balance round %d: target %.3f ns, group %s of %d registers" \
-    $round_number $target [expr { $target_root == "" ? "ungated" : $target_root }] $target_count]
+  utl::info FLW 971 [format "clock balance, %ss, round %d: target %.3f ns, group %s of %d registers" \
+    $kind $round_number $target [expr { $target_root == "" ? "ungated" : $target_root }] $target_count]
 
   # Each tap's output arrival and place.
   set tap_data {}
@@ -170,6 +171,10 @@ proc ces_balance::round { trunk_name round_number } {
   set moved 0
   foreach inst $roots {
     set name [$inst getName]
+    set is_gate [expr { [[$inst getMaster] getName] == "sg13g2_slgcp_1" }]
+    if { ($kind == "gate") != $is_gate } {
+      continue
+    }
     if { $name == $target_root || ![info exists groups($name)] } {
       continue
     }
@@ -229,12 +234,16 @@ proc ces_balance::round { trunk_name round_number } {
   return $moved
 }
 
+# The channel feeds first, then the gates: a gate may hang on a channel's
+# tree, which moves with its feed. Each kind is measured again after each
+# round, and a round that moves nothing ends it.
 proc ces_balance_clock_groups { trunk_name rounds } {
-  for { set round 1 } { $round <= $rounds } { incr round } {
-    estimate_parasitics -placement
-    set moved [ces_balance::round $trunk_name $round]
-    if { $moved == 0 } {
-      break
+  foreach kind {feed gate} {
+    for { set round 1 } { $round <= $rounds } { incr round } {
+      estimate_parasitics -placement
+      if { [ces_balance::round $trunk_name $kind $round] == 0 } {
+        break
+      }
     }
   }
   # Final state

@@ -72,7 +72,7 @@ puts "clock fanout: $split_count buffers added"
 # CLOCK GROUP BALANCE (flow/clock_balance.tcl)
 if { [info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) == 1 } {
   source [file join [file dirname [info script]] clock_balance.tcl]
-  ces_balance_clock_groups core_clk_trunk 3
+  ces_balance_clock_groups core_clk_trunk 4
 }
 
 # TIMING REPAIR
