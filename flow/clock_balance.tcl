@@ -15,9 +15,11 @@
 # Each group's root (a clock gate that drives registers, or a channel feed)
 # is moved to another net of the ungated tree: the one whose buffer output
 # arrival, plus an allowance for the wire to the root, brings the group's
-# mean register arrival nearest to that of the largest group. Only nets of
-# fewer than 8 loads are taken, so that no net passes the Liberty fanout
-# limit. The groups are measured again with the timer after each round.
+# mean register arrival nearest to that of the largest group, with a weight
+# on the new wire's length. Only nets of fewer than 8 loads are taken, so
+# that no net passes the Liberty fanout limit, and a gate takes no net that
+# lies across a macro from it. The groups are measured again with the timer
+# after each round.
 # The macro clock gates, whose nets drive only a memory's clock pins and get
 # no tree, are left where the plan puts them.
 
@@ -25,6 +27,36 @@ namespace eval ces_balance {
   variable wire_ps_per_um 0.25
   variable tolerance 0.04
   variable max_distance_um 1200.0
+  # Weight of a move's length against its timing error (0.3 ns a millimetre)
+  variable distance_ns_per_um 0.0003
+}
+
+# Whether the box between two points overlaps a macro: a gate's clock wire
+# then has to find a gap between macro columns (Metal5, the only layer over
+# a memory, runs east-west), which the global router may not give it. The
+# channel feeds cross the macro rows by design.
+proc ces_balance::crosses_macro { x1 y1 x2 y2 } {
+  variable macro_boxes
+  if { ![info exists macro_boxes] } {
+    set macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set lx [expr { min($x1, $x2) }]
+  set hx [expr { max($x1, $x2) }]
+  set ly [expr { min($y1, $y2) }]
+  set hy [expr { max($y1, $y2) }]
+  foreach box $macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if { $lx < $bx2 && $hx > $bx1 && $ly < $by2 && $hy > $by1 } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc ces_balance::is_tree_cell { inst } {
@@ -142,6 +174,7 @@ proc ces_balance::round { trunk_name kind round_number } {
   variable wire_ps_per_um
   variable tolerance
   variable max_distance_um
+  variable distance_ns_per_um
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set trunk [$block findNet $trunk_name]
@@ -205,8 +238,11 @@ proc ces_balance::round { trunk_name kind round_number } {
       if { $distance > $max_distance_um } {
         continue
       }
+      if { $kind == "gate" && [crosses_macro $x $y $root_x $root_y] } {
+        continue
+      }
       set predicted [expr { $tap_arrival + $wire_ps_per_um * $distance / 1000.0 }]
-      set cost [expr { abs($predicted - $wanted) + 0.0002 * $distance }]
+      set cost [expr { abs($predicted - $wanted) + $distance_ns_per_um * $distance }]
       if { $best_cost == "" || $cost < $best_cost } {
         set best_cost $cost
         set best [list $net $predicted $distance]
@@ -218,9 +254,10 @@ proc ces_balance::round { trunk_name kind round_number } {
       continue
     }
     lassign $best net predicted distance
-    # Only a move that is predicted to close at least half the error
+    # Only a move that is predicted to close the error by more than the
+    # tolerance
     set new_error [expr { $predicted - $wanted }]
-    if { abs($new_error) > 0.5 * abs($error) } {
+    if { abs($new_error) > abs($error) - $tolerance } {
       utl::info FLW 974 [format "clock balance: %s, mean %.3f ns (%+.3f), best net %s predicts %+.3f, kept" \
         $name $group_mean $error [$net getName] $new_error]
       continue
@@ -235,10 +272,11 @@ proc ces_balance::round { trunk_name kind round_number } {
 }
 
 # The channel feeds first, then the gates: a gate may hang on a channel's
-# tree, which moves with its feed. Each kind is measured again after each
-# round, and a round that moves nothing ends it.
+# tree, which moves with its feed. The gates' new loads slow the trees they
+# join, so the feeds are balanced once more at the end. Each kind is
+# measured again after each round, and a round that moves nothing ends it.
 proc ces_balance_clock_groups { trunk_name rounds } {
-  foreach kind {feed gate} {
+  foreach kind {feed gate feed} {
     for { set round 1 } { $round <= $rounds } { incr round } {
       estimate_parasitics -placement
       if { [ces_balance::round $trunk_name $kind $round] == 0 } {

@@ -11,8 +11,13 @@
 # leaf stages to 1.9 to 2.1 ns at the fast corner, which made the hold misses
 # of 2 ns there (runs/link_stage.rst).
 #
-# So each channel gets a tree of its own. The core clock trunk's loads are
-# split by height: above the highest macro edge north, below the lowest
+# The UTOPIA clock's tree did the same on release-5's tree database: its
+# leaf buffers stood in the column gap between macros, and leaf nets of 765
+# and 1,053 um half-perimeter, to registers in the middle and north
+# channels, had global-route guides of 4,291 and 3,902 um.
+#
+# So each channel gets a tree of its own. Each clock trunk's loads (core,
+# UTOPIA and tributary clocks) are split by height: above the highest macro edge north, below the lowest
 # south, the rest (middle channel and the margins beside the macro rows)
 # middle. Each group is driven by a buffer at its centre, and the tree
 # builder then builds one tree below each of them. Only the three channel
@@ -63,10 +68,20 @@ proc ces_clock_channels { trunk_name } {
     }
     lappend loads($channel) [list $iterm $x $y]
   }
+  set used 0
+  foreach channel {north middle south} {
+    if { [llength $loads($channel)] > 0 } {
+      incr used
+    }
+  }
+  if { $used < 2 } {
+    utl::info FLW 962 "clock channels: $trunk_name has loads in one channel only, left whole."
+    return
+  }
   foreach channel {north middle south} {
     set count [llength $loads($channel)]
     if { $count == 0 } {
-      utl::error FLW 962 "clock channels: the $channel channel has no clock load."
+      continue
     }
     set net [odb::dbNet_create $block ${trunk_name}_$channel]
     $net setSigType CLOCK

@@ -41,6 +41,23 @@ proc drive_pad { port x y } {
     if { $pad_input == "NULL" } {
       continue
     }
+    # Placement repair may have buffered the wire from the logic towards the
+    # pad, leaving the logic's own gate to drive the first stretch: on
+    # release-5's placed database a nand3_1 drove 0.15 pF to the first of two
+    # such buffers (2.1 ns of slew, -1.75 ns on utp_rx_clav at the tree).
+    # Those buffers (each with one load) are removed, walking back from the
+    # pad, so that the strong buffer below goes beside the logic itself. An
+    # empty list must not reach remove_buffers, which would strip them all.
+    set chain {}
+    set driver [[$pad_input getNet] getFirstOutput]
+    while { $driver != "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+            && ![[$driver getInst] isDoNotTouch] && [llength [[$driver getNet] getITerms]] == 2 } {
+      lappend chain [[$driver getInst] getName]
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if { [llength $chain] > 0 } {
+      remove_buffers {*}$chain
+    }
     set source_net [$pad_input getNet]
     set pad_net [odb::dbNet_create $block "${stem}_${suffix}_net"]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${stem}_${suffix}"]
@@ -188,7 +205,9 @@ foreach macro [$block getInsts] {
 # CLOCK CHANNELS (flow/clock_channels.tcl)
 if { [info exists ::env(CLOCK_CHANNELS)] && $::env(CLOCK_CHANNELS) == 1 } {
   source [file join [file dirname [info script]] clock_channels.tcl]
-  ces_clock_channels core_clk_trunk
+  foreach trunk {core_clk_trunk utp_clk_trunk trib_clk_trunk} {
+    ces_clock_channels $trunk
+  }
 }
 
 # By database net, since the timer's name patterns miss escaped brackets
