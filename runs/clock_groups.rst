@@ -68,3 +68,51 @@ It measures again after each round.
   either side of their target were predicted at +0.26 and -0.30 ns, and a move must close half the error.
 
 The middle channel's own spread (3.935 to 4.607 ns) is the tree builder's and was not worked on.
+
+Release-5's tree and global route (second version, core clock only)
+--------------------------------------------------------------------
+
+Release-5 (runs/release.rst) built its tree with the second version and channel trees for the core clock only. Its tree
+step ended with ``worst slack max -1.75``, ``worst slack min -0.07``, ``tns max -5.84`` (release-4's tree: -0.91, -0.51,
+-15.53). Every core-clock endpoint met setup there; the -1.75 ns was ``utp_rx_clav``, whose path began with a
+``sg13g2_nand3_1`` driving 0.15 pF to the first of two buffers that the placed repair had laid towards the pad (2.07 ns of
+slew, 1.67 ns in that one gate). Groups after balancing: north channel +0.11 ns, south -0.39 ns (the gates' new loads had
+slowed the middle tree by 0.16 ns after the feeds were balanced), read groups -0.18 to 0.00 ns, slot groups -0.15 to
++0.12 ns; several gates had moved 900 to 1,070 um.
+
+Its global route needed 28 of the 30 extra iterations (19.02% of the resources, no overflow at the end) and took
+10 min 6 s, against 29 iterations on release-4. A session of our own routed its tree database the same way and summed
+each clock net's guides. The longest detours were now on the UTOPIA clock's tree, which had only one tree for the whole
+core: ``clknet_5_8__leaf_utp_clk_trunk_regs``, a leaf net of 765 um half-perimeter from a leaf buffer standing in the
+60 um gap between two macro columns at (2123, 2663) um to registers at y 2111 to 2141 um, had 4,291 um of guides, and
+``clknet_5_9__leaf_utp_clk_trunk_regs`` (1,053 um) had 3,902 um. Among the core clock's nets, the net that feeds the
+north channel (``clknet_1_0_1_core_clk_trunk_middle_regs``, 1,315 um, crossing a macro row by design) had 3,809 um.
+
+After the repair of global route (a session of our own on ``5_1_grt.odb`` with global-route parasitics): every
+core-clock endpoint meets setup; the misses are the UTOPIA outputs (``utp_rx_clav`` -2.12 ns, ``utp_tx_clav`` -1.81 ns,
+``utp_rx_data[1]`` -1.63 ns). Hold: 1,349 endpoints failed before its repair (worst -3.387 ns on
+``u_utp_tx.u_phy.select_phy[0]``, behind the detoured UTOPIA leaf), and the repair ended after 2,081 s with RSZ-0064 at
+-1.077 ns there (134 hold buffers); the core clock's worst is -0.16 ns on scan inputs of the slot registers.
+
+Third version and trial r5b
+---------------------------
+
+The third version (fd1c49d) splits the UTOPIA and tributary trunks by channel as well, balances feeds, gates, then feeds
+again, takes a move only when it closes the error by more than the tolerance, keeps a gate from any net across a macro, and
+weighs the new wire at 0.3 ns a millimetre. With it the placed repair's buffers between UTOPIA logic and a pad driver are
+removed before the strong source buffer is placed, so that the buffer stands beside the logic (``flow/port_timing.tcl``);
+on release-5's placed database with ideal clocks, ``utp_rx_clav`` went from +0.93 to +2.15 ns, ``utp_tx_clav`` from +1.22
+to +1.90 ns and ``utp_rx_data[1]`` from +1.69 to +2.51 ns.
+
+Trial r5b is release-5's placed database taken through the tree and global route with fd1c49d's flow (6 threads). Its
+tree step: the UTOPIA trunk split into north (96 loads) and middle (44), the tributary trunk into middle (317) and south
+(86); groups after balancing: north -0.06 ns, south -0.05 ns, read groups -0.40 to +0.06 ns, slot groups +0.46 to
++0.51 ns (no net on their side of the macro rows is early enough); ``worst slack max -0.39``, ``worst slack min -0.13``,
+``tns max -0.61``.
+
+Its global route stopped (``[ERROR GRT-0116] Global routing finished with congestion``) after the 30th extra round with
+one overflow left: a horizontal edge of no capacity at (1260.0, 2656.8) to (1267.2, 2664.0) um, a global-route cell that
+the first macro column's east edge (x 1264.42 um) covers on Metal3, used by circuit 0's ``u_seg.mem_rdata[25]``. Trial c1a
+(c1's placed database, the first version) had stopped the same way on circuit 3's ``mem_rdata[33]`` beside the same edge,
+while release-5 had finished after 28 rounds. From d2a9cc3 the global router gets 50 rounds (``GLOBAL_ROUTE_ARGS``). r5b's
+tree database was then carried into release-6 (runs/release.rst), whose global route ran with that setting.
