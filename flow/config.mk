@@ -136,11 +136,12 @@ export HOLD_SLACK_MARGIN   = 0.05
 # hold that the tree's repair had closed. Without it, long nets keep their
 # placed buffering and extracted setup was -5.71 ns, against -1.83 ns.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-# 50 rounds to clear overflow, not the stock 30: release-5 needed 28, and
-# trials c1a and r5b ended the 30th with one overflow left at a macro's edge
-# (a global-route cell with no Metal3 track beside the first macro column),
-# which stops the stage (GRT-0116). runs/clock_groups.rst.
-export GLOBAL_ROUTE_ARGS   = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# Global route ends with what overflow is left after the stock 30 rounds,
+# for the detailed router to resolve, instead of stopping (GRT-0116).
+# Release-5 needed 28 rounds; trials c1a and r5b, and release-6's run with
+# 50 rounds, ended with one overflow left on one net beside the first macro
+# column's east edge (runs/clock_groups.rst).
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # DETAILED ROUTE AND FILL
 # Plain fill cells only, since decap cells break Metal1 spacing on this kit.
