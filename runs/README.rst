@@ -361,3 +361,53 @@ check compares later runs with it.
      -
      -
      - link_stage.rst
+   * - t1
+     - c1's placed database, flow/clock_channels.tcl (24955e0) in a session of our own
+     - clock trees, before repair (group arrivals only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_groups.rst
+   * - c1a
+     - c1's placed database, flow of 24955e0 (channel trees, first balancing version), 6 threads
+     - global route, stopped (GRT-0116, one overflow after 30 rounds)
+     - -0.94 tree
+     - -9.88 tree
+     - +0.01 after the tree (1,442 hold buffers)
+     - 1 after 30 extra iterations
+     -
+     -
+     - clock_groups.rst
+   * - r5b
+     - release-5's placed database, flow of fd1c49d (channel trees for all clocks, balance v3, UTOPIA source buffer), 6 threads
+     - global route, stopped (GRT-0116, one overflow after 30 rounds)
+     - -0.39 tree
+     - -0.61 tree
+     - -0.13 after the tree (RSZ-0064)
+     - 1 after 30 extra iterations
+     -
+     -
+     - clock_groups.rst
+   * - release-5
+     - 4822190 to placement, 7fe2f3d from the tree
+     - ``make signoff RECORD=1`` from a clean clone: GDS, ECO gate passed; sign-off of slack, clocks, electrical (full run not ended)
+     - -0.657 core clock, -1.580 all (sign-off)
+     - -7.76 (all clocks)
+     - func +0.050 fast; shift -0.025 fast
+     - 0 after 28 extra iterations
+     - not read
+     -
+     - release.rst, clock_groups.rst
+   * - release-6
+     - release-5's placement, r5b's tree (fd1c49d), global route of 3583c8b
+     - global route repair, stopped in its hold repair
+     - -0.417 global route (``utp_tx_clav``)
+     - -0.8 global route (end points)
+     - -1.13 before the hold repair (895 endpoints)
+     - 1 kept after 30 extra iterations
+     -
+     -
+     - release.rst, clock_groups.rst

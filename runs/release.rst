@@ -425,3 +425,82 @@ within the session.
 
 runs/link_stage.rst compares these figures with trial c1 and gives the cause of the hold misses at global route. No
 database of release-4 beyond the tree was written, and nothing of it was judged by sign-off.
+
+Release-5
+=========
+
+Release-5 is ``make signoff FLOW_CORES=8 RECORD=1`` in a fresh clone beside the main checkout (``/work/release5``).
+Synthesis, floorplan and placement ran at 4822190 (``make place``; the RTL with the register on each counter event). The
+clone was then moved to 24955e0 (channel trees for the core clock, group balance) and ``make signoff`` started; it was
+stopped 14 minutes in, at the start of global route, once the first balancing version had been read on trial c1a
+(runs/clock_groups.rst); the clone moved to 7fe2f3d (balance, second version), the tree results deleted and ``make signoff`` started again. Every stage
+from the tree on comes from 7fe2f3d, whose changes against 4822190 reach no earlier stage. The figures are recorded with
+``--record`` (runs/signoff.csv), since the synthesized netlist moved by 5.4% against the record of release-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (8 threads)
+     - Result
+   * - Synthesis to the placed repair
+     - 28 min
+     - 131,848 cells synthesized; 768 read registers and 12 read clock gates moved beside their macros; placed
+       ``worst slack max -1.05``, ``tns max -3.35``
+   * - Clock trees and repair
+     - 10 min
+     - channel trees for the core clock (391, 8,227 and 487 loads); groups within -0.39 to +0.12 ns of the middle
+       channel's mean arrival; ``worst slack max -1.75`` (``utp_rx_clav``; every core-clock endpoint met),
+       ``worst slack min -0.07``, ``tns max -5.84``; the hold repair found 729 endpoints and stopped with RSZ-0064
+       after 4 buffers
+   * - Global route and repair
+     - 69 min
+     - 28 extra iterations (19.02% of the resources, no overflow at the end, 10 min 6 s); setup after the repair
+       -2.121 ns on ``utp_rx_clav`` (9 endpoints, the UTOPIA outputs; end-point TNS -8.1 ns), every core-clock endpoint met; hold
+       1,349 endpoints at -3.387 ns before its repair, -1.077 ns after it (``u_utp_tx.u_phy.select_phy[0]``, 134 hold
+       buffers, RSZ-0064)
+   * - Detailed route
+     - 95 min
+     - three antenna rounds (58, then 8 violations, then none); 0 violations; 7.97 m of wire, 695,211 vias
+   * - ECO (hold) and its gate
+     - about 40 min, then about 14 min
+     - its own extraction before: ``worst setup -1.588 ns, setup TNS -7.854 ns, worst hold -0.317 ns, 262 slew, 131
+       capacitance and 68 fanout misses``; after: ``worst setup -1.580 ns, setup TNS -7.831 ns, worst hold -0.025 ns,
+       264 slew, 128 capacitance and 68 fanout misses``; 1,023 nets touched, 0 router and 0 antenna violations; ``the
+       repaired database replaces the routed one``. The gate: ``PASS  parasitics   3 of 3 items passed`` and ``PASS
+       routing      6 of 6 items passed``. The worst setup paths there: ``u_utp_tx.parity_bad_q`` (-1.588 ns, UTOPIA
+       clock) and circuit 3's bank 1 link request register ``down_data[24]`` (-0.646 ns, the core clock's worst)
+
+Sign-off of release-5's database (``make signoff`` had started its full sign-off run at the time of writing; a run of its
+own with ``signoff run signoff/ces_chip.toml --only slack,clocks,electrical --out build/signoff/timing -j 4`` in the clone
+gave these figures; DRC, LVS, IR, current density, the record and the project's own checks were not read):
+
+- ``OPEN  slack        33 of 36 items passed``: ``setup/func/slow_1p08V_125C: -1.5804 ns``, ``utp_tx_soc to
+  u_core.u_utp_tx.parity_bad_q$_DFFE_PN0P_/D; 14 of 15540 endpoints miss, by 7.758 ns in all``; ``output_setup``
+  -0.07234 ns on ``utp_rx_clav``; ``hold/shift/fast_1p32V_m40C: -0.024717 ns`` on one scan input. The core clock's
+  worst setup endpoints: circuit 3's ``g_bank[1].u_link.u_request.down_data[24]`` -0.657 ns, ``down_data[31]``
+  -0.417 ns, ``u_tx_mem.bist_read_q`` -0.308 ns, ``u_reasm.slot_word[3]`` -0.252 ns, ``g_bank[0]...down_data[36]``
+  -0.159 ns. Worst slack by corner: func setup -1.580 / +1.899 / +2.711 ns (slow, typical, fast), hold +0.080 /
+  +0.052 / +0.050 ns; shift setup +4.691 / +10.646 / +13.590 ns, hold +0.080 / +0.052 / -0.025 ns.
+- ``OPEN  clocks       16 of 19 items passed``: UTOPIA port skew 0.942 ns (at most 0.909, 66 of 128 port registers
+  over); register clock slew at the typical corner 15 of 12,884 pins over, worst 1,214.6 ps on
+  ``u_utp_tx.word_count_q[4]``.
+- ``OPEN  electrical   9 of 19 items passed``: 233 slew and 97 capacitance pins over at the slow corner, 6 and 31 at the
+  typical, 0 and 15 at the fast; fanout passes.
+
+Against release-3 (sign-off, slow corner): setup -1.41 ns on 52 endpoints (25.0 ns) to -1.58 ns on 14 (7.76 ns), the
+worst moving from the core clock to a UTOPIA input; the core clock's worst from -1.41 to -0.66 ns; func hold from -0.076
+to +0.050 ns at the fast corner; slew misses from 136 to 233 and clock pins over 150 ps from 9 to 15.
+
+Release-6 (stopped at global route)
+===================================
+
+Release-6 is a fresh clone at fd1c49d (``/work/release6``) holding release-5's synthesis and placement results (copied,
+with their order of dates kept, so that make rebuilt nothing before the tree) and trial r5b's tree database (6 threads).
+Its global route with 50 rounds (d2a9cc3, 8 threads) stopped with one overflow left (runs/clock_groups.rst); it was moved
+to 3583c8b (the last overflow kept for the detailed router) and ``make route FLOW_CORES=7`` started again from global
+route. After 30 rounds it kept one overflow, and the repair reached setup -0.417 ns (``utp_tx_clav``, 2 endpoints,
+end-point TNS -0.8 ns) from -1.013 ns on 215 endpoints; its hold repair began with 895 endpoints at -1.132 ns
+(``u_trib.add_data_q[5]``) and was at -0.769 ns when the session's work stopped, so release-6 has no routed database and
+no sign-off figures. Release-5's global route, for comparison: setup -2.121 ns on 9 endpoints, hold 1,349 endpoints at
+-3.387 ns before its repair.

@@ -8,60 +8,52 @@ loop per circuit paces the octets back onto the bus. The chip, `ces_chip`, is on
 
 ![Routed chip](runs/routed.png)
 
-The picture is the routed database of run release-3 (RTL of bac7b2e, flow of dde55ff to resizing, 87a3312 from detailed
+The picture is not yet renewed: it is the routed database of run release-3 (RTL of bac7b2e, flow of dde55ff to resizing, 87a3312 from detailed
 placement, ECO of dbfeb6b): macros grey, pads and bond pads dark and light grey, registers coloured by unit (circuits 0
 to 3 red, orange, green, blue; decoder purple; UTOPIA pink; tributary cyan; register file and BIST olive), other cells
 light grey. `scripts/layout_picture.py` draws it.
 
 ## Status
 
-The chip is not signed off. Run release-3 (runs/release.rst) is `make signoff` from a fresh clone, which built the chip
-to GDS with seal ring and fill, judged the ECO's database with sign-off's routing and parasitics checks, ran the sign-off
-command in both modes with DRC and LVS, and then the project's own checks. It was restarted once, from detailed
-placement, after a fault in the flow, and its ECO script is that of a later commit; runs/release.rst gives the commits of
-each stage. The figures below come from release-3 unless a row names another run. Setup at the core clock (-1.41 ns on
-52 endpoints), hold on six functional and four shift endpoints (at most 0.076 ns, at the fast corner), electrical limits
-and clock pin slew stay open, each in signoff/pending with its figure. Routing, parasitics, LVS, DRC (the kit's main and
-density rules), antennas, grid, IR, power, crossings, equivalence, the bench on the netlist and the other checks pass,
-and so do the project's own checks (CHECKS PASS). The verdict was SIGNOFF FAIL, only because the figure record still held
-release-2's slack (see Open).
+The chip is not signed off. Run release-5 (runs/release.rst) is `make signoff RECORD=1` from a fresh clone: synthesis to
+placement at 4822190, the clock trees and every later stage at 7fe2f3d (the flow changes between them reach no earlier
+stage). It built the chip to GDS with seal ring and fill, judged the ECO's database with sign-off's routing and parasitics
+checks (both pass), and ran the sign-off command in both modes. Its full sign-off run had not ended when this README was written; a sign-off run of its own on the
+same database with `--only slack,clocks,electrical` (`build/signoff/timing` of the clone) gave the figures below, each
+OPEN: setup at the slow corner misses on 14 of 15,540 endpoints (-1.580 ns, 7.76 ns in all), hold passes in `func` at
+every corner and misses on one `shift` endpoint at the fast corner (-0.025 ns), and clock and electrical limits miss as
+listed. DRC, LVS, IR, current density and the project's own checks were not judged on release-5; the rows that name
+release-3 keep release-3's figures.
 
-Against release-2, setup went from -1.71 ns (644 endpoints, 221 ns in all) to -1.41 ns (52 endpoints, 25 ns), slew
-misses at the slow corner from 695 to 136, the UTOPIA trunk net is whole, and the UTOPIA pads and the SRAM BIST inputs
-are within their limits. The flow's estimates and its ECO now use sign-off's corner scaling of the wire capacitance, and
-on trial eco-5 the flow and sign-off read the same slack to the picosecond (runs/eco.rst). The ECO of release-3 mended
-the hold misses (+0.016 ns) but lost 1 ps of setup, so its guard kept the routed database; the hold misses above are that
-database's.
+Against release-3, release-5 carries the RTL of HEAD: a link register on every circuit's decoder requests and responses
+(0870db0) and a register on each counter event of the register file (4822190), each with its reason from a report; the
+bench (16 of 16), coverage and mutants (the same three survivors) pass on it, and the netlist has 131,848 cells. Its flow
+builds one clock tree for each channel of the core and balances the trees' groups (`flow/clock_channels.tcl`,
+`flow/clock_balance.tcl`, runs/clock_groups.rst): the single tree had put its last branch buffers in the middle channel
+and their leaves up to 1.4 mm away across a macro row, where global route took their wires two to four times round, and
+it had clocked the 1,664 UTOPIA receive slot registers 0.73 to 0.82 ns after the rest. With both, every core-clock
+endpoint met setup at the tree and after the repair of global route, and the flow's own extraction after routing read
+setup -1.588 ns (TNS -7.85 ns) and hold -0.317 ns; the ECO mended hold to -0.025 ns, and its guard kept it. The
+setup misses left are a UTOPIA input path into `u_utp_tx.parity_bad_q` (-1.580 ns), circuit 3's bank 1 link request
+register (`down_data[24]`, -0.657 ns, the core clock's worst) and four more core-clock endpoints down to -0.159 ns, and
+`utp_rx_clav` (-0.072 ns).
 
-The hand-off views of release-3 build with `make handoff` (runs/release.rst lists them). Release 1.0 is not named: the
-chip is not signed off, no release run of the current RTL has reached sign-off, and `signoff run --release` has not been
-run.
+**HEAD's flow goes further than release-5's** (fd1c49d to 3583c8b): channel trees for the UTOPIA and tributary clocks
+too, a third balancing version, the UTOPIA outputs' strong source buffer placed beside the logic rather than beside the
+placed repair's first buffer, and a global route that keeps a last overflow for the detailed router. Run release-6 took
+release-5's placed database through that flow (the tree from trial r5b, 6 threads; global route at 7 threads). At the
+end of the repair of global route its setup was -0.417 ns (`utp_tx_clav`, 2 endpoints) against release-5's -2.121 ns
+(`utp_rx_clav`, 9 endpoints), and hold before that repair missed on 895 endpoints at -1.13 ns against 1,349 at -3.39 ns.
+Release-6 was stopped in its hold repair of global route at the end of the session: it was not routed and not judged by
+sign-off, so HEAD's flow has no sign-off figures.
 
-**The figures in this README and in doc/ are release-3's, whose RTL is bac7b2e. The RTL at HEAD differs from it** (0870db0):
-every circuit's decoder requests and responses now pass a link register (`mem_link`), not only those of circuits 0 and 3,
-because release-3's worst setup path ran from the reassembly's bank valid flag through circuit 1's or 2's memory port
-arbitration into the decoder's request register within one cycle. The bench (16 of 16), coverage and mutants pass on it
-(the same three survivors as before), and the synthesized netlist has 131,803 cells (size passes). That RTL was built
-to global route twice and never routed (runs/link_stage.rst):
-
-- Trial c1, with the SRAM read registers moved beside their macros (`flow/read_register_place.tcl`): setup after the
-  repair at global route -1.27 ns on 24 endpoints (release-3: -1.75 ns at the same stage), but hold before that repair
-  -2.08 ns on 952 endpoints.
-- Run release-4, a fresh clone meant as release 1.0, with the move off: setup -1.32 ns on 479 endpoints, hold -2.04 ns on
-  2,133 endpoints. Its hold repair at global route had reached -1.05 ns after 14 minutes, and the run was stopped there,
-  since the flow and sign-off could no longer end within the session. A timing session on its tree database found single
-  clock leaf buffers at 1.9 to 2.1 ns with global-route parasitics. The wires ahead of them are the tree's last branch
-  nets, about 1 mm across, whose global routes run two to four times their half-perimeter.
-
-HEAD keeps the move on (`READ_REGISTER_PLACE = 1`), and removes chains of four or more `rebuffer*` cells after the placed
-and tree repairs (on c1's tree database: -1.41 to -0.94 ns). The ECO's guard now counts a setup or hold slack that stays
-at zero or more as no worse. `make signoff RECORD=1` records the figures of a run whose design change moves them.
+Release 1.0 is not named: the chip is not signed off, and `signoff run --release` (`make release-bars`) was not run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -1.41 ns, TNS -25.0 ns (52 of 14,515 endpoints; worst the reassembly's bank valid flag into the decoder's bank 0 request data register); +2.89 ns typical, +4.12 ns fast | release-3 |
-| Hold at every corner, both modes | func +0.24 ns slow, +0.033 ns typical, -0.076 ns fast (6 endpoints, a tributary frame register); shift +0.23 ns slow, +0.099 ns typical, -0.056 ns fast (4 endpoints, the scan-in chain heads) | release-3 |
-| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | met at every corner: every output has at least +0.06 ns at the slow corner (`irq_n` is the worst, the UTOPIA outputs have more) | release-3 |
+| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -1.580 ns, TNS -7.76 ns (14 of 15,540 endpoints; worst a UTOPIA input into `u_utp_tx.parity_bad_q`; core clock worst -0.657 ns, circuit 3's bank 1 link request register); +1.90 ns typical, +2.71 ns fast | release-5 (`--only slack,clocks,electrical`) |
+| Hold at every corner, both modes | func +0.080 ns slow, +0.052 ns typical, +0.050 ns fast; shift +0.080 ns slow, +0.052 ns typical, -0.025 ns fast (1 endpoint, a scan input) | release-5 |
+| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | `utp_rx_clav` misses its output budget by 0.072 ns at the slow corner (1 of 31 outputs); the input `utp_tx_soc` into `u_utp_tx.parity_bad_q` misses by 1.580 ns; UTOPIA port registers' clock arrivals spread 0.94 ns against 0.91 ns allowed (66 of 128 over) | release-5 |
 | UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.48 to 2.68 ns at the slow corner, 0.72 to 1.24 ns at the fast (clock report); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-3 |
 | Tributary 38.88 MHz, 11.6 ns in and out | met | release-3 |
 | SPI and static pins, 4.8 ns | met; `irq_n` +0.06 ns at the slow corner, +1.83 ns at the typical | release-3 |
@@ -76,8 +68,8 @@ at zero or more as no worse. `make signoff RECORD=1` records the figures of a ru
 | Memory BIST | `make bist-netlist` on release-3's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (20,479 core cycles each, 30 min of Icarus with 0.1 ns on every flip-flop and no other delays); `make bist-netlist-bad` failed on the held bit of memory 7, as it must, on release-1's netlist | release-3 netlist |
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (247.6 mW): VDD 1.22%, VSS 1.02%, worst beside a core clock leaf buffer between the receive memory columns, fed at the five supply pads of each rail; at 1.25 x peak that is 1.53% and 1.28% | release-3 |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-3, its currents times 1.25, every memory at 12 mW: worst TopMetal2 at 56.1% of the derated limit (a pad entry strap), Metal1 50.8%, Metal5 36.0%, vias 27.9%, TopVia2 21.8%, TopMetal1 20.9%, TopVia1 18.2% (runs/supply.rst describes the check) | own checks on release-3 |
-| Slew, capacitance, fanout | 136 slew and 70 capacitance pins over at the slow corner, 3 and 33 at the typical, 0 and 12 at the fast; fanout passes | release-3 |
-| Register clock pins 150 ps at typical | 9 of 11,860 over, worst 680 ps | release-3 |
+| Slew, capacitance, fanout | 233 slew and 97 capacitance pins over at the slow corner (worst a gate input at 4.50 ns against 2.51 ns, a fanout buffer at 1,456 fF against 1,200 fF), 6 and 31 at the typical, 0 and 15 at the fast; fanout passes | release-5 |
+| Register clock pins 150 ps at typical | 15 of 12,884 over, worst 1,215 ps (`u_utp_tx.word_count_q[4]`, behind the UTOPIA clock's detoured leaf) | release-5 |
 | DRC, LVS, antennas, routing | DRC: no marker in the kit's main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (416,280 instances, 82,387 nets, 84 ports); antennas pass; routing: 0 opens, 0 shorts, 0 rule markers, 7.09 m of wire | release-3 |
 
 This is a flat chip, so there is no timing across levels to add up. The specification's routing bound is TopMetal2,
@@ -86,42 +78,38 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 
 ## Open
 
-- Setup at the core clock misses by up to 1.41 ns on release-3 (52 endpoints, 25.0 ns in all): the reassembly's bank
-  flags into the decoder's request registers and the receive memories' read data of the outer circuits, long links between
-  the macro rows and the middle channel. Unit fences held circuits 0 and 3 beside their macros but made the placed repair
-  end at -5.0 ns (runs/place_fences.rst). The register stage in the links is in the RTL at HEAD, but has not been routed.
-- The RTL at HEAD misses hold by about 2 ns on 950 to 2,100 endpoints at global route, from the clock tree's last branch
-  nets (about 1 mm across), whose global routes run two to four times their half-perimeter (runs/link_stage.rst). Clock
-  nets on Metal4 and Metal5 only halved one such stage but left worst hold at -1.52 ns. A tree with short branches,
-  routing the clock nets first, or lighter links for circuits 1 and 2 (only their ready needs a register) are the next
-  attempts; none has been run.
-- Circuit 3's `add_dropped` counter in the register file misses by about 0.4 to 0.55 ns in the placed and tree
-  estimates of the HEAD RTL: its event crosses the die from circuit 3's reset synchronizer and then a 16-bit ripple
-  increment. A register on each counter event passed the bench, coverage and mutants in a working tree but is not
-  committed. The reassembly's slot word register (`u_reasm.slot_word`, -1.24 ns placed on release-4) is a wide
-  multiplexer read in the UTOPIA receive port behind a decoded address.
-- Hold: six functional endpoints (-0.076 ns) and four shift chain heads (-0.056 ns) miss at the fast corner on
-  release-3. The ECO mended them, but its guard refused the result, since setup, missed before and after, was 1 ps worse
-  (runs/release.rst). The guard at HEAD counts a slack that stays at zero or more as no worse; a result that loses
-  setup already missed is still refused, so the same case would be refused again.
-- Release 1.0 is not named and `signoff run --release` (`make release-bars`) has not been run: release-4, meant as
-  release 1.0, was stopped at global route (above). runs/signoff.csv holds release-2's and release-3's figures; a full
-  run of HEAD moves the synthesized cell count by 5.4% (131,803 against 125,017), so its record check needs
-  `make signoff RECORD=1`.
+- Setup on release-5: 14 endpoints at the slow corner, 7.76 ns in all. The worst is the UTOPIA input `utp_tx_soc` into
+  `u_utp_tx.parity_bad_q` (-1.580 ns, UTOPIA clock); the core clock misses on circuit 3's link request registers (-0.657 ns
+  worst), circuit 3's transmit memory BIST read flag (-0.308 ns) and the reassembly's slot word (-0.252 ns); `utp_rx_clav`
+  misses its output budget by 0.072 ns. HEAD's UTOPIA source buffer change was made for the UTOPIA outputs and has not
+  been routed.
+- HEAD's clock trees (runs/clock_groups.rst): the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
+  channel at the tree, since no net on their side of the macro rows is early enough and a gate may not take one across;
+  the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked on; the channel feeds cross
+  the macro rows by design, and their global routes can still run three times their half-perimeter (3,809 um for
+  1,315 um on release-5). HEAD's flow was taken to global route only (release-6, above).
+- Global route needs 28 to 30 extra rounds, and three runs ended them with one overflow left on one net whose repeater
+  stands in the 60 um gap beside the first macro column. HEAD keeps that overflow for the detailed router
+  (`-allow_congestion`); no detailed route has yet run behind that setting. The gaps between macro columns carry all the
+  traffic between channels, and the placer puts cells in them.
+- Hold on release-5: `func` passes at every corner (worst +0.050 ns fast); `shift` misses on one endpoint at the fast corner
+  (-0.025 ns, a slot register into a segmentation register's scan input), after the ECO (-0.317 ns before it).
+- Release 1.0 is not named and `signoff run --release` (`make release-bars`) has not been run. `make bist-netlist-bad`
+  was last seen failing as it must on release-1's netlist.
 - The ECO's slew and setup repairs lost 1.1 ns of setup on trial eco-4, because new buffers are sized without their wires,
   so the ECO repairs hold only.
-- Electrical: 136 slew and 70 capacitance pins over at the slow corner (worst a gate input at 4.70 ns against 2.51 ns, and
-  a read-data register output of circuit 3 at 488 fF against 300 fF). The reset distribution was not designed as its own
+- Electrical on release-5: 233 slew and 97 capacitance pins over at the slow corner (worst a gate input at 4.50 ns
+  against 2.51 ns, fanout buffers at up to 1,456 fF against 1,200 fF). The reset distribution was not designed as its own
   tree.
-- Clocks: 9 of 11,860 register clock pins are slower than 150 ps at the typical corner (worst 680 ps), on long tree
-  branches (runs/clock_slew.rst); branch buffering is not in the flow.
+- Clocks on release-5: 15 of 12,884 register clock pins slower than 150 ps at the typical corner (worst 1,215 ps, UTOPIA
+  transmit registers behind the UTOPIA clock's detoured leaf nets), and the UTOPIA port registers' arrivals spread
+  0.94 ns against 0.91 ns. HEAD splits the UTOPIA clock's tree by channel for that reason; not yet routed.
 - DRC: the kit's extra rule set is left out (`extra_rules = false` in signoff/ces_chip.toml), as sign-off leaves it out of
   a release of over 10,000 cells. Its front-end part reads the memories flat and never finished on this chip (over 100
   minutes on one thread); its other parts ran on eco-2 and found only the 7 minimum-area markers of that run's open trunk
   nets.
-- Release-3's sign-off verdict was FAIL, not OPEN, only because the figure record (runs/signoff.csv) still held
-  release-2's setup slack and exception count. A run with `--only slack,exceptions --record` on release-3's results
-  renewed them; the other recorded figures are release-2's and lie within 2% of release-3's.
+- runs/signoff.csv still holds release-2's and release-3's figures: release-5's full sign-off run with `--record` had
+  not ended when the session's work stopped, so its figures are not recorded and its verdict is not known.
 - The two surviving mutants have no effect that the specification makes visible at the ports (a reassembly state
   register loaded while idle, and the first stage of the core-side UTOPIA reset synchronizer). The bench cannot see the
   copy of a cell into its UTOPIA slot, so the resets in mid-fill are placed from the add octet that makes the cell due, and
