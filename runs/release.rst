@@ -504,3 +504,11 @@ end-point TNS -0.8 ns) from -1.013 ns on 215 endpoints; its hold repair began wi
 (``u_trib.add_data_q[5]``) and was at -0.769 ns when the session's work stopped, so release-6 has no routed database and
 no sign-off figures. Release-5's global route, for comparison: setup -2.121 ns on 9 endpoints, hold 1,349 endpoints at
 -3.387 ns before its repair.
+
+The full sign-off run of ``make signoff`` (``build/signoff/full`` of the clone) was still running at 09:09, when the
+session's work stopped; by then it had printed PASS for lock, rebuilt, design, size, structure, bench, crossings, equiv,
+placement, antenna, coverage, parasitics, corners, grid, macros, exceptions, constrained, sdc, gatesim and power, N/A for
+frozen (the configuration freezes nothing), and OPEN for electrical, slack and clocks with the figures above. IR, DRC, LVS,
+mutants, the record and the rest had not printed, and ``make checks`` had not started, so they are not judged on
+release-5. ``make bist-netlist`` on release-5's ``6_final.v``: ``BIST NETLIST PASS: 12 of 12 memories pass`` (3,110 s of
+wall time beside the sign-off run). ``make handoff`` and ``make bist-netlist-bad`` were not run on release-5.

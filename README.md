@@ -18,11 +18,14 @@ light grey. `scripts/layout_picture.py` draws it.
 The chip is not signed off. Run release-5 (runs/release.rst) is `make signoff RECORD=1` from a fresh clone: synthesis to
 placement at 4822190, the clock trees and every later stage at 7fe2f3d (the flow changes between them reach no earlier
 stage). It built the chip to GDS with seal ring and fill, judged the ECO's database with sign-off's routing and parasitics
-checks (both pass), and ran the sign-off command in both modes. Its full sign-off run had not ended when this README was written; a sign-off run of its own on the
+checks (both pass), and started the sign-off command in both modes. That full sign-off run had not ended when this README was written; a sign-off run of its own on the
 same database with `--only slack,clocks,electrical` (`build/signoff/timing` of the clone) gave the figures below, each
 OPEN: setup at the slow corner misses on 14 of 15,540 endpoints (-1.580 ns, 7.76 ns in all), hold passes in `func` at
 every corner and misses on one `shift` endpoint at the fast corner (-0.025 ns), and clock and electrical limits miss as
-listed. DRC, LVS, IR, current density and the project's own checks were not judged on release-5; the rows that name
+listed. By 09:09, when the session's work stopped, the full run had also passed lock, rebuilt, design, size,
+structure, bench, crossings, equiv, placement, antenna, coverage, parasitics, corners, grid, macros, exceptions,
+constrained, sdc, gatesim and power; DRC, LVS, IR, mutants, the record, current density and the project's own checks were
+not judged on release-5. `make bist-netlist` passed on its netlist (12 of 12 memories); the rows that name
 release-3 keep release-3's figures.
 
 Against release-3, release-5 carries the RTL of HEAD: a link register on every circuit's decoder requests and responses
@@ -65,7 +68,7 @@ Release 1.0 is not named: the chip is not signed off, and `signoff run --release
 | Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass, 27.8 s of simulation | e5fd656 |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | e5fd656 |
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw | e5fd656 |
-| Memory BIST | `make bist-netlist` on release-3's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (20,479 core cycles each, 30 min of Icarus with 0.1 ns on every flip-flop and no other delays); `make bist-netlist-bad` failed on the held bit of memory 7, as it must, on release-1's netlist | release-3 netlist |
+| Memory BIST | `make bist-netlist` on release-5's routed netlist: 12 of 12 memories pass (3,110 s); on release-3's: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (20,479 core cycles each, 30 min of Icarus with 0.1 ns on every flip-flop and no other delays); `make bist-netlist-bad` failed on the held bit of memory 7, as it must, on release-1's netlist | release-3 netlist |
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (247.6 mW): VDD 1.22%, VSS 1.02%, worst beside a core clock leaf buffer between the receive memory columns, fed at the five supply pads of each rail; at 1.25 x peak that is 1.53% and 1.28% | release-3 |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-3, its currents times 1.25, every memory at 12 mW: worst TopMetal2 at 56.1% of the derated limit (a pad entry strap), Metal1 50.8%, Metal5 36.0%, vias 27.9%, TopVia2 21.8%, TopMetal1 20.9%, TopVia1 18.2% (runs/supply.rst describes the check) | own checks on release-3 |
 | Slew, capacitance, fanout | 233 slew and 97 capacitance pins over at the slow corner (worst a gate input at 4.50 ns against 2.51 ns, a fanout buffer at 1,456 fF against 1,200 fF), 6 and 31 at the typical, 0 and 15 at the fast; fanout passes | release-5 |
