@@ -42,3 +42,22 @@ utl::info FLW 921 "$diode_count diodes placed beside SRAM inputs."
 detailed_placement
 check_placement -verbose
 source [file join [file dirname [info script]] global_connect.tcl]
+
+# OVERFLOW KEPT THROUGH THE INCREMENTAL ROUTES
+# global_route sets its -allow_congestion flag afresh on every call, and the
+# stock script's incremental routes after the repairs do not pass it. An
+# overflow that the first route kept for the detailed router then stops the
+# stage at the end of the repairs (GRT-0116, release-6, after 1 h 50 min).
+# While GLOBAL_ROUTE_ARGS asks for it, every incremental end keeps it too.
+if { [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
+     && [info commands ces_stock_global_route] == "" } {
+  rename global_route ces_stock_global_route
+  proc global_route { args } {
+    if { [lsearch -exact $args -end_incremental] >= 0
+         && [lsearch -exact $args -allow_congestion] < 0 } {
+      lappend args -allow_congestion
+    }
+    ces_stock_global_route {*}$args
+  }
+  utl::info FLW 922 "Incremental global routes keep overflow for the detailed router."
+}
