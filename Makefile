@@ -72,19 +72,26 @@ synth-count: $(addprefix synth-w,$(SYNTH_WIDTHS))
 synth-w%: $(SRAM_VIEWS)
 	$(FLOW_MAKE) WORK_HOME=$(CURDIR)/build/flow_w$* DEC_WIDTH=$* synth
 
+# The placed database that the floorplan check and the early sign-off read
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
-	openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb flow/config.mk
+	openroad -python -no_init -exit scripts/check_floorplan.py $(PLACED_ODB) flow/config.mk
 
 early:
-	signoff run signoff/ces_chip.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
+	signoff run signoff/ces_chip.toml --early $(PLACED_ODB) --out build/signoff/early -j $(NUM_CORES)
 
-# CI places without the placed repair, to save its ten minutes
-ci-place: $(SRAM_VIEWS)
-	$(FLOW_MAKE) WORK_HOME=$(FLOW_WORK) PLACE_REPAIR_TIMING=0 place
+# CI places to global placement (with the scan chains stitched) and legalizes
+# that alone, without the placed repair and the stages after it. The cells
+# must stand in rows for the supply grid check to find their rails.
+CI_PLACED_ODB = $(FLOW_WORK)/ci_legalized.odb
+ci-place: global-place
+	LEGALIZE_IN=$(FLOW_RESULTS)/3_3_place_gp.odb LEGALIZE_OUT=$(CI_PLACED_ODB) \
+	  openroad -no_init -exit -threads $(FLOW_CORES) scripts/legalize.tcl
 
 # The floorplan check must fail on a macro turned the wrong way
 check-floorplan-bad:
-	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb FLIPPED_ODB=$(FLOW_WORK)/flipped.odb \
+	PLACED_ODB=$(PLACED_ODB) FLIPPED_ODB=$(FLOW_WORK)/flipped.odb \
 	  openroad -no_init -exit tests/cases/floorplan_flipped_macro.tcl
 	if openroad -python -no_init -exit scripts/check_floorplan.py $(FLOW_WORK)/flipped.odb flow/config.mk \
 	    > $(FLOW_WORK)/flipped.log 2>&1; then \
@@ -93,9 +100,9 @@ check-floorplan-bad:
 	grep "FAIL  macro orientation" $(FLOW_WORK)/flipped.log
 
 ci-flow: ci-place
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
-	$(MAKE) early
+	$(MAKE) check-floorplan PLACED_ODB=$(CI_PLACED_ODB)
+	$(MAKE) check-floorplan-bad PLACED_ODB=$(CI_PLACED_ODB)
+	$(MAKE) early PLACED_ODB=$(CI_PLACED_ODB)
 
 # GDS
 # ORFS streams the final database with the seal ring (6_1_merged.gds). The
