@@ -154,9 +154,11 @@ The test command, which CI runs on every landing (CI passes `NUM_CORES=8`):
     make test
 
 It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/ces_chip.toml --only
-lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. CI then places the chip without the placed repair
-and checks it (`make ci-flow`, with `FLOW_CORES=8`). CI took 39 min 37 s on a clean clone of 5d1966d with an empty HOME, while two timing sessions of six threads shared the
-machine (23 min 30 s on 6ae1818 beside one flow run); the commits after 5d1966d change only records and documents.
+lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. Beside it, on eight more cores, CI places the
+chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
+the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
+(`make ci-flow`, with `FLOW_CORES=8`). CI took 18 min 33 s on a clean clone of 3590feb with an empty HOME, while a
+sign-off run of eight threads and a global route shared the machine.
 
     make ci-flow
 
