@@ -149,7 +149,7 @@ signed off. `make model` needs the Debian package `rumur`.
 
 ## Build and test
 
-The test command, which CI runs on every landing (CI passes `NUM_CORES=8`):
+The test command, which CI runs on every landing (CI passes `NUM_CORES=7`):
 
     make test
 
