@@ -7,11 +7,9 @@ holds the twelve memories and the logic of four DS3/E3 circuits. The behaviour a
 interface specification, and the bond pad of every port is listed, with its coordinates, in the Pin list.
 
 The chip is not signed off (see `Not signed off`_). Figures that depend on the routed chip (slack, insertion delay,
-power, IR drop and current density) are from run release-3 (RTL of bac7b2e) unless a figure names another run. Ports,
-clocks, registers, pads and scan chains follow the RTL and the floorplan script, and do not change with the layout. The
-RTL at HEAD adds a link register stage between the decoder and the memories of circuits 1 and 2; it changes no port,
-register or pad, adds about 920 flip-flops to the core-clock scan chains (their lengths below are release-3's), and has not
-been routed.
+power, IR drop and current density) are from run release-5, release 1.0 (RTL of 4822190, flow of 7fe2f3d), unless a
+figure names another run. Ports, clocks, registers, pads and scan chains follow the RTL and the floorplan script, and do
+not change with the layout.
 
 Pad ring
 --------
@@ -125,7 +123,7 @@ in phase at 25 MHz.
      - 9.615 ns (104 MHz)
      - 40 ns
      - 0.3 / 0.05 ns
-     - 10,487
+     - 11,511
    * - ``utp_clk``
      - north 30
      - 30.303 ns (33 MHz at most)
@@ -146,7 +144,7 @@ the ``core_clk`` pad on a branch of their own, so that their outputs meet the 4.
 Insertion delay is measured from the clock port, through its pad, to the clock pins of the registers. It counts against
 every port budget, because the ports are timed against the clock at the pin.
 
-.. list-table:: Insertion delay on release-3 (the project's clock report on the extracted routed chip)
+.. list-table:: Insertion delay on release-5 (the project's clock report on the extracted routed chip)
    :header-rows: 1
 
    * - Clock
@@ -154,20 +152,20 @@ every port budget, because the ports are timed against the clock at the pin.
      - Fast corner
      - Limit
    * - ``core_clk``
-     - 0.47 to 3.47 ns
-     - 0.19 to 1.80 ns
+     - 0.465 to 4.212 ns
+     - 0.192 to 2.258 ns
      -
    * - ``core_clk``, west branch
-     - 0.58 ns, no spread
-     -
+     - 0.580 ns, no spread
+     - 0.237 ns
      - spread of 0.3 ns at most
    * - ``utp_clk``
-     - 1.48 to 2.68 ns
-     - 0.72 to 1.24 ns
+     - 1.867 to 3.247 ns
+     - 0.945 to 1.729 ns
      - 3.5 ns
    * - ``trib_clk``
-     - 1.37 to 2.29 ns
-     - 0.64 to 1.25 ns
+     - 1.386 to 2.280 ns
+     - 0.641 to 1.190 ns
      -
 
 Resets
@@ -249,12 +247,12 @@ chain stays within one clock domain.
      - Scan out
    * - 0
      - ``core_clk``
-     - 1,747
+     - 1,918
      - ``utp_tx_data[0]``
      - ``utp_rx_data[0]``
    * - 1 to 5
      - ``core_clk``
-     - 1,748 each
+     - 1,919 and 1,918 in turn
      - ``utp_tx_data[1]`` to ``utp_tx_data[5]``
      - ``utp_rx_data[1]`` to ``utp_rx_data[5]``
    * - 6
@@ -268,7 +266,7 @@ chain stays within one clock domain.
      - ``utp_tx_data[7]``
      - ``utp_rx_data[7]``
 
-The chains hold 11,860 flops in all. A full load of the longest chain takes 1,748 shift cycles, 69.9 us at 25 MHz. The
+The chains hold 12,884 flops in all. A full load of the longest chain takes 1,919 shift cycles, 76.8 us at 25 MHz. The
 scan-in pads are east pads 1 to 8 and the scan-out pads north pads 7 to 14. Each chain head takes its scan input through
 a buffer of its own, so the hold delay that the flow adds for shift stays off the ``utp_tx_data`` pad nets.
 
@@ -277,7 +275,7 @@ the flow's reports, and a pattern set must be built from the order of the same d
 
 ``scripts/scan_shift.py`` traces the chains in the routed database, compares them with that record and shifts five
 patterns through all eight chains at 40 ns in Icarus (``make checks-scan``). Two of the patterns set and clear every
-flop that reaches an asynchronous reset, the six software reset bits included. On release-3 it shifted 72,044 bits with
+flop that reaches an asynchronous reset, the six software reset bits included. On release-5 it shifted 79,228 bits with
 no error.
 
 Memory BIST
@@ -320,10 +318,11 @@ over all 1,024 words, with an all-zeros background and then a checkerboard, and 
 104 MHz), so all twelve take about 2.4 ms. The circuit stays in reset while its memory is under test, whatever
 CIRCUIT_RESET says, and starts again from its first matrix once the test has ended and CIRCUIT_RESET[n] is 0.
 
-The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-3 (its gatesim check). That
-simulation has no cell delays. ``make bist-netlist`` runs BIST alone on release-3's routed netlist, over the chip's pins,
+The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-5 (its gatesim check). That
+simulation has no cell delays. ``make bist-netlist`` runs BIST alone on release-5's routed netlist, over the chip's pins,
 one memory at a time with its circuit in reset: all twelve pass, each in 20,479 core cycles, with 0.1 ns on every
-flip-flop and no other delay. ``make bist-netlist-bad`` holds one read-data bit of memory 7 and sees that memory fail.
+flip-flop and no other delay (3,110 s). ``make bist-netlist-bad`` holds read-data bit 13 of memory 7 and sees that memory
+fail with BIST_STATUS FAIL while the other two memories of its circuit pass (release-5's netlist, 34 min).
 
 Board loads and port timing
 ---------------------------
@@ -369,8 +368,10 @@ The UTOPIA budget is 65% of the cycle for a shared multi-PHY backplane, and the 
 sits beside the chip. ``rst_n``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` reach the logic only through synchronizers.
 Their paths are bounded to one core period, and hold is not checked on them. SPI runs in mode 0 at up to 10 MHz.
 
-On release-3 every UTOPIA, tributary and SPI budget is met at every corner, with 9.5 pF on the UTOPIA outputs. Every
-output has at least +0.06 ns at the slow corner (``irq_n`` is the worst).
+On release-5 every tributary and SPI budget is met at every corner, with 9.5 pF on the UTOPIA outputs. At the slow
+corner ``utp_rx_clav`` misses its output budget by 0.072 ns, and five UTOPIA transmit-side registers miss setup from the
+UTOPIA inputs (``utp_tx_soc`` into ``u_utp_tx.parity_bad_q`` by 1.580 ns, the others by 0.59 to 0.92 ns). The typical and
+fast corners meet every budget.
 
 Power, IR drop and supply current
 ---------------------------------
@@ -391,8 +392,8 @@ of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at t
      - Value
      - Run
    * - Power, sign-off's power check
-     - 247.6 mW
-     - release-3
+     - 261.9 mW
+     - release-5
    * - Logic cells, memories (estimate), pad ring
      - 79.5, 145.0 and 23.1 mW
      - release-3
@@ -400,16 +401,17 @@ of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at t
      - 280.6 mW
      - release-3
    * - Drop at the workload's peak, sign-off (limit 1.6%)
-     - ``VDD`` 1.22%, ``VSS`` 1.02%
-     - release-3
+     - ``VDD`` 1.227% (14.7 mV), ``VSS`` 0.981% (11.8 mV), both beside a core clock leaf buffer of the middle channel at
+       (1288.6, 2199.5) um
+     - release-5
    * - Drop at 1.25 x peak, sign-off's solve scaled (limit 2%)
-     - ``VDD`` 1.53% (18.4 mV), ``VSS`` 1.28% (15.3 mV)
-     - release-3
+     - ``VDD`` 1.53% (18.4 mV), ``VSS`` 1.23% (14.7 mV)
+     - release-5
 
 Every core supply wire and via must stay within 60% of the technology LEF's DC limit at 1.25 times the peak. The
 per-segment currents come from sign-off's solve, which takes its layer resistance from the technology LEF. The project's
 earlier solve on release-2 took it from the database, with a tenth of the via resistance, and put the current in other
-places, so its figures are given beside release-3's.
+places, so its figures are given beside sign-off's.
 
 .. list-table:: Worst supply segment as a share of the derated limit, at 1.25 x peak
    :header-rows: 1
@@ -418,37 +420,46 @@ places, so its figures are given beside release-3's.
      - Derated limit
      - release-2, project's solve
      - release-3, sign-off's solve
+     - release-5, sign-off's solve
    * - Metal1
      - 0.6 mA/um
      - 55.2%
      - 50.8%
+     - 53.2%
    * - Via1 to Via4
      - 0.24 mA a cut
      - 30.4%
      - 27.9%
+     - 29.3%
    * - Metal5
      - 1.2 mA/um
      - 61.3% (E)
      - 36.0% (E)
+     - 37.8% (E)
    * - TopVia1
      - 0.84 mA a cut
      - 54.6% (E)
      - 18.2% (E)
+     - 19.2% (E)
    * - TopMetal1
      - 9 mA/um
      - not reported
      - 20.9%
+     - 22.3%
    * - TopVia2
      - 6 mA a cut
      - not reported
      - 21.8%
+     - 23.1%
    * - TopMetal2
      - 9.6 mA/um
      - not reported
      - 56.1%
+     - 59.6%
 
 (E) marks figures over the memories, which rest directly on the 12 mW budget. On wire-rc-1 the most loaded pad entry is
-that of ``u_pad_vdd_4`` (west 10), with 44.9 mA at 1.25 times the peak in its 8.33 um TopMetal2 strap.
+that of ``u_pad_vdd_4`` (west 10), with 44.9 mA at 1.25 times the peak in its 8.33 um TopMetal2 strap; on release-5 the
+same strap carries 47.7 mA, 59.6% of the derated limit, 0.4 points under the 60% bar.
 
 Hand-off views
 --------------
@@ -478,21 +489,23 @@ Hand-off views
 Not signed off
 --------------
 
-The items below stay open on release-3. Each stands in ``signoff/pending`` or in the README with its figure.
+The items below stay open on release-5, release 1.0, whose sign-off run ended SIGNOFF OPEN. Each stands in
+``signoff/pending`` or in the README with its figure.
 
-- Setup at ``core_clk`` misses by up to 1.41 ns at the slow corner (52 of 14,515 endpoints, 25.0 ns in all), on the long
-  links between the outer circuits' macro rows and the middle channel. The typical and fast corners pass. The chip does
-  not yet reach 104 MHz at the slow corner.
-- Hold misses at the fast corner by up to 0.076 ns on six functional endpoints (a tributary frame register) and by up to
-  0.056 ns on four scan-in chain heads in ``shift``.
-- Electrical limits: 136 slew and 70 capacitance pins over at the slow corner, 3 and 33 at the typical and 0 and 12 at the
-  fast. The memory BIST inputs and the UTOPIA pads are within their limits.
-- Clock pin slew: 9 of 11,860 register clock pins are slower than 150 ps at the typical corner (worst 680 ps).
+- Setup misses by up to 1.580 ns at the slow corner (14 of 15,540 endpoints, 7.76 ns in all): five UTOPIA transmit-side
+  registers behind the UTOPIA inputs, circuit 3's link request registers (``core_clk``, -0.657 ns worst), circuit 3's
+  transmit memory BIST read flag and the reassembly's slot word. ``utp_rx_clav`` misses its output budget by 0.072 ns.
+  The typical and fast corners pass. The chip does not yet reach its clocks at the slow corner.
+- Hold passes in ``func`` at every corner and misses by 0.025 ns on one scan input in ``shift`` at the fast corner.
+- Electrical limits: 233 slew and 97 capacitance pins over at the slow corner, 6 and 31 at the typical and 0 and 15 at the
+  fast.
+- Clocks: 15 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 1,215 ps), and the UTOPIA
+  port registers' clock arrivals spread 0.94 ns against 0.91 ns.
 - DRC is run with the kit's main and density rules only. The extra rule set is left out, and 1,061 Pad.fR markers inside
   the kit's I/O cells are noted and not counted.
 - The IR and current figures carry the 12 mW memory budget. ``IOVDD``, ``IOVSS`` and the pads' own current are not
   analysed.
-- Memory BIST has been simulated on the final netlist of release-3 with 0.1 ns on every flip-flop and no other delays.
+- Memory BIST has been simulated on the final netlist of release-5 with 0.1 ns on every flip-flop and no other delays.
 - The Reed-Solomon field and generator polynomials are those that the specification gives for ITU-T I.363.1. They have not
   been checked against the recommendation itself, and a far end built to the recommendation decodes correctly only if they
   agree.

@@ -4,9 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Setup timing is at the slow corner: with ideal clocks and wires
 estimated from placement up to the placed runs, with propagated clocks from the clock-tree runs on, and with extracted wires
 for the routed runs. Hold is the worst of the corners named. Records of the runs are the other files in this folder.
-``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-2's results, and
-``--only slack,exceptions --record`` renewed the slack and exception figures from release-3's. Sign-off's ``record``
-check compares later runs with it.
+``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-5's results (release
+1.0), in the full sign-off run of that release. Sign-off's ``record`` check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -393,21 +392,31 @@ check compares later runs with it.
      - clock_groups.rst
    * - release-5
      - 4822190 to placement, 7fe2f3d from the tree
-     - ``make signoff RECORD=1`` from a clean clone: GDS, ECO gate passed; sign-off of slack, clocks, electrical (full run not ended)
+     - release 1.0: ``make signoff RECORD=1`` from a clean clone: GDS, ECO gate passed; SIGNOFF OPEN (27 passed; slack, clocks, electrical open), CHECKS PASS, hand-off built
      - -0.657 core clock, -1.580 all (sign-off)
      - -7.76 (all clocks)
      - func +0.050 fast; shift -0.025 fast
      - 0 after 28 extra iterations
-     - not read
-     -
+     - 0 (591 rules and density)
+     - 1.64
      - release.rst, clock_groups.rst
    * - release-6
      - release-5's placement, r5b's tree (fd1c49d), global route of 3583c8b
-     - global route repair, stopped in its hold repair
+     - global route, stopped by GRT-0116 in the incremental route after its repair
      - -0.417 global route (``utp_tx_clav``)
      - -0.8 global route (end points)
-     - -1.13 before the hold repair (895 endpoints)
+     - -1.13 before the hold repair (895 endpoints), -0.027 after it
      - 1 kept after 30 extra iterations
      -
      -
      - release.rst, clock_groups.rst
+   * - release-7
+     - release-5's placement, release-6's tree (fd1c49d), global route on at 12804bb
+     - detailed route; sign-off of slack, clocks, electrical on the routed database before the ECO
+     - -1.153 (sign-off, before the ECO; every UTOPIA budget met)
+     - -20.24 (all clocks)
+     - func -0.122 slow, -0.018 fast, before the ECO
+     - 1 kept after 30 extra iterations, 0 router violations
+     -
+     -
+     - release.rst

@@ -501,14 +501,140 @@ Its global route with 50 rounds (d2a9cc3, 8 threads) stopped with one overflow l
 to 3583c8b (the last overflow kept for the detailed router) and ``make route FLOW_CORES=7`` started again from global
 route. After 30 rounds it kept one overflow, and the repair reached setup -0.417 ns (``utp_tx_clav``, 2 endpoints,
 end-point TNS -0.8 ns) from -1.013 ns on 215 endpoints; its hold repair began with 895 endpoints at -1.132 ns
-(``u_trib.add_data_q[5]``) and was at -0.769 ns when the session's work stopped, so release-6 has no routed database and
-no sign-off figures. Release-5's global route, for comparison: setup -2.121 ns on 9 endpoints, hold 1,349 endpoints at
--3.387 ns before its repair.
+(``u_trib.add_data_q[5]``) and ended at -0.027 ns (``Took 3578 seconds: repair_timing``). The stage then stopped in the
+incremental route after the repair::
 
-The full sign-off run of ``make signoff`` (``build/signoff/full`` of the clone) was still running at 09:09, when the
-session's work stopped; by then it had printed PASS for lock, rebuilt, design, size, structure, bench, crossings, equiv,
-placement, antenna, coverage, parasitics, corners, grid, macros, exceptions, constrained, sdc, gatesim and power, N/A for
-frozen (the configuration freezes nothing), and OPEN for electrical, slack and clocks with the figures above. IR, DRC, LVS,
-mutants, the record and the rest had not printed, and ``make checks`` had not started, so they are not judged on
-release-5. ``make bist-netlist`` on release-5's ``6_final.v``: ``BIST NETLIST PASS: 12 of 12 memories pass`` (3,110 s of
-wall time beside the sign-off run). ``make handoff`` and ``make bist-netlist-bad`` were not run on release-5.
+    global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Elapsed time: 1:52:15[h:]min:sec.
+
+The cause: ``global_route`` sets its ``-allow_congestion`` flag afresh on every call, and the stock script's incremental
+routes do not pass it, so the overflow kept by the first route stopped the stage at the end. 12804bb adds the flag to
+every incremental end while ``GLOBAL_ROUTE_ARGS`` asks for it (``flow/global_route.tcl``). An earlier version of this
+record said that release-6 had been stopped by hand in its hold repair; its log shows the run ended by itself as above.
+Release-6 has no routed database and no sign-off figures. Release-5's global route, for comparison: setup -2.121 ns on 9
+endpoints, hold 1,349 endpoints at -3.387 ns before its repair.
+
+Release-5: full sign-off and release 1.0
+========================================
+
+The full sign-off run that ``make signoff`` had started on release-5 was stopped with the session that started it. The
+same command, ``signoff run signoff/ces_chip.toml --out build/signoff/full -j 8 --record``, was run again in the same
+clone (7fe2f3d) on the same results, then ``make checks``, ``make handoff``, ``make bist-netlist-bad`` and ``make
+release-bars``, each as the Makefile runs it. This run is release 1.0. Its verdict::
+
+    SIGNOFF OPEN ces_chip (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, levels, faults, record
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+It took 83 minutes at 8 threads, beside release-7's global route and ``make bist-netlist-bad``. Figures from its
+report:
+
+- ``PASS  drc``: 591 KLayout rules and density, 0 markers counted; 1,061 Pad.fR markers inside the kit's I/O cells, where
+  a bond pad meets its cell, noted and not counted; the kit's extra rules not run (``decks.extra_rules`` false).
+- ``PASS  lvs  25 of 25``: ``compared 412284 instances, 87525 nets and 84 ports``, 0 opens, 0 shorts.
+- ``PASS  routing``: 0 of 86,572 signal nets open, 0 shorts, 0 violations. ``PASS  antenna``, ``PASS  parasitics``.
+- ``PASS  ir``: ``drop/VDD 1.2273 % (at most 1.6), 14.7 mV at clkbuf_8_111__f_core_clk_trunk_middle_regs (1288.56,
+  2199.45)``, ``drop/VSS 0.98075 %, 11.8 mV`` at the same buffer; ``PASS  power``: 261.9 mW on the workload at the
+  typical corner.
+- ``PASS  equiv`` (12,896 registers, 31 outputs, 3,432 macro inputs proved equal to the synthesized netlist, with
+  scan_en and test_mode at 0), ``PASS  gatesim`` (22 of 22, synthesized and final netlists), ``PASS  crossings``,
+  ``PASS  coverage`` (97.9% of lines, 96.5% of branches), ``PASS  mutants`` (28 of 30 and 19 of 20; survivors 17, 26
+  and 101 as before).
+- ``OPEN  slack``, ``OPEN  clocks``, ``OPEN  electrical``: the figures of the Release-5 section above, read again by this
+  run to the picosecond. The UTOPIA transmit-side registers behind the inputs: ``parity_bad_q`` -1.580 ns,
+  ``clav_phy_q[3]`` -0.923 ns, ``word_count_q[3]`` -0.842 ns, ``clav_phy_q[0]`` -0.804 ns, ``select_phy[0]`` -0.585 ns.
+
+``make checks``: CHECKS PASS. The scan shift simulation shifted 79,228 bits over five patterns with no error; chains of
+1,918 and 1,919 (six on core_clk), 970 (utp_clk) and 403 (trib_clk) flops. Current density at 1.25 x peak on sign-off's
+solve: TopMetal2 59.6% of the derated limit, Metal1 53.2%, Metal5 37.8%, Via1 to Via4 29.3%, TopVia2 23.1%, TopMetal1
+22.3%, TopVia1 19.2%. ``utp_clk`` insertion 1.867 to 3.247 ns at the slow corner, 0.945 to 1.729 ns at the fast.
+
+``make handoff`` (5 min 34 s): 14 views in ``build/handoff`` of the clone and ``manifest.json``; the manifest names
+commit 7fe2f3d with ``tree_dirty`` true, the one change being runs/signoff.csv as ``--record`` rewrote it. The timing
+models' sessions read ``worst slack max -1.43 worst slack min 0.08`` (slow), ``2.09`` and ``0.05`` (typical), ``2.83``
+and ``0.05`` (fast); each corner is written in a session of its own. The pin list it built equals doc/pins.rst.
+
+``make bist-netlist-bad`` on release-5's ``6_final.v`` (34 min, three runs side by side)::
+
+    FAIL  BIST macro 7 (circuit 2 receive A): BIST_STATUS 0x00000076, irq_n low 20479 core cycles after the start
+    BIST NETLIST FAIL: 2 of 3 memories pass, macros 7-7 exit 1
+    BIST-NETLIST-BAD PASS: only macro 7 fails, with BIST_STATUS FAIL
+
+``make placement-report`` on release-5's placed database: circuit 0 has 57.7% of its cell area in the middle channel and
+37.6% in the north (mean 529 um from its pin edge), circuit 3 54.9% in the middle and 44.8% in the south (513 um);
+circuits 1 and 2 are 171 and 128 um from theirs; channel densities north 13.8%, middle 53.4%, south 5.5%.
+
+``make release-bars`` (``signoff run --release``, ``build/signoff/release``): RELEASE_BARS_RESULT
+
+Release-7 (HEAD's flow to detailed route)
+=========================================
+
+Release-7 is a fresh clone at 12804bb (``/work/release7``) holding release-5's synthesis and placement results and
+release-6's tree database (fd1c49d, 6 threads; the flow's files that reach those stages are the same at 12804bb), copied
+with their order of dates kept. ``make signoff RECORD=1 FLOW_CORES=7 SIGNOFF_CORES=8`` started from global route at
+10:30. It is HEAD's flow after the tree: channel trees for all three clocks, balance v3, the UTOPIA source buffer beside
+the logic, and the last overflow kept through the incremental routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (7 threads)
+     - Result
+   * - Global route and repair
+     - 96 min (``Elapsed time: 1:36:01``)
+     - pin access 495 s; 30 extra iterations in 786 s, one Metal3 overflow kept (``GRT-0115``, 18.95% of the resources);
+       ``repair_design`` 2,063 s (675 slew, 258 capacitance, 32 fanout violations; 799 buffers); setup after the repair
+       -0.417 ns on ``utp_tx_clav`` (2 endpoints), as on release-6; hold from 895 endpoints at -1.132 ns to -0.266 ns
+       (``Took 1798 seconds: repair_timing``); both incremental routes after the repairs kept the overflow
+       (``FLW-0922``) and the stage ended
+   * - Detailed route
+     - 145 min (``Elapsed time: 2:25:22``)
+     - the first pass 3,445 s with 31,604 violations after its first iteration and 0 at the end; two antenna rounds (6
+       nets, then none); 7.89 m of wire
+   * - ECO
+     - running at the time of writing
+     - its own extraction before: ``worst setup -1.153 ns, setup TNS -20.981 ns, worst hold -0.122 ns, 238 slew, 122
+       capacitance and 65 fanout misses``; ``430 nets touched by the repair, 170 routed nets to route again``
+
+Sign-off of the routed database before the ECO (``signoff run signoff/ces_chip.toml --only slack,clocks,electrical -D
+results=... -D stage=5_route --out build/signoff/timing_route -j 4``, SIGNOFF PARTIAL), against release-5's final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - release-5, after its ECO
+     - release-7, before its ECO
+   * - setup, func, slow
+     - -1.580 ns, 14 endpoints, 7.76 ns
+     - -1.153 ns, 47 endpoints, 20.24 ns (circuit 3's ``play_req_q`` into its bank 1 link request data; five such
+       endpoints from -1.153 to -0.894 ns, then ``u_mbist.rdata_q`` and link response data near -0.09 ns)
+   * - UTOPIA transmit registers behind the inputs
+     - -1.580 to -0.585 ns (five endpoints)
+     - met; worst ``u_utp_tx.u_phy.clav_phy_q[1]`` +0.237 ns
+   * - output budgets, slow
+     - ``utp_rx_clav`` -0.072 ns
+     - met; worst ``irq_n`` +0.159 ns
+   * - recovery, func, slow
+     - met (+0.887 ns)
+     - -0.094 ns on 8 endpoints (the core reset synchronizer into ``u_mbist.rdata_q``)
+   * - hold, func, slow / typical / fast
+     - +0.080 / +0.052 / +0.050 ns
+     - -0.122 / -0.047 / -0.018 ns (44, 48 and 16 endpoints, link request data into the receive memories' A_DIN and
+       segmentation addresses into A_ADDR); the ECO repairs hold
+   * - UTOPIA port skew, slow
+     - 0.942 ns (66 of 128 over 0.909 ns)
+     - 1.178 ns (96 of 128 over); typical 0.729 ns and fast 0.467 ns pass
+   * - register clock pins over 150 ps, typical
+     - 15, worst 1,215 ps
+     - 3, worst 461 ps (circuit 3's bank 0 link skid register)
+   * - slew / capacitance pins over, slow
+     - 233 / 97
+     - 207 / 90
+
+HEAD's flow thus meets every UTOPIA input and output budget and cuts the clock slew misses to three, but it spreads the
+UTOPIA port registers' arrivals further at the slow corner, and circuit 3's bank 1 link request path is 0.5 ns worse
+than on release-5 with 33 more endpoints missing. Release-7 will not reach the GDS and the full sign-off within this
+session's time, so it does not replace release 1.0.

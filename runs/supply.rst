@@ -8,9 +8,45 @@ every memory at its simulated power plus the 12 mW budget of ``power.macro_mw``.
 for the hand-off now come from that one solve. We scale its currents and drops by 1.25, the margin on the workload's
 peak, and judge every core supply wire and via against 60% of the technology LEF's ``DCCURRENTDENSITY``.
 
-The hand-off figures are release-3's (the first section below, with both maps). The check and the report were first
+The hand-off figures are release-5's, release 1.0 (the first section below, with both maps); release-3's follow. The check and the report were first
 written and run on trial wire-rc-1 (``build/flow_dev12``, ``6_1_fill.odb``); the later sections give that run, whose
 figures differ from release-3's by at most 0.1 points, and the format of sign-off's files.
+
+Release-5 (release 1.0): hand-off figures
+-----------------------------------------
+
+``make checks`` on release-5's full sign-off run ran ``checks-current`` (``PASS`` on every layer), and
+``scripts/supply_report.py /work/release5/build/signoff/full --grid .../grid.tsv --label release-5`` was run on the same
+folder afterwards. The solve carries 238.8 mW (298.5 mW at 1.25 x): logic cells 93.9 mW simulated, the memories
+144.9 mW (12 x 12 mW budget plus 0.92 mW simulated, an estimate, E), and the pad ring's 23.1 mW is left out. Corner
+``typ_1p20V_25C``, window 2,912,293 to 3,009,086 ns of the workload; the ten feed points are those of release-3. At
+1.25 x peak, from its ``supply.txt``::
+
+    VDD       18.4   1.53     13.4  FILLER_486_1907/VDD (1276.8, 2200.0)
+    VSS       14.7   1.23      9.8  FILLER_485_1942/VSS (1293.6, 2196.2)
+    Metal1        0.6 mA/um    1042041   53.2%   39.0%  VDD 0.141 mA, 0.44 um wide, (341.3, 1013.0), 124 um from u_pad_vdd_3
+    Via1         0.24 mA/cut     31496   29.3%   21.4%  VDD 0.141 mA, 2 cuts, (335.5, 1013.0), 119 um from u_pad_vdd_3
+    Metal5        1.2 mA/um      26524   37.8%   31.2%  VDD 0.907 mA, 2.00 um wide, (2948.9, 1500.7), over u_core.gen_circuit[2].u_rx_mem_b.u_sram.u_macro (E)
+    TopVia1      0.84 mA/cut     35144   19.2%   12.0%  VDD 1.778 mA, 11 cuts, (504.5, 2846.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
+    TopMetal1       9 mA/um      39900   22.3%   20.2%  VDD 24.075 mA, 12.00 um wide, (3389.2, 1383.5), 118 um from u_pad_vdd_1
+    TopVia2         6 mA/cut      8096   23.1%   15.6%  VDD 49.969 mA, 36 cuts, (289.0, 2592.5), 79 um from u_pad_vdd_4
+    TopMetal2     9.6 mA/um      44866   59.6%   37.0%  VDD 47.688 mA, 8.33 um wide, (289.6, 2592.5), 79 um from u_pad_vdd_4
+
+The worst drop lies beside the middle channel's core clock leaf buffers between the receive memory columns, as on
+release-3. The worst segment of all is the TopMetal2 entry strap of ``u_pad_vdd_4`` (west), at 59.6% of the derated
+limit, 0.4 points under the bar (56.1% on release-3): the check passes with almost no margin. The memory via stacks
+reach 9.5% (Via4) and 19.2% (TopVia1, E), the Metal5 straps 37.8% (E), the TopMetal1 straps away from the entries 13.8%.
+Sign-off's own drop at the workload's peak is VDD 1.227% and VSS 0.981% (limit 1.6%).
+
+.. figure:: supply_vdd.png
+
+   Static drop of ``VDD`` at 1.25 x peak on release-5, drawn by ``scripts/supply_report.py``. Memories are drawn flat
+   at their worst pin (E). White frames are the memories and the ``VDD`` pads, squares the feed points, and the cross
+   the worst drop.
+
+.. figure:: supply_vss.png
+
+   Static drop of ``VSS`` at 1.25 x peak on release-5, as above.
 
 Release-3: hand-off figures
 ---------------------------
@@ -37,15 +73,8 @@ over circuit 2's receive memory B (E); the TopMetal1 and TopMetal2 straps away f
 Sign-off's own drop at the workload's peak is VDD 1.22% and VSS 1.02% (limit 1.6%). The figures differ from wire-rc-1's
 by at most 0.1 points, since the grid and the placement are the same.
 
-.. figure:: supply_vdd.png
-
-   Static drop of ``VDD`` at 1.25 x peak on release-3, drawn by ``scripts/supply_report.py``. The scale runs over the
-   rail's own range, 9 to 19 mV, with red kept for drops over 24 mV. Memories are drawn flat at their worst pin (E).
-   White frames are the memories and the ``VDD`` pads, squares the feed points, and the cross the worst drop.
-
-.. figure:: supply_vss.png
-
-   Static drop of ``VSS`` at 1.25 x peak on release-3, as above, 6 to 16 mV.
+Release-3's maps were replaced by release-5's above; ``scripts/supply_report.py`` draws them again from release-3's
+sign-off folder.
 
 Power (wire-rc-1; release-3 solved 224.5 mW)
 ---------------------------------------------

@@ -8,72 +8,68 @@ loop per circuit paces the octets back onto the bus. The chip, `ces_chip`, is on
 
 ![Routed chip](runs/routed.png)
 
-The picture is not yet renewed: it is the routed database of run release-3 (RTL of bac7b2e, flow of dde55ff to resizing, 87a3312 from detailed
-placement, ECO of dbfeb6b): macros grey, pads and bond pads dark and light grey, registers coloured by unit (circuits 0
-to 3 red, orange, green, blue; decoder purple; UTOPIA pink; tributary cyan; register file and BIST olive), other cells
-light grey. `scripts/layout_picture.py` draws it.
+The picture is the final database of run release-5, release 1.0 (RTL of 4822190, flow of 7fe2f3d): macros grey, pads
+and bond pads dark and light grey, registers coloured by unit (circuits 0 to 3 red, orange, green, blue; decoder purple;
+UTOPIA pink; tributary cyan; register file and BIST olive), other cells light grey. `scripts/layout_picture.py` draws it.
 
 ## Status
 
-The chip is not signed off. Run release-5 (runs/release.rst) is `make signoff RECORD=1` from a fresh clone: synthesis to
-placement at 4822190, the clock trees and every later stage at 7fe2f3d (the flow changes between them reach no earlier
-stage). It built the chip to GDS with seal ring and fill, judged the ECO's database with sign-off's routing and parasitics
-checks (both pass), and started the sign-off command in both modes. That full sign-off run had not ended when this README was written; a sign-off run of its own on the
-same database with `--only slack,clocks,electrical` (`build/signoff/timing` of the clone) gave the figures below, each
-OPEN: setup at the slow corner misses on 14 of 15,540 endpoints (-1.580 ns, 7.76 ns in all), hold passes in `func` at
-every corner and misses on one `shift` endpoint at the fast corner (-0.025 ns), and clock and electrical limits miss as
-listed. By 09:09, when the session's work stopped, the full run had also passed lock, rebuilt, design, size,
-structure, bench, crossings, equiv, placement, antenna, coverage, parasitics, corners, grid, macros, exceptions,
-constrained, sdc, gatesim and power; DRC, LVS, IR, mutants, the record, current density and the project's own checks were
-not judged on release-5. `make bist-netlist` passed on its netlist (12 of 12 memories); the rows that name
-release-3 keep release-3's figures.
+**The chip is not signed off.** Release 1.0 is run release-5 (runs/release.rst) at commit 7fe2f3d: `make signoff
+FLOW_CORES=8 RECORD=1` in a fresh clone, with synthesis to placement built at 4822190 (the flow changes between 4822190
+and 7fe2f3d reach no stage before the clock trees). The flow built the chip to GDS with seal ring and fill, and sign-off's
+routing and parasitics checks passed the ECO's database before the GDS was streamed. The full sign-off run of `make
+signoff` was stopped with the session that started it; the same command (`signoff run signoff/ces_chip.toml --out
+build/signoff/full -j 8 --record`) was then run again on the same results in the same clone, followed by `make checks`,
+`make handoff` and `make release-bars`, as `make signoff` and the release steps run them.
 
-Against release-3, release-5 carries the RTL of HEAD: a link register on every circuit's decoder requests and responses
-(0870db0) and a register on each counter event of the register file (4822190), each with its reason from a report; the
-bench (16 of 16), coverage and mutants (the same three survivors) pass on it, and the netlist has 131,848 cells. Its flow
-builds one clock tree for each channel of the core and balances the trees' groups (`flow/clock_channels.tcl`,
-`flow/clock_balance.tcl`, runs/clock_groups.rst): the single tree had put its last branch buffers in the middle channel
-and their leaves up to 1.4 mm away across a macro row, where global route took their wires two to four times round, and
-it had clocked the 1,664 UTOPIA receive slot registers 0.73 to 0.82 ns after the rest. With both, every core-clock
-endpoint met setup at the tree and after the repair of global route, and the flow's own extraction after routing read
-setup -1.588 ns (TNS -7.85 ns) and hold -0.317 ns; the ECO mended hold to -0.025 ns, and its guard kept it. The
-setup misses left are a UTOPIA input path into `u_utp_tx.parity_bad_q` (-1.580 ns), circuit 3's bank 1 link request
-register (`down_data[24]`, -0.657 ns, the core clock's worst) and four more core-clock endpoints down to -0.159 ns, and
-`utp_rx_clav` (-0.072 ns).
+Sign-off verdict of release 1.0: `SIGNOFF OPEN ces_chip (not signed off): 27 passed; open: slack, clocks, electrical;
+not applicable: frozen, levels, faults, record`. The record check is N/A because the run wrote its 18 figures to
+runs/signoff.csv (`--record`, since the synthesized netlist moved by more than 5% from the last record). The project's
+own checks: CHECKS PASS. `make release-bars` (sign-off with `--release`): see the Open list.
 
-**HEAD's flow goes further than release-5's** (fd1c49d to 3583c8b): channel trees for the UTOPIA and tributary clocks
-too, a third balancing version, the UTOPIA outputs' strong source buffer placed beside the logic rather than beside the
-placed repair's first buffer, and a global route that keeps a last overflow for the detailed router. Run release-6 took
-release-5's placed database through that flow (the tree from trial r5b, 6 threads; global route at 7 threads). At the
-end of the repair of global route its setup was -0.417 ns (`utp_tx_clav`, 2 endpoints) against release-5's -2.121 ns
-(`utp_rx_clav`, 9 endpoints), and hold before that repair missed on 895 endpoints at -1.13 ns against 1,349 at -3.39 ns.
-Release-6 was stopped in its hold repair of global route at the end of the session: it was not routed and not judged by
-sign-off, so HEAD's flow has no sign-off figures.
+Open at release 1.0, each in signoff/pending with its figure:
 
-Release 1.0 is not named: the chip is not signed off, and `signoff run --release` (`make release-bars`) was not run.
+- slack: setup at the slow corner misses on 14 of 15,540 endpoints (-1.580 ns, 7.76 ns in all; the worst a UTOPIA input
+  into `u_utp_tx.parity_bad_q`, the core clock's worst -0.657 ns on circuit 3's bank 1 link request register);
+  `utp_rx_clav` misses its output budget by 0.072 ns; shift hold misses by 0.025 ns on one scan input at the fast corner.
+- clocks: UTOPIA port register arrivals spread 0.942 ns against 0.909 ns; 15 of 12,884 register clock pins slower than
+  150 ps at the typical corner (worst 1,215 ps).
+- electrical: 233 slew and 97 capacitance pins over at the slow corner, 6 and 31 at the typical, 0 and 15 at the fast.
+
+HEAD's flow differs from release 1.0's after the clock trees (fd1c49d, 3583c8b, 12804bb): channel trees for the UTOPIA and
+tributary clocks, a third balancing version, the UTOPIA outputs' strong source buffer beside the logic, and a global route
+that keeps a last overflow for the detailed router through its incremental routes as well. Run release-7 takes
+release-5's placement and release-6's tree through that flow to detailed route (0 router violations, 7.89 m). Sign-off
+of its routed database before the ECO (`--only slack,clocks,electrical`) meets every UTOPIA input and output budget
+(worst +0.237 ns) and leaves 3 slow clock pins (worst 461 ps, against 15 and 1,215 ps), but spreads the UTOPIA port
+registers' arrivals by 1.178 ns at the slow corner (against 0.942 ns), misses setup by -1.153 ns on 47 endpoints (circuit
+3's bank 1 link request data, 0.5 ns worse than release-5), recovery by 0.094 ns on 8, and hold by up to 0.122 ns before
+the ECO (runs/release.rst). Release-7 did not reach its GDS or a full sign-off run, so HEAD's flow is not what release
+1.0 signs.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -1.580 ns, TNS -7.76 ns (14 of 15,540 endpoints; worst a UTOPIA input into `u_utp_tx.parity_bad_q`; core clock worst -0.657 ns, circuit 3's bank 1 link request register); +1.90 ns typical, +2.71 ns fast | release-5 (`--only slack,clocks,electrical`) |
-| Hold at every corner, both modes | func +0.080 ns slow, +0.052 ns typical, +0.050 ns fast; shift +0.080 ns slow, +0.052 ns typical, -0.025 ns fast (1 endpoint, a scan input) | release-5 |
-| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | `utp_rx_clav` misses its output budget by 0.072 ns at the slow corner (1 of 31 outputs); the input `utp_tx_soc` into `u_utp_tx.parity_bad_q` misses by 1.580 ns; UTOPIA port registers' clock arrivals spread 0.94 ns against 0.91 ns allowed (66 of 128 over) | release-5 |
-| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.48 to 2.68 ns at the slow corner, 0.72 to 1.24 ns at the fast (clock report); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-3 |
-| Tributary 38.88 MHz, 11.6 ns in and out | met | release-3 |
-| SPI and static pins, 4.8 ns | met; `irq_n` +0.06 ns at the slow corner, +1.83 ns at the typical | release-3 |
-| Decode: service cycles x width / 8 <= 1,000 | 840 (1,681 cycles at width 4, measured at the ports, an upper bound) | bench workload, e5fd656 |
-| About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 125,017 cells in the synthesized netlist with buffers and ties | synth-count; release-3 |
-| Square core, 52% utilization | die 3,724.32 um, core 3,005.28 x 3,005.10 um; 51.9% in cells and macros after routing (1.52 mm2 of cells) | release-3 |
-| Circuits beside their macro rows (plan) | not met: 82.7% of circuit 0's cell area and 76.1% of circuit 3's lie in the middle channel, 714 and 709 um from their pin edges; channel densities north 11.2%, middle 52.7%, south 3.5% (`make placement-report`) | release-3 |
-| Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,747 to 1,748 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 72,044 bits over five patterns with no error, and no control output is unknown after reset | own checks on release-3 |
-| Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass, 27.8 s of simulation | e5fd656 |
-| Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | e5fd656 |
-| Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw | e5fd656 |
-| Memory BIST | `make bist-netlist` on release-5's routed netlist: 12 of 12 memories pass (3,110 s); on release-3's: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (20,479 core cycles each, 30 min of Icarus with 0.1 ns on every flip-flop and no other delays); `make bist-netlist-bad` failed on the held bit of memory 7, as it must, on release-1's netlist | release-3 netlist |
-| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (247.6 mW): VDD 1.22%, VSS 1.02%, worst beside a core clock leaf buffer between the receive memory columns, fed at the five supply pads of each rail; at 1.25 x peak that is 1.53% and 1.28% | release-3 |
-| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-3, its currents times 1.25, every memory at 12 mW: worst TopMetal2 at 56.1% of the derated limit (a pad entry strap), Metal1 50.8%, Metal5 36.0%, vias 27.9%, TopVia2 21.8%, TopMetal1 20.9%, TopVia1 18.2% (runs/supply.rst describes the check) | own checks on release-3 |
+| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -1.580 ns, TNS -7.76 ns (14 of 15,540 endpoints; worst the UTOPIA input `utp_tx_soc` into `u_utp_tx.parity_bad_q`; core clock worst -0.657 ns, circuit 3's bank 1 link request register); +1.90 ns typical, +2.71 ns fast; shift +4.69 / +10.65 / +13.59 ns | release-5 (release 1.0) |
+| Hold at every corner, both modes | func +0.080 ns slow, +0.052 ns typical, +0.050 ns fast; shift +0.080 ns slow, +0.052 ns typical, -0.025 ns fast (1 endpoint, a scan input); recovery and removal met (removal +0.32 ns fast) | release-5 |
+| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | `utp_rx_clav` misses its output budget by 0.072 ns at the slow corner (1 of 31 outputs); five transmit-side registers behind UTOPIA inputs miss setup (`parity_bad_q` -1.580 ns, `clav_phy_q[3]` -0.923 ns, `word_count_q[3]` -0.842 ns, `clav_phy_q[0]` -0.804 ns, `select_phy[0]` -0.585 ns); UTOPIA port registers' clock arrivals spread 0.94 ns against 0.91 ns allowed (66 of 128 over) | release-5 |
+| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.867 to 3.247 ns at the slow corner, 0.945 to 1.729 ns at the fast, over 970 register clock pins (clock report); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-5 |
+| Tributary 38.88 MHz, 11.6 ns in and out | met; worst tributary output `trib_drop_data[0]` +4.72 ns at the slow corner | release-5 |
+| SPI and static pins, 4.8 ns | met; `spi_miso` register +0.89 ns at the slow corner; `irq_n` +2.71 ns at the fast | release-5 |
+| Decode: service cycles x width / 8 <= 1,000 | 842 (1,684 cycles at width 4, measured at the ports, an upper bound) | release-5 (sign-off's goals) |
+| About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 65,109 cells without buffers and ties, 131,820 in all, in release-5's synthesized netlist (size check: at most 96,000) | synth-count; release-5 |
+| Square core, 52% utilization | die 3,724.32 um, core 3,005.28 x 3,005.10 um; 53.3% in cells and macros after routing (1.64 mm2 of cells) | release-5 |
+| Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-5 |
+| Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error, and no control output is unknown after reset | own checks on release-5 |
+| Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass | release-5 (sign-off's bench) |
+| Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-5 |
+| Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw | release-5 |
+| Memory BIST | `make bist-netlist` on release-5's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (3,110 s beside a sign-off run); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 34 min) | release-5 netlist |
+| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.9 mW): VDD 1.227%, VSS 0.981%, worst beside a core clock leaf buffer of the middle channel at (1288.6, 2199.5) um, fed at the five supply pads of each rail; at 1.25 x peak that is 1.53% and 1.23% | release-5 |
+| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-5, its currents times 1.25: worst TopMetal2 at 59.6% of the derated limit (a pad entry strap, 0.4 points from the limit), Metal1 53.2%, Metal5 37.8%, Via1 to Via4 29.3%, TopVia2 23.1%, TopMetal1 22.3%, TopVia1 19.2% (runs/supply.rst describes the check) | own checks on release-5 |
 | Slew, capacitance, fanout | 233 slew and 97 capacitance pins over at the slow corner (worst a gate input at 4.50 ns against 2.51 ns, a fanout buffer at 1,456 fF against 1,200 fF), 6 and 31 at the typical, 0 and 15 at the fast; fanout passes | release-5 |
 | Register clock pins 150 ps at typical | 15 of 12,884 over, worst 1,215 ps (`u_utp_tx.word_count_q[4]`, behind the UTOPIA clock's detoured leaf) | release-5 |
-| DRC, LVS, antennas, routing | DRC: no marker in the kit's main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (416,280 instances, 82,387 nets, 84 ports); antennas pass; routing: 0 opens, 0 shorts, 0 rule markers, 7.09 m of wire | release-3 |
+| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (412,284 instances, 87,525 nets, 84 ports); antennas pass; routing: 0 of 86,572 signal nets open, 0 shorts, 0 rule markers, 7.97 m of wire | release-5 |
+| Power | 261.9 mW at the typical corner over the workload's window (sign-off's power check) | release-5 |
 
 This is a flat chip, so there is no timing across levels to add up. The specification's routing bound is TopMetal2,
 since the chip's ports are its bond pads on TopMetal2; signal wires stay on Metal1 to Metal5, which the floorplan check in
@@ -81,44 +77,52 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 
 ## Open
 
-- Setup on release-5: 14 endpoints at the slow corner, 7.76 ns in all. The worst is the UTOPIA input `utp_tx_soc` into
-  `u_utp_tx.parity_bad_q` (-1.580 ns, UTOPIA clock); the core clock misses on circuit 3's link request registers (-0.657 ns
-  worst), circuit 3's transmit memory BIST read flag (-0.308 ns) and the reassembly's slot word (-0.252 ns); `utp_rx_clav`
-  misses its output budget by 0.072 ns. HEAD's UTOPIA source buffer change was made for the UTOPIA outputs and has not
-  been routed.
+- Sign-off: release 1.0 (release-5) ends SIGNOFF OPEN, with slack, clocks and electrical open as listed above. Release
+  1.0 is therefore not signed off. `make release-bars` (`signoff run --release`, its own --out) on release-5: RELEASE_VERDICT.
+- Setup on release-5: 14 endpoints at the slow corner, 7.76 ns in all. The UTOPIA transmit-side registers behind the
+  UTOPIA inputs miss by up to 1.580 ns (`utp_tx_soc` into `u_utp_tx.parity_bad_q`); the core clock misses on circuit 3's
+  link request registers (-0.657 ns worst), circuit 3's transmit memory BIST read flag (-0.308 ns) and the reassembly's
+  slot word (-0.252 ns); `utp_rx_clav` misses its output budget by 0.072 ns. HEAD's UTOPIA channel trees and source
+  buffer change (after release 1.0) were made for these; on release-7's routed database every UTOPIA budget is met,
+  while circuit 3's bank 1 link request data misses by 1.153 ns on 47 endpoints (runs/release.rst).
 - HEAD's clock trees (runs/clock_groups.rst): the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
   channel at the tree, since no net on their side of the macro rows is early enough and a gate may not take one across;
   the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked on; the channel feeds cross
-  the macro rows by design, and their global routes can still run three times their half-perimeter (3,809 um for
-  1,315 um on release-5). HEAD's flow was taken to global route only (release-6, above).
-- Global route needs 28 to 30 extra rounds, and three runs ended them with one overflow left on one net whose repeater
-  stands in the 60 um gap beside the first macro column. HEAD keeps that overflow for the detailed router
-  (`-allow_congestion`); no detailed route has yet run behind that setting. The gaps between macro columns carry all the
-  traffic between channels, and the placer puts cells in them.
+  the macro rows by design, and their global routes can still run three times their half-perimeter.
+- Global route needs 28 to 30 extra rounds, and four runs ended them with one Metal3 overflow left on one net whose
+  repeater stands in the 60 um gap beside the first macro column. HEAD keeps that overflow for the detailed router, in
+  the incremental routes after the repairs as well (release-6 stopped there with GRT-0116 after 1 h 50 min). The gaps
+  between macro columns carry all the traffic between channels, and the placer puts cells in them despite their soft
+  blockages.
+- The repair of global route takes 60 to 95 minutes (repair_design about 34 minutes, then setup and hold), which makes a
+  release about five and a half hours long.
 - Hold on release-5: `func` passes at every corner (worst +0.050 ns fast); `shift` misses on one endpoint at the fast corner
   (-0.025 ns, a slot register into a segmentation register's scan input), after the ECO (-0.317 ns before it).
-- Release 1.0 is not named and `signoff run --release` (`make release-bars`) has not been run. `make bist-netlist-bad`
-  was last seen failing as it must on release-1's netlist.
 - The ECO's slew and setup repairs lost 1.1 ns of setup on trial eco-4, because new buffers are sized without their wires,
   so the ECO repairs hold only.
 - Electrical on release-5: 233 slew and 97 capacitance pins over at the slow corner (worst a gate input at 4.50 ns
-  against 2.51 ns, fanout buffers at up to 1,456 fF against 1,200 fF). The reset distribution was not designed as its own
-  tree.
+  against 2.51 ns, fanout buffers at up to 1,456 fF against 1,200 fF; `u_pad_test_mode`'s core-side pin at 1.63 ns
+  against 1.2 ns at the typical corner). The reset distribution was not designed as its own tree.
 - Clocks on release-5: 15 of 12,884 register clock pins slower than 150 ps at the typical corner (worst 1,215 ps, UTOPIA
   transmit registers behind the UTOPIA clock's detoured leaf nets), and the UTOPIA port registers' arrivals spread
-  0.94 ns against 0.91 ns. HEAD splits the UTOPIA clock's tree by channel for that reason; not yet routed.
+  0.94 ns against 0.91 ns. UTOPIA insertion reaches 3.247 ns at the slow corner, within 3.5 ns but well over the plan's
+  2.0 ns.
+- Supply current density: TopMetal2 at a pad entry strap reaches 59.6% of the derated limit on release-5 (56.1% on
+  release-3), 0.4 points from the 60% bar, while sign-off's power figure rose from 247.6 mW on release-3 to 261.9 mW.
+- Circuits 0 and 3 keep 55 to 58% of their cell area in the middle channel (release-5), against the plan's circuits
+  beside their macro rows; unit fences cost 4 ns of placed setup (runs/place_fences.rst).
 - DRC: the kit's extra rule set is left out (`extra_rules = false` in signoff/ces_chip.toml), as sign-off leaves it out of
   a release of over 10,000 cells. Its front-end part reads the memories flat and never finished on this chip (over 100
   minutes on one thread); its other parts ran on eco-2 and found only the 7 minimum-area markers of that run's open trunk
   nets.
-- runs/signoff.csv still holds release-2's and release-3's figures: release-5's full sign-off run with `--record` had
-  not ended when the session's work stopped, so its figures are not recorded and its verdict is not known.
+- The hand-off of release 1.0 was built from the release clone with runs/signoff.csv modified by the run's `--record`
+  (its manifest says `tree_dirty`, with that one file); the file is committed here as the record.
 - The two surviving mutants have no effect that the specification makes visible at the ports (a reassembly state
   register loaded while idle, and the first stage of the core-side UTOPIA reset synchronizer). The bench cannot see the
   copy of a cell into its UTOPIA slot, so the resets in mid-fill are placed from the add octet that makes the cell due, and
   whether a cell already complete in the slot is still sent is not checked. UTP_PARITY's saturation at 0xFFFF is not tested
   (65,535 parity cells would take about 60 ms of simulation).
-- Supply: IR and current density now come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
+- Supply: IR and current density come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
   trial wire-rc-1 in runs/ quote the project's earlier second solve, whose layer resistances were the flow's and not the
   technology LEF's.
 - The field and generator polynomials are the ones the specification gives for ITU-T I.363.1's RS(128,124) code (field
@@ -168,7 +172,7 @@ Other targets:
 |---|---|
 | `make synth-count` | first-synthesis size at decoder widths 4, 8 and 16 |
 | `make place`, `make cts`, `make route`, `make gds` | the flow's stages; `gds` ends with the seal ring and fill, after the ECO and its gate |
-| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI, about 3.5 hours) |
+| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI, about 5.5 hours at eight threads on release-5) |
 | `make signoff RECORD=1`, `make release-bars` | the same, writing runs/signoff.csv in place of comparing it (after a change that moves the recorded figures); sign-off with `--release` into build/signoff/release |
 | `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run, and each of them on its bad input |
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
