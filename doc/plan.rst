@@ -330,8 +330,9 @@ north and 484 um south, and 3,005 - 2,473 = 532 um of width for the margins, 120
 Every circuit reaches the decoder over a registered link (circuits 0 and 3 through the margins and column gaps). No macro
 is rotated. Circuits 1 and 2 had no link up to release-3, whose figures this page quotes: their memory ports answered the
 decoder's request register within the cycle, and that path, from the reassembly's write valid through the port's
-arbitration, was release-3's worst setup path. The links of circuits 1 and 2 (RTL of 0870db0) have been built to global
-route only (runs/link_stage.rst).
+arbitration, was release-3's worst setup path. The links of circuits 1 and 2 (RTL of 0870db0) are in release 1.0
+(run release-5), where the worst core-clock setup path is circuit 3's bank 1 link request register (-0.657 ns at the
+slow corner).
 
 The placed design departs from this in one respect. Most of circuit 0's and circuit 3's logic, and part of ``trib_port``,
 is placed in the middle channel beside the decoder and the register file, while the north and south channels are lightly
@@ -339,7 +340,9 @@ used. Placement runs at a target density of 0.6 without timing-driven placement,
 design (RSZ-2008).
 
 On release-3, global placement puts 82.7% of circuit 0's cell area and 76.1% of circuit 3's in the middle channel, 714
-and 709 um from the pin edges of their macro rows (``make placement-report``).
+and 709 um from the pin edges of their macro rows (``make placement-report``). On release-5 (release 1.0), with the read
+registers moved beside their macros, that is 57.7% and 54.9%, a mean 529 and 513 um from the pin edges, and the channel
+densities are 13.8% north, 53.4% middle and 5.5% south.
 
 Two attempts to hold the circuits in their channels failed. Inclusive regions for their registers kept global placement
 from converging (run regions). Fences for circuits 0 and 3 with the UTOPIA receive and tributary ports held them beside
