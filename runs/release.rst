@@ -564,7 +564,14 @@ and ``0.05`` (fast); each corner is written in a session of its own. The pin lis
 37.6% in the north (mean 529 um from its pin edge), circuit 3 54.9% in the middle and 44.8% in the south (513 um);
 circuits 1 and 2 are 171 and 128 um from theirs; channel densities north 13.8%, middle 53.4%, south 5.5%.
 
-``make release-bars`` (``signoff run --release``, ``build/signoff/release``): RELEASE_BARS_RESULT
+``make release-bars`` (``signoff run --release``, ``build/signoff/release``, 81 min, beside release-7's detailed route
+and ECO)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL ces_chip (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: frozen, levels, faults
+
+Under ``--release`` nothing may be open, so the three pending items fail; the record check passes against the figures
+that the full run wrote. Release 1.0 is not signed off.
 
 Release-7 (HEAD's flow to detailed route)
 =========================================
@@ -593,9 +600,12 @@ the logic, and the last overflow kept through the incremental routes.
      - the first pass 3,445 s with 31,604 violations after its first iteration and 0 at the end; two antenna rounds (6
        nets, then none); 7.89 m of wire
    * - ECO
-     - running at the time of writing
+     - about 50 min
      - its own extraction before: ``worst setup -1.153 ns, setup TNS -20.981 ns, worst hold -0.122 ns, 238 slew, 122
-       capacitance and 65 fanout misses``; ``430 nets touched by the repair, 170 routed nets to route again``
+       capacitance and 65 fanout misses``; ``430 nets touched by the repair, 170 routed nets to route again``; ``0
+       router violations, 0 antenna violations``; after: ``worst setup -1.154 ns, setup TNS -20.692 ns, worst hold
+       0.044 ns``; ``the repaired database is worse in setup and is not used; 6_1_fill.odb is the routed database
+       unchanged``
 
 Sign-off of the routed database before the ECO (``signoff run signoff/ces_chip.toml --only slack,clocks,electrical -D
 results=... -D stage=5_route --out build/signoff/timing_route -j 4``, SIGNOFF PARTIAL), against release-5's final
@@ -636,5 +646,7 @@ database:
 
 HEAD's flow thus meets every UTOPIA input and output budget and cuts the clock slew misses to three, but it spreads the
 UTOPIA port registers' arrivals further at the slow corner, and circuit 3's bank 1 link request path is 0.5 ns worse
-than on release-5 with 33 more endpoints missing. Release-7 will not reach the GDS and the full sign-off within this
-session's time, so it does not replace release 1.0.
+than on release-5 with 33 more endpoints missing. Its ECO mended hold (-0.122 to +0.044 ns) and TNS, but lost 1 ps of
+worst setup, so its guard refused it, as on release-3: the guard's rule on worst setup refuses a hold repair that costs
+a picosecond on a path that already misses. Release-7 was stopped in its ECO gate, at the end of the session's time; it
+has no GDS and no full sign-off run, and it does not replace release 1.0.

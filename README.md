@@ -25,7 +25,8 @@ build/signoff/full -j 8 --record`) was then run again on the same results in the
 Sign-off verdict of release 1.0: `SIGNOFF OPEN ces_chip (not signed off): 27 passed; open: slack, clocks, electrical;
 not applicable: frozen, levels, faults, record`. The record check is N/A because the run wrote its 18 figures to
 runs/signoff.csv (`--record`, since the synthesized netlist moved by more than 5% from the last record). The project's
-own checks: CHECKS PASS. `make release-bars` (sign-off with `--release`): see the Open list.
+own checks: CHECKS PASS. `make release-bars` (sign-off with `--release`): SIGNOFF FAIL, with slack, clocks and
+electrical failed and 28 checks passed.
 
 Open at release 1.0, each in signoff/pending with its figure:
 
@@ -78,7 +79,9 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 ## Open
 
 - Sign-off: release 1.0 (release-5) ends SIGNOFF OPEN, with slack, clocks and electrical open as listed above. Release
-  1.0 is therefore not signed off. `make release-bars` (`signoff run --release`, its own --out) on release-5: RELEASE_VERDICT.
+  1.0 is therefore not signed off. `make release-bars` (`signoff run --release`, its own --out) on release-5 ended `SIGNOFF FAIL ces_chip (not signed off): 28 passed; failed: slack, clocks, electrical; not
+  applicable: frozen, levels, faults` (81 min): under `--release` the pending rows cover nothing, and the record check
+  passed 20 of 20 against the figures that the full run wrote.
 - Setup on release-5: 14 endpoints at the slow corner, 7.76 ns in all. The UTOPIA transmit-side registers behind the
   UTOPIA inputs miss by up to 1.580 ns (`utp_tx_soc` into `u_utp_tx.parity_bad_q`); the core clock misses on circuit 3's
   link request registers (-0.657 ns worst), circuit 3's transmit memory BIST read flag (-0.308 ns) and the reassembly's
@@ -99,7 +102,9 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - Hold on release-5: `func` passes at every corner (worst +0.050 ns fast); `shift` misses on one endpoint at the fast corner
   (-0.025 ns, a slot register into a segmentation register's scan input), after the ECO (-0.317 ns before it).
 - The ECO's slew and setup repairs lost 1.1 ns of setup on trial eco-4, because new buffers are sized without their wires,
-  so the ECO repairs hold only.
+  so the ECO repairs hold only. Its guard refuses a result that is worse in worst setup by any amount: on release-7 it
+  refused a repair that took hold from -0.122 to +0.044 ns and TNS from -20.98 to -20.69 ns for 1 ps of worst setup, as
+  on release-3.
 - Electrical on release-5: 233 slew and 97 capacitance pins over at the slow corner (worst a gate input at 4.50 ns
   against 2.51 ns, fanout buffers at up to 1,456 fF against 1,200 fF; `u_pad_test_mode`'s core-side pin at 1.63 ns
   against 1.2 ns at the typical corner). The reset distribution was not designed as its own tree.
