@@ -59,8 +59,7 @@ signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen,
 slack, clocks and electrical figures. Among its passed checks: DRC with no marker in 591 rules and density, LVS (412,868
 instances, 85,633 nets, 84 ports), antennas, routing, IR at the workload's peak (261.2 mW) VDD 1.062% and VSS 0.818%
 against 1.6%, and 7.89 m of wire. It wrote its figures to runs/signoff.csv, which now holds release-8's record. The
-project's own checks (`make checks`) were still running on release-8 at the end of the session's time, so the rows marked
-'own checks' keep release-5's figures. Release-8 is not signed off, and release 1.0 stays release-5, whose hand-off was
+project's own checks (`make checks`) on release-8 ended CHECKS PASS; the rows marked 'own checks' are release-8's. Release-8 is not signed off, and release 1.0 stays release-5, whose hand-off was
 built. HEAD also moves the
 UTOPIA clock gates beside their registers in the tree stage (404965f, runs/clock_groups.rst), which no routed run holds
 yet.
@@ -70,20 +69,20 @@ yet.
 | Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -0.147 ns, TNS -0.223 ns (2 of 15,539 endpoints, circuit 3's bank 0 and bank 1 link `skid_data[41]`); +1.90 ns typical, +2.71 ns fast; shift +4.94 / +10.73 / +13.68 ns | release-8 (slack check only); release 1.0 (release-5): -1.580 ns on 14 endpoints |
 | Hold at every corner, both modes | func +0.055 ns slow, +0.046 ns typical, +0.043 ns fast; shift +0.055 ns slow, +0.046 ns typical, +0.043 ns fast; recovery and removal met | release-8 (slack check only); release 1.0: shift -0.025 ns fast on one scan input |
 | UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | every input and output budget met at every corner; UTOPIA port registers up to 1.210 ns from the clock's mean arrival at the slow corner, against 0.909 ns (96 of 128 over) | release-8 (slack and clocks checks); release 1.0: `utp_rx_clav` -0.072 ns, five transmit-side input registers down to -1.580 ns, port skew 0.94 ns |
-| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.867 to 3.247 ns at the slow corner, 0.945 to 1.729 ns at the fast, over 970 register clock pins (clock report); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-5 |
+| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.567 to 3.257 ns at the slow corner, 0.753 to 1.520 ns at the fast, over 970 register clock pins (clock report, extracted parasitics); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-8 |
 | Tributary 38.88 MHz, 11.6 ns in and out | met; worst tributary output `trib_drop_data[0]` +4.72 ns at the slow corner | release-5 |
 | SPI and static pins, 4.8 ns | met; `spi_miso` register +0.89 ns at the slow corner; `irq_n` +2.71 ns at the fast | release-5 |
 | Decode: service cycles x width / 8 <= 1,000 | 842 (1,684 cycles at width 4, measured at the ports, an upper bound) | release-5 (sign-off's goals) |
 | About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 65,109 cells without buffers and ties, 131,820 in all, in release-5's synthesized netlist (size check: at most 96,000) | synth-count; release-5 |
 | Square core, 52% utilization | die 3,724.32 um, core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-8 |
 | Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-5 |
-| Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error, and no control output is unknown after reset | own checks on release-5 |
+| Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (1,118 s), and no control output is unknown after reset | own checks on release-8 |
 | Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass | release-5 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-5 |
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw | release-5 |
 | Memory BIST | `make bist-netlist` on release-5's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (3,110 s beside a sign-off run); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 34 min) | release-5 netlist |
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.2 mW): VDD 1.062% (worst beside a core clock leaf buffer of the middle channel at (1336.1, 1579.5) um), VSS 0.818%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.33% and 1.02% | release-8 |
-| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-5, its currents times 1.25: worst TopMetal2 at 59.6% of the derated limit (a pad entry strap, 0.4 points from the limit), Metal1 53.2%, Metal5 37.8%, Via1 to Via4 29.3%, TopVia2 23.1%, TopMetal1 22.3%, TopVia1 19.2% (runs/supply.rst describes the check) | own checks on release-5 |
+| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-8, its currents times 1.25: worst TopMetal2 at 59.4% of the derated limit (a pad entry strap of `u_pad_vdd_4`, 0.6 points from the limit), Metal1 51.3%, Metal5 37.7%, Via1 to Via4 28.2%, TopVia2 23.1%, TopMetal1 22.2%, TopVia1 19.2% (runs/supply.rst describes the check) | own checks on release-8 |
 | Slew, capacitance, fanout | 88 slew and 6 capacitance pins over at the slow corner (worst `_119365_/B1` at 4.68 ns against 2.51 ns, delay cell `hold14533` at 466 fF against 300 fF), 3 and 6 at the typical, 0 and 3 at the fast; fanout passes | release-8 (electrical check); release 1.0: 233 and 97 at the slow corner |
 | Register clock pins 150 ps at typical | 3 of 12,884 over, worst 461 ps (circuit 3's bank 0 link `skid_data[38]`) | release-8 (clocks check); release 1.0: 15, worst 1,215 ps |
 | DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (412,868 instances, 85,633 nets, 84 ports); antennas pass; routing: 0 of 84,699 signal nets open, 0 shorts, 0 rule markers, 7.89 m of wire | release-8 |
@@ -131,8 +130,9 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   parasitics, not yet routed. 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst
   461 ps). Release 1.0: 0.94 ns, and 15 pins (worst 1,215 ps); its UTOPIA insertion reaches 3.247 ns at the slow corner,
   within 3.5 ns but well over the plan's 2.0 ns.
-- Supply current density: TopMetal2 at a pad entry strap reaches 59.6% of the derated limit on release-5 (56.1% on
-  release-3), 0.4 points from the 60% bar, while sign-off's power figure rose from 247.6 mW on release-3 to 261.9 mW.
+- Supply current density: TopMetal2 at a pad entry strap reaches 59.4% of the derated limit on release-8 (59.6% on
+  release-5, 56.1% on release-3), 0.6 points from the 60% bar, while sign-off's power figure rose from 247.6 mW on
+  release-3 to 261.2 mW.
 - Circuits 0 and 3 keep 55 to 58% of their cell area in the middle channel (release-5), against the plan's circuits
   beside their macro rows; unit fences cost 4 ns of placed setup (runs/place_fences.rst).
 - DRC: the kit's extra rule set is left out (`extra_rules = false` in signoff/ces_chip.toml), as sign-off leaves it out of
