@@ -166,6 +166,17 @@ export ECO_REPAIRS        ?= hold
 export ECO_MOVES          ?= delay_cells drivers paths
 export ECO_LIGHTER_CELLS  ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 export ECO_SETUP_MARGIN   ?= 0.05
+# Buffers that may stand in for a delay cell that drives a net over its
+# slew or capacitance limit, where hold keeps its margin (flow/eco_moves.tcl).
+export ECO_DELAY_DRIVERS  ?= sg13g2_buf_2 sg13g2_buf_4
+# A second pass, in a session of its own, swaps cells again on the first
+# pass's routed result and routes what it touched: on release-8 the first
+# pass's route took two link skid endpoints from +0.054 to -0.147 ns, and
+# path sizing on that result read +0.067 ns (runs/eco.rst, swap-5). It adds
+# no cell, so it repairs nothing but by swaps.
+export ECO_PASSES         ?= 2
+export ECO_LATER_MOVES    ?= delay_cells drivers paths
+export ECO_LATER_REPAIRS  ?=
 
 # GDS
 # The seal ring is streamed with the database. The Makefile writes it.

@@ -1,5 +1,25 @@
 set block [ord::get_db_block]
-set ::eco_report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+# PASSES
+# Pass 1 runs in the fill step on 5_route.odb. The extraction after its
+# route reorders the wires of its session, so that session cannot route
+# again. A further pass therefore runs in a session of its own
+# (eco_pass.tcl) on 6_1_fill.odb, as the guard of the pass before left it,
+# and writes its own reports (6_eco2.rpt and so on).
+set ::eco_pass [expr { [info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1 }]
+if { $::eco_pass == 1 } {
+  set ::eco_stem 6_eco
+  set ::eco_input 5_route.odb
+  set ::eco_kept "the routed database"
+  set eco_moves $::env(ECO_MOVES)
+  set eco_repairs $::env(ECO_REPAIRS)
+} else {
+  set ::eco_stem 6_eco$::eco_pass
+  set ::eco_input 6_1_fill.odb
+  set ::eco_kept "the database of pass [expr { $::eco_pass - 1 }]"
+  set eco_moves [expr { [info exists ::env(ECO_LATER_MOVES)] ? $::env(ECO_LATER_MOVES) : "" }]
+  set eco_repairs [expr { [info exists ::env(ECO_LATER_REPAIRS)] ? $::env(ECO_LATER_REPAIRS) : "" }]
+}
+set ::eco_report [open $::env(REPORTS_DIR)/$::eco_stem.rpt w]
 
 proc eco_note { text } {
   puts $::eco_report $text
@@ -32,7 +52,7 @@ proc eco_read_spef { spef } {
 }
 
 proc eco_stop { message } {
-  eco_note "ECO stopped, 6_1_fill.odb is the routed database unchanged: [lindex [split $message \n] 0]"
+  eco_note "ECO pass $::eco_pass stopped, 6_1_fill.odb is $::eco_kept unchanged: [lindex [split $message \n] 0]"
   close $::eco_report
 }
 
@@ -44,7 +64,9 @@ proc eco_stop { message } {
 # therefore extracted in a session of its own.
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set spef $::env(OBJECTS_DIR)/6_eco_before.spef
+set spef $::env(OBJECTS_DIR)/${::eco_stem}_before.spef
+set ::env(ECO_INPUT_ODB) $::env(RESULTS_DIR)/$::eco_input
+set ::env(ECO_BEFORE_SPEF) $spef
 if { [catch {
   exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
     [file join [file dirname [info script]] eco_extract.tcl] >@ stdout 2>@ stderr
@@ -54,15 +76,15 @@ if { [catch {
   return
 }
 
-report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/6_eco_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
-report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::env(REPORTS_DIR)/6_eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/6_eco_misses.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/${::eco_stem}_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/${::eco_stem}_paths.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::env(REPORTS_DIR)/${::eco_stem}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/${::eco_stem}_misses.rpt
 
 set before_figures [eco_misses before]
 lassign $before_figures before_setup before_tns before_hold before_misses
 if { $before_setup >= 0 && $before_hold >= 0 && $before_misses == 0 } {
-  eco_note "nothing to repair, the routed database is kept"
+  eco_note "nothing to repair, $::eco_kept is kept"
   close $::eco_report
   return
 }
@@ -140,11 +162,11 @@ if { [catch {
   # the paths that miss setup, stronger drivers on the nets over their slew
   # or capacitance limit, then stronger cells on the paths that still miss.
   source [file join [file dirname [info script]] eco_moves.tcl]
-  if { "delay_cells" in $::env(ECO_MOVES) } {
+  if { "delay_cells" in $eco_moves } {
     eco_trim_delay_cells $::env(ECO_LIGHTER_CELLS) $::env(ECO_HOLD_MARGIN) 4
   }
-  if { "drivers" in $::env(ECO_MOVES) } {
-    set violators $::env(REPORTS_DIR)/6_eco_violators.rpt
+  if { "drivers" in $eco_moves } {
+    set violators $::env(REPORTS_DIR)/${::eco_stem}_violators.rpt
     report_check_types -max_slew -max_capacitance -violators > $violators
     set pins {}
     set stream [open $violators]
@@ -161,21 +183,26 @@ if { [catch {
     eco_note "[llength $pins] pins over their slew or capacitance limit"
     eco_size_drivers $pins $::env(ECO_HOLD_MARGIN)
   }
-  if { "paths" in $::env(ECO_MOVES) } {
+  if { "paths" in $eco_moves } {
     eco_size_paths $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 4
   }
   eco_misses "after the cell swaps"
-  if { "design" in $::env(ECO_REPAIRS) } {
+  # The hold repair's own summary (RSZ-0032) counts only its last pass's
+  # buffers (release-8: 16, while its table passed 89 at iteration 90), so
+  # the cells that the repairs add are counted here.
+  set cells_before_repairs [llength [$block getInsts]]
+  if { "design" in $eco_repairs } {
     repair_design -verbose
   }
-  if { "setup" in $::env(ECO_REPAIRS) } {
+  if { "setup" in $eco_repairs } {
     # Buffer removal crashed here (signal 11 in UnbufferMove on a routed
     # database), so it is left out.
     repair_timing -setup -skip_buffer_removal -skip_gate_cloning -max_passes 5 -verbose
   }
-  if { "hold" in $::env(ECO_REPAIRS) } {
+  if { "hold" in $eco_repairs } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
+  eco_note "[expr { [llength [$block getInsts]] - $cells_before_repairs }] cells added by the repairs ($eco_repairs)"
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
@@ -229,7 +256,7 @@ if { [catch {
   global_route -end_incremental -allow_congestion
 
   # ROUTE AND FILL AGAIN
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${::eco_stem}_route_drc.rpt -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
   while { [check_antennas] && $rounds < 5 } {
@@ -238,7 +265,7 @@ if { [catch {
     incr rounds
   }
   set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/${::eco_stem}_antennas.log]
   eco_note "after routing: $violations router violations, $antennas antenna violations, $rounds antenna rounds"
   if { $violations > 0 || $antennas > 0 } {
     error "the rerouted database is not clean"
@@ -255,7 +282,7 @@ if { [catch {
   return
 }
 
-set eco_database $::env(RESULTS_DIR)/6_1_eco.odb
+set eco_database $::env(RESULTS_DIR)/6_1_eco[expr { $::eco_pass == 1 ? "" : $::eco_pass }].odb
 orfs_write_db $eco_database
 
 # AFTER
@@ -269,7 +296,7 @@ orfs_write_db $eco_database
 # that gave up a picosecond to a hold buffer would have been refused too.
 source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
-set spef $::env(OBJECTS_DIR)/6_eco_after.spef
+set spef $::env(OBJECTS_DIR)/${::eco_stem}_after.spef
 if { [catch {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -289,12 +316,30 @@ if { [catch {
     file copy -force $eco_database $::env(RESULTS_DIR)/6_1_fill.odb
     eco_note "the repaired database replaces the routed one"
   } else {
-    eco_note "the repaired database is worse in [join $worse {, }] and is not used; 6_1_fill.odb is the routed database unchanged"
+    eco_note "the repaired database is worse in [join $worse {, }] and is not used; 6_1_fill.odb is $::eco_kept unchanged"
   }
-  report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
-  report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/6_eco_paths.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS_DIR)/6_eco_misses.rpt
+  report_checks -path_delay max -group_path_count 10 -format end >> $::env(REPORTS_DIR)/${::eco_stem}_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/${::eco_stem}_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORTS_DIR)/${::eco_stem}_misses.rpt
 } message] } {
   eco_note "after: not measured, so the repaired database is not used: [lindex [split $message \n] 0]"
+  set after_setup -1e9
 }
 close $::eco_report
+
+# NEXT PASS
+# Another pass runs only while this one left setup or electrical misses in
+# its own extraction, up to ECO_PASSES passes in all. It decides on its own
+# extraction of 6_1_fill.odb and keeps or refuses its result by the same
+# guard.
+set eco_passes [expr { [info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1 }]
+if { $::eco_pass < $eco_passes && [info exists after_misses]
+     && ($after_setup < 0 || $after_misses > 0) } {
+  set ::env(ECO_PASS) [expr { $::eco_pass + 1 }]
+  if { [catch {
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+      [file join [file dirname [info script]] eco_pass.tcl] >@ stdout 2>@ stderr
+  } message] } {
+    puts "eco: pass $::env(ECO_PASS) stopped, 6_1_fill.odb is what the passes before left: [lindex [split $message \n] 0]"
+  }
+}

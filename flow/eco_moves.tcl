@@ -137,6 +137,37 @@ proc eco_electrical_misses {} {
   return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 }
 
+# Masters to try for a driver: the next larger drives of its kind, or for a
+# delay cell the buffers of ECO_DELAY_DRIVERS, kept only where hold at its
+# output stays at the margin (release-8: delay cells of earlier hold repairs
+# on nets of 350 to 470 fF, with 0.9 to 2.1 ns of hold to spare).
+proc eco_driver_masters { master } {
+  if { [string match sg13g2_dlygate* $master] } {
+    return [expr { [info exists ::env(ECO_DELAY_DRIVERS)] ? $::env(ECO_DELAY_DRIVERS) : "" }]
+  }
+  return [eco_stronger_masters $master]
+}
+
+# Cells whose sizing can bring a pin under its limit: the driver of its
+# net, then the drivers of that driver's inputs, since a slow input makes a
+# slow output. On release-8, 48 SRAM data inputs were over their 0.60 ns
+# limit behind sg13g2_o21ai_1 gates, which have no larger drive, because
+# the write data multiplexer's select gate before them switched in 1.8 ns.
+proc eco_slew_candidates { net } {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set candidates {}
+  foreach driver $drivers {
+    lappend candidates [list $driver $net]
+  }
+  foreach driver $drivers {
+    set cell [get_cells -of_objects $driver]
+    foreach upstream [eco_input_drivers $cell] {
+      lappend candidates [list $upstream [get_nets -of_objects $upstream]]
+    }
+  }
+  return $candidates
+}
+
 proc eco_size_drivers { pins hold_margin } {
   set kept 0
   set tried 0
@@ -157,7 +188,8 @@ proc eco_size_drivers { pins hold_margin } {
     if { $net == "" } {
       continue
     }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    foreach candidate [eco_slew_candidates $net] {
+      lassign $candidate driver net
       set cell [get_cells -of_objects $driver]
       set inst_name [get_full_name $cell]
       if { [dict exists $seen $inst_name] } {
@@ -174,7 +206,7 @@ proc eco_size_drivers { pins hold_margin } {
       }
       set master [get_property $cell ref_name]
       set state [eco_swap_state $cell]
-      foreach to [eco_stronger_masters $master] {
+      foreach to [eco_driver_masters $master] {
         incr tried
         replace_cell $cell $to
         set now [eco_electrical_misses]
