@@ -165,7 +165,12 @@ export ECO_REPAIRS        ?= hold
 # and cells on paths that still miss made stronger (runs/eco.rst, release-8).
 export ECO_MOVES          ?= delay_cells drivers paths
 export ECO_LIGHTER_CELLS  ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
-export ECO_SETUP_MARGIN   ?= 0.05
+# The path sizing leaves each endpoint this much setup, since the route after
+# the swaps moves long paths: release-8's first pass took two link skid
+# endpoints from +0.054 to -0.147 ns, and its second pass (eco2-a) one link
+# endpoint from +0.05 or more to -0.083 ns (runs/eco.rst). 0.05 ns was too
+# little twice.
+export ECO_SETUP_MARGIN   ?= 0.25
 # Buffers that may stand in for a delay cell that drives a net over its
 # slew or capacitance limit, where hold keeps its margin (flow/eco_moves.tcl).
 export ECO_DELAY_DRIVERS  ?= sg13g2_buf_2 sg13g2_buf_4

@@ -270,3 +270,44 @@ circuit 3 that had 0.05 ns or more after the swaps. A timing session on release-
 
 Worst setup went to +0.067 ns with hold unchanged (+0.043 ns). A second pass of swaps and incremental route after the
 first route would therefore close setup in the ECO's reading. It is not in the flow yet, and its route was not run.
+
+Second pass (eco2-a, eco2-b)
+----------------------------
+
+The ECO now starts a second pass in a session of its own (``flow/eco_pass.tcl``, ``ECO_PASSES = 2``), since the
+extraction after the first pass's route reorders that session's wires. The second pass extracts ``6_1_fill.odb`` as the
+first pass's guard left it, swaps cells (``ECO_LATER_MOVES``), runs the repairs of ``ECO_LATER_REPAIRS``, routes what it
+touched, extracts again and keeps its result only by the same guard. Two changes to the driver sizing came with it: a
+delay cell that drives a net over its slew or capacitance limit may become ``sg13g2_buf_2`` or ``sg13g2_buf_4``
+(``ECO_DELAY_DRIVERS``) where hold at its output keeps the 0.05 ns margin, and where a pin's own driver has no larger
+drive, the drivers of that driver's inputs are sized instead. A timing session on release-8's ECO database showed the
+second case: 48 SRAM data inputs of circuits 1 and 2 were over their 0.60 ns limit behind ``sg13g2_o21ai_1`` gates,
+because the write data multiplexer's ``sg13g2_nand2_1`` select gates before them switched in 1.8 ns; one of them made
+``sg13g2_nand2_2`` took its three SRAM pins under the limit.
+
+Two trials ran the second pass alone on a copy of release-8's ``6_1_fill.odb`` (flow scripts of b61bdbb without its
+cell-count line, 4 threads each, side by side): eco2-a with swaps only, eco2-b with ``ECO_LATER_REPAIRS = design``
+as well. The ECO's own lines of eco2-a (``6_eco2.rpt``; misses as sta counts them at the slow and fast corners, pad
+pins included)::
+
+    before: worst setup -0.147 ns, setup TNS -0.223 ns, worst hold 0.043 ns, 119 slew, 37 capacitance and 72 fanout misses
+    delay cells, round 0: 2 endpoints miss setup, 1 delay cells on their paths, 1 made lighter
+    drivers: 829 swaps tried, 33 kept, 93 slew and capacitance misses left, 0 pins not found
+    path cells, round 0: 1 endpoints under the setup margin, 1 cells made stronger
+    after the cell swaps: worst setup 0.067 ns, setup TNS 0.000 ns, worst hold 0.043 ns, 62 slew, 31 capacitance and 72 fanout misses
+    81 nets touched by the repair, 81 routed nets to route again
+    after routing: 0 router violations, 0 antenna violations, 1 antenna rounds
+    after: worst setup -0.083 ns, setup TNS -0.083 ns, worst hold 0.043 ns, 63 slew, 32 capacitance and 73 fanout misses
+    the repaired database replaces the routed one
+
+The 33 driver swaps were 25 ``sg13g2_nand2_1`` select gates made ``sg13g2_nand2_2``, six hold delay cells on nets of
+350 to 470 fF made ``sg13g2_buf_2`` (0.9 to 2.1 ns of hold to spare), and two ``sg13g2_nor4_1`` made ``sg13g2_nor4_2``.
+The route then moved one more link endpoint, circuit 3's bank 0 ``down_data[66]``, from 0.05 ns or more to -0.083 ns,
+while both ``skid_data[41]`` endpoints of release-8 were met. Twice now a route after the swaps has taken 0.13 to
+0.20 ns from a long link path that the swaps had left at 0.05 ns, so the path sizing's margin (``ECO_SETUP_MARGIN``) is
+now 0.25 ns. That margin has not been run yet.
+
+The misses that no swap could mend are nets that need a repeater: eleven single-load or few-load nets of 400 to 1,800 um
+driven by ``sg13g2_nand2_1`` to ``sg13g2_a221oi_1`` gates (worst ``_119364_`` to ``_119365_``, 982 um, 4.6 ns), one
+``sg13g2_buf_8`` fanout buffer across 1.8 mm, and the test mode pad's core-side pin, which drives 44 loads over 2 mm.
+eco2-b's ``repair_design`` inserted 114 buffers in 84 nets (its own count, RSZ-0038), which touched 1,284 nets.
