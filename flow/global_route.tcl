@@ -61,3 +61,25 @@ if { [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
   }
   utl::info FLW 922 "Incremental global routes keep overflow for the detailed router."
 }
+
+# GLOBAL ROUTES LOST IN THE ANTENNA REPAIR
+# On release-9 the stock script's estimate after repair_antennas stopped the
+# stage with EST-0005 ("Run global_route before estimating parasitics for
+# global routing") after 1 h 59 min: the repair's last round had inserted a
+# diode and left the global router with no routes, where release-7's run,
+# whose last round inserted a jumper, went on. The routes are then made
+# again by a full global route, so that the estimate and the guides that the
+# detailed router reads match the database, and the stage goes on.
+if { [info commands ces_stock_estimate_parasitics] == "" } {
+  rename estimate_parasitics ces_stock_estimate_parasitics
+  proc estimate_parasitics { args } {
+    if { [catch { ces_stock_estimate_parasitics {*}$args } message] } {
+      if { [lsearch -exact $args -global_routing] < 0 || ![string match *EST-0005* $message] } {
+        error $message
+      }
+      utl::warn FLW 923 "Global routes lost before the estimate ($message); routing again."
+      global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_again.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+      ces_stock_estimate_parasitics {*}$args
+    }
+  }
+}
