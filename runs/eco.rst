@@ -311,3 +311,14 @@ The misses that no swap could mend are nets that need a repeater: eleven single-
 driven by ``sg13g2_nand2_1`` to ``sg13g2_a221oi_1`` gates (worst ``_119364_`` to ``_119365_``, 982 um, 4.6 ns), one
 ``sg13g2_buf_8`` fanout buffer across 1.8 mm, and the test mode pad's core-side pin, which drives 44 loads over 2 mm.
 eco2-b's ``repair_design`` inserted 114 buffers in 84 nets (its own count, RSZ-0038), which touched 1,284 nets.
+Its result, as the ECO read it after the route::
+
+    after routing: 0 router violations, 0 antenna violations, 2 antenna rounds
+    after: worst setup -4.919 ns, setup TNS -150.131 ns, worst hold 0.044 ns, 344 slew, 89 capacitance and 17 fanout misses
+    the repaired database is worse in setup, tns, electrical misses and is not used; 6_1_fill.odb is the database of pass 1 unchanged
+
+The worst paths were the decoder's write data into the link skid registers of circuits 1 to 3 (-4.92 ns) and the
+decoder's own ``write_data_q[52]`` (-4.13 ns), and the worst slews (6.9 ns) were at SRAM BIST buffers, antenna diodes
+and a hold delay cell. Why the repair's buffers made those nets so slow once routed and extracted was not examined. The
+guard refused the result, as it should; ``repair_design`` on the routed database stays out of the flow
+(``ECO_LATER_REPAIRS`` is empty), and the long nets above stay open until their repeaters are placed on purpose.
