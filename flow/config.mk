@@ -162,8 +162,9 @@ export ECO_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ECO_REPAIRS        ?= hold
 # Cell swaps before the repairs (flow/eco_moves.tcl): delay cells on paths
 # that miss setup made lighter, drivers over their slew or capacitance limit
-# and cells on paths that still miss made stronger (runs/eco.rst, release-8).
-export ECO_MOVES          ?= delay_cells drivers paths
+# and cells on paths that still miss made stronger (runs/eco.rst, release-8),
+# then a repeater on each net still over its limit (eco3-a).
+export ECO_MOVES          ?= delay_cells drivers paths repeaters
 export ECO_LIGHTER_CELLS  ?= sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 # The path sizing leaves each endpoint this much setup, since the route after
 # the swaps moves long paths: release-8's first pass took two link skid
@@ -174,13 +175,16 @@ export ECO_SETUP_MARGIN   ?= 0.25
 # Buffers that may stand in for a delay cell that drives a net over its
 # slew or capacitance limit, where hold keeps its margin (flow/eco_moves.tcl).
 export ECO_DELAY_DRIVERS  ?= sg13g2_buf_2 sg13g2_buf_4
+# Repeaters for nets that no swap mended (flow/eco_moves.tcl): the first
+# cell for up to four loads, the second for more.
+export ECO_REPEATER_CELLS ?= sg13g2_buf_8 sg13g2_buf_16
 # A second pass, in a session of its own, swaps cells again on the first
 # pass's routed result and routes what it touched: on release-8 the first
 # pass's route took two link skid endpoints from +0.054 to -0.147 ns, and
 # path sizing on that result read +0.067 ns (runs/eco.rst, swap-5). It adds
 # no cell, so it repairs nothing but by swaps.
 export ECO_PASSES         ?= 2
-export ECO_LATER_MOVES    ?= delay_cells drivers paths
+export ECO_LATER_MOVES    ?= delay_cells drivers paths repeaters
 export ECO_LATER_REPAIRS  ?=
 
 # GDS

@@ -186,6 +186,9 @@ if { [catch {
   if { "paths" in $eco_moves } {
     eco_size_paths $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 4
   }
+  if { "repeaters" in $eco_moves } {
+    eco_insert_repeaters $::env(ECO_REPEATER_CELLS) 40
+  }
   eco_misses "after the cell swaps"
   # The hold repair's own summary (RSZ-0032) counts only its last pass's
   # buffers (release-8: 16, while its table passed 89 at iteration 90), so

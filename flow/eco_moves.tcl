@@ -292,3 +292,145 @@ proc eco_size_paths { setup_margin hold_margin rounds } {
   }
   return $kept
 }
+
+# REPEATERS ON NETS THAT NO SWAP MENDED
+# On release-8, after the swaps, the misses left were long nets: eleven of
+# 400 to 1,800 um from gates with no larger drive or none that brought them
+# under the limit, one fanout buffer across 1.8 mm, and the test mode pad's
+# core-side pin with 44 loads over 2 mm (runs/eco.rst, eco2-a). repair_design
+# on the routed database made the chip far worse (eco2-b), so each such net
+# gets one strong buffer of its own, a tenth of the way from its driver to
+# its loads' centre, off the macros. Nets of the chip's ports and clock nets are left
+# alone. A new net has no extracted wires in this session, so the repeaters
+# are judged by the guard on the extraction after the route.
+proc eco_repeater_blocked { blocked px py } {
+  foreach b $blocked {
+    lassign $b x0 y0 x1 y1
+    if { $px > $x0 && $px < $x1 && $py > $y0 && $py < $y1 } {
+      return $b
+    }
+  }
+  return {}
+}
+
+# The first point at one of the fractions of the way from (x, y) to
+# (tx, ty) that lies in the core and off the macros (with 20 um kept clear);
+# a point on a macro is moved to the nearest clear spot beside it.
+proc eco_repeater_spot { block fractions x y tx ty } {
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend blocked [list [expr { [$box xMin] - 20000 }] [expr { [$box yMin] - 20000 }] \
+                            [expr { [$box xMax] + 20000 }] [expr { [$box yMax] + 20000 }]]
+    }
+  }
+  set core [$block getCoreArea]
+  foreach f $fractions {
+    set px [expr { round($x + $f * ($tx - $x)) }]
+    set py [expr { round($y + $f * ($ty - $y)) }]
+    set candidates [list [list $px $py]]
+    set b [eco_repeater_blocked $blocked $px $py]
+    if { $b != {} } {
+      lassign $b x0 y0 x1 y1
+      set candidates {}
+      foreach c [list [list [expr { $x0 - 1000 }] $py] [list [expr { $x1 + 1000 }] $py] \
+                      [list $px [expr { $y0 - 1000 }]] [list $px [expr { $y1 + 1000 }]]] {
+        lappend candidates [list [expr { abs([lindex $c 0] - $px) + abs([lindex $c 1] - $py) }] $c]
+      }
+      set sorted {}
+      foreach c [lsort -integer -index 0 $candidates] {
+        lappend sorted [lindex $c 1]
+      }
+      set candidates $sorted
+    }
+    foreach c $candidates {
+      lassign $c cx cy
+      if { $cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax] } {
+        continue
+      }
+      if { [eco_repeater_blocked $blocked $cx $cy] == {} } {
+        return [list $cx $cy]
+      }
+    }
+  }
+  return {}
+}
+
+proc eco_insert_repeaters { cells limit } {
+  set block [ord::get_db_block]
+  set violators $::env(REPORTS_DIR)/${::eco_stem}_repeaters.rpt
+  report_check_types -max_slew -max_capacitance -violators > $violators
+  set nets [dict create]
+  set stream [open $violators]
+  while { [gets $stream line] >= 0 } {
+    if { ![string match "*(VIOLATED)*" $line] } {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if { $pin == "" } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net != "" } {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  close $stream
+  set added 0
+  dict for {name net} $nets {
+    if { $added >= $limit } {
+      eco_note "repeaters: limit of $limit reached"
+      break
+    }
+    set dbnet [sta::sta_to_db_net $net]
+    if { [$dbnet getSigType] != "SIGNAL" || [$dbnet isDoNotTouch] || [llength [$dbnet getBTerms]] > 0 } {
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$dbnet getITerms] {
+      lassign [$iterm getAvgXY] found px py
+      if { !$found } {
+        continue
+      }
+      if { [$iterm isOutputSignal] } {
+        set driver [list $px $py]
+      } elseif { [[[$iterm getInst] getMaster] getType] != "CORE_ANTENNACELL" } {
+        lappend loads [list $px $py]
+      }
+    }
+    if { $driver == {} || $loads == {} } {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      set sx [expr { $sx + [lindex $load 0] }]
+      set sy [expr { $sy + [lindex $load 1] }]
+    }
+    set cx [expr { $sx / [llength $loads] }]
+    set cy [expr { $sy / [llength $loads] }]
+    # The repeater stands close to the driver, which then drives only a
+    # short wire, and drives the long wire itself: a spot halfway moved off
+    # a macro made a detour of 470 um on release-8's worst net.
+    set fractions { 0.1 0.05 0.2 0.3 }
+    set cell [lindex $cells [expr { [llength $loads] > 4 ? 1 : 0 }]]
+    set spot [eco_repeater_spot $block $fractions {*}$driver $cx $cy]
+    if { $spot == {} } {
+      eco_note "repeater for $name: no free spot between its driver and its loads"
+      continue
+    }
+    set um [[$block getTech] getDbUnitsPerMicron]
+    set x [expr { double([lindex $spot 0]) / $um }]
+    set y [expr { double([lindex $spot 1]) / $um }]
+    set length [expr { (abs([lindex $driver 0] - $cx) + abs([lindex $driver 1] - $cy)) / $um }]
+    insert_buffer -net $name -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+    eco_note [format "repeater for %s: %s at (%.1f, %.1f) um, %d loads, %.0f um from driver to their centre" \
+      $name $cell $x $y [llength $loads] $length]
+    incr added
+  }
+  eco_note "repeaters: $added inserted on [dict size $nets] nets over their limits"
+  return $added
+}
