@@ -196,8 +196,8 @@ proc eco_size_drivers { pins hold_margin } {
         continue
       }
       dict set seen $inst_name 1
-      set dbinst [sta::sta_to_db_inst $cell]
-      if { $dbinst == "NULL" || [$dbinst isDoNotTouch] || [[$dbinst getMaster] isPad] } {
+      if { [catch { sta::sta_to_db_inst $cell } dbinst] || $dbinst == "NULL"
+           || [$dbinst isDoNotTouch] || [[$dbinst getMaster] isPad] } {
         continue
       }
       set dbnet [sta::sta_to_db_net $net]
@@ -261,7 +261,11 @@ proc eco_size_paths { setup_margin hold_margin rounds } {
         if { $cell == "" } {
           continue
         }
-        set dbinst [sta::sta_to_db_inst $cell]
+        # An output port ends some paths under the margin (the UTOPIA
+        # budgets); it has no instance to swap.
+        if { [catch { sta::sta_to_db_inst $cell } dbinst] || $dbinst == "NULL" } {
+          continue
+        }
         if { [$dbinst isDoNotTouch] || [[$dbinst getMaster] isPad] } {
           continue
         }
