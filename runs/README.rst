@@ -450,3 +450,33 @@ full sign-off run of that release. Sign-off's ``record`` check compares later ru
      - 0 (591 rules and density)
      - 1.61
      - release.rst
+   * - eco2-a, eco2-b
+     - b61bdbb (second ECO pass), 4 threads each
+     - second ECO pass alone on release-8's ECO database; eco2-a swaps only (accepted), eco2-b with ``repair_design`` (refused by the guard)
+     - eco2-a -0.083 after its route (+0.067 after the swaps); eco2-b -4.919 (ECO's extraction)
+     - eco2-a -0.083; eco2-b -150.1
+     - +0.043 / +0.044
+     - 0 router violations (1 and 2 antenna rounds)
+     -
+     -
+     - eco.rst
+   * - release-8b
+     - release-8's ECO, second pass of b61bdbb (eco2-a)
+     - ``make signoff RECORD=1`` from the ECO gate: ECO gate passed, GDS; SIGNOFF OPEN (27 passed; slack, clocks, electrical open)
+     - -0.083 (sign-off; 1 endpoint)
+     - -0.083 (all clocks)
+     - func and shift +0.043 fast
+     - 0 router violations
+     - 0 (591 rules and density)
+     - 1.61
+     - release.rst
+   * - eco3-a
+     - ba474b4 (0.25 ns margin, repeaters), 6 threads
+     - third ECO pass alone on release-8b's ECO database (accepted); sign-off of slack, clocks, electrical, routing and parasitics: slack and electrical met, clocks open
+     - +0.160 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0 router violations (1 antenna round)
+     -
+     -
+     - eco.rst, release.rst

@@ -322,3 +322,33 @@ decoder's own ``write_data_q[52]`` (-4.13 ns), and the worst slews (6.9 ns) were
 and a hold delay cell. Why the repair's buffers made those nets so slow once routed and extracted was not examined. The
 guard refused the result, as it should; ``repair_design`` on the routed database stays out of the flow
 (``ECO_LATER_REPAIRS`` is empty), and the long nets above stay open until their repeaters are placed on purpose.
+
+Repeaters and the 0.25 ns margin (eco3-a)
+-----------------------------------------
+
+Trial eco3-a ran a further pass alone (``ECO_PASS=3``, flow scripts of ba474b4, 6 threads) on eco2-a's result, which is
+release-8b's ECO database (runs/release.rst), with the path sizing's 0.25 ns margin and the repeater move of
+``flow/eco_moves.tcl``: each net still over its slew or capacitance limit after the swaps, and not a port's or a clock's
+net, gets one ``sg13g2_buf_8`` (``sg13g2_buf_16`` for more than four loads) a tenth of the way from its driver to its
+loads' centre, off the macros. A first try placed the repeater halfway, which on the worst net (``_119364_`` to
+``_119365_``, 982 um across a macro column) fell on a macro and was moved 234 um aside, so the driver would still have
+driven 627 um; the repeater now stands beside the driver and drives the long wire itself. A first run of eco3-a
+stopped in the path sizing with a TypeError on an output port under the wider margin (no instance to swap); ba474b4
+skips such points, and the run was made again from the same input. The ECO's lines (``6_eco3.rpt``)::
+
+    before: worst setup -0.083 ns, setup TNS -0.083 ns, worst hold 0.043 ns, 63 slew, 32 capacitance and 73 fanout misses
+    drivers: 167 swaps tried, 3 kept, 92 slew and capacitance misses left, 0 pins not found
+    path cells, round 0: 28 endpoints under the setup margin, 41 cells made stronger
+    path cells, round 1: 3 endpoints under the setup margin, 3 cells made stronger
+    path cells, round 2: 2 endpoints under the setup margin, 0 cells made stronger
+    repeaters: 13 inserted on 44 nets over their limits
+    after the cell swaps: worst setup 0.064 ns, setup TNS 0.000 ns, worst hold 0.043 ns, 54 slew, 31 capacitance and 73 fanout misses
+    161 nets touched by the repair, 148 routed nets to route again
+    after routing: 0 router violations, 0 antenna violations, 1 antenna rounds
+    after: worst setup 0.160 ns, setup TNS 0.000 ns, worst hold 0.025 ns, 31 slew, 31 capacitance and 74 fanout misses
+    the repaired database replaces the routed one
+
+The 13 repeaters went on the eleven long gate nets, the 1.8 mm fanout buffer net (``net9593``) and the test mode pad's
+core-side net. Worst setup read +0.064 ns after the swaps, with no extracted wires on the repeaters' new nets, and
++0.160 ns after the route and extraction, so this time the route took no endpoint under zero. Hold fell from +0.043 to
++0.025 ns, still met; which path lost it was not examined.

@@ -736,3 +736,78 @@ rules, density`` with 0 markers; LVS ``compared 412868 instances, 85633 nets and
 (at most 1.6)`` and ``drop/VSS 0.81842 %``; power 261.2 mW; 7.89 m of wire; utilization 52.9%. The record check is N/A,
 since the run wrote its 18 figures to runs/signoff.csv. ``make release-bars`` and ``make handoff`` were not run on
 release-8.
+
+Release-8b (release-8's ECO database through a second ECO pass)
+===============================================================
+
+Release-8b is a fresh clone at b61bdbb (``/work/release8b``) holding release-8's results through its ECO, with
+``6_1_fill.odb`` replaced by trial eco2-a's result: the ECO's second pass (``flow/eco_pass.tcl``) run alone on release-8's
+ECO database (runs/eco.rst, eco2-a). ``make signoff FLOW_CORES=8 SIGNOFF_CORES=8 RECORD=1`` then ran the ECO gate, the
+GDS, sign-off and the project's own checks. Synthesis and placement are release-5's, the tree release-6's, the routes
+release-7's, the first ECO pass release-8's (753988a) and the second b61bdbb's. The flow at HEAD runs both passes in the
+ECO stage, with a wider sizing margin and repeaters that release-8b does not hold.
+
+The ECO gate passed (``PASS parasitics 3 of 3 items``, ``PASS routing 6 of 6 items``). The full sign-off run (``--record``,
+8 threads) ended ``SIGNOFF OPEN ces_chip (not signed off): 27 passed; open: slack, clocks, electrical; not applicable:
+frozen, levels, faults, record``, and wrote its figures to runs/signoff.csv, which now holds release-8b's record. Its
+figures against release-8's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - release-8
+     - release-8b
+   * - setup, func, slow
+     - -0.147 ns, 2 endpoints (circuit 3's bank 0 and 1 link ``skid_data[41]``)
+     - -0.083 ns, 1 endpoint (circuit 3's bank 0 link ``down_data[66]``, from ``u_reasm.current_onehot[3]``)
+   * - setup, func, typical / fast
+     - +1.899 / +2.712 ns
+     - +1.899 / +2.712 ns
+   * - setup, shift, slow / typical / fast
+     - +4.941 / +10.730 / +13.676 ns
+     - +4.929 / +10.718 / +13.671 ns
+   * - hold, func, slow / typical / fast
+     - +0.055 / +0.046 / +0.043 ns
+     - +0.052 / +0.044 / +0.043 ns
+   * - slew / capacitance pins over, func, slow
+     - 88 / 6
+     - 32 / 1 (worst ``_119365_/B1`` 4.66 ns, behind a 982 um net)
+   * - slew / capacitance pins over, func, typical / fast
+     - 3 / 6, 0 / 3
+     - 3 / 0, 0 / 0 (shift: capacitance 1 at typical and fast, ``_119364_/Y``)
+   * - UTOPIA port skew, slow, func / shift
+     - 1.210 ns (96 of 128 over) / 1.209 ns against 1.2 ns
+     - 1.225 ns (96 of 128 over) / 1.225 ns against 1.2 ns (41 of 48 over)
+   * - register clock pins over 150 ps, typical
+     - 3, worst 461 ps
+     - 3, worst 460 ps
+   * - DRC, LVS, antennas, routing
+     - pass
+     - pass: 0 markers in 591 rules and density; 412,880 instances, 85,633 nets and 84 ports compared; 0 antenna
+       nets; 0 of 84,699 nets open, 0 shorts, 0 violations
+   * - IR drop at the workload's peak, VDD / VSS
+     - 1.062% / 0.818%
+     - 1.062% / 0.818% (power 261.2 mW)
+   * - wire
+     - 7.89 m
+     - 7.88 m
+
+The six hold delay cells over their capacitance limit became buffers, and the 48 SRAM data inputs over their 0.60 ns limit
+came under it, but for one at 0.600 ns against sign-off's 0.595 ns. The slew misses left are the long nets of runs/eco.rst
+(eco2-a) that need a repeater.
+
+Trial eco3-a, a third pass with the 0.25 ns sizing margin and the repeaters, ran on release-8b's ECO database
+(runs/eco.rst). Sign-off on its result, ``--only slack,clocks,electrical`` and ``--only routing,parasitics`` with their
+own --out (SIGNOFF PARTIAL runs, 4 threads each):
+
+- slack: every item met (worst setup +0.160 ns at the slow corner, hold +0.025 ns); the check then failed only for the
+  stale pending row (``nothing fails under the pending row ces_chip:slack``).
+- electrical: every item met at every corner in both modes; likewise failed only for its stale pending row.
+- clocks: open, UTOPIA port skew 1.3 ns (96 of 128 over 0.909 ns; 1.3 ns against 1.2 ns in shift) and the same 3 slow
+  clock pins (460 ps).
+- routing 6 of 6 and parasitics 3 of 3 items passed.
+
+eco3-a's database was not streamed, and DRC, LVS, IR and the other checks were not run on it. Its clock figures moved
+although it changed no clock net: the UTOPIA clock's mean arrival over its 970 registers went from 2.967 to 3.043 ns,
+while the earliest port register stayed at 1.743 ns; why was not examined.

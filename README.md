@@ -8,7 +8,7 @@ loop per circuit paces the octets back onto the bus. The chip, `ces_chip`, is on
 
 ![Routed chip](runs/routed.png)
 
-The picture is the final database of run release-8 (RTL of 4822190 and release-5's placement, ECO of 753988a): macros
+The picture is the final database of run release-8b (RTL of 4822190 and release-5's placement, ECO of 753988a and b61bdbb): macros
 grey, pads and bond pads dark and light grey, registers coloured by unit (circuits 0 to 3 red, orange, green, blue;
 decoder purple; UTOPIA pink; tributary cyan; register file and BIST olive), other cells light grey. The UTOPIA group in
 the east margin is the transmit cell slots. `scripts/layout_picture.py` draws it.
@@ -38,55 +38,63 @@ Open at release 1.0, each in signoff/pending with its figure:
   150 ps at the typical corner (worst 1,215 ps).
 - electrical: 233 slew and 97 capacitance pins over at the slow corner, 6 and 31 at the typical, 0 and 15 at the fast.
 
-Run release-8 (runs/release.rst) is the newest build. It takes release-7's routed database, which holds HEAD's flow
-after the clock trees (channel trees for the UTOPIA and tributary clocks, a third balancing version, the UTOPIA outputs'
-source buffer beside the logic, the last global-route overflow kept for the detailed router), through the ECO of
-753988a, which first swaps cells on the extracted wires (runs/eco.rst): delay cells that earlier hold repairs had put on
-paths that now miss setup become buffers, drivers over their slew or capacitance limit and cells on paths still missing
-setup take a larger drive. Sign-off of slack, clocks and electrical on release-8's ECO database (`--only
-slack,clocks,electrical`, SIGNOFF PARTIAL) reads:
+Run release-8b (runs/release.rst) is the newest full build. It takes release-8's ECO database (release-5's synthesis and
+placement, release-6's tree, release-7's routes, the cell-swap ECO of 753988a) through the ECO's second pass of b61bdbb
+(runs/eco.rst, eco2-a), which swaps cells again on its own extraction of the first pass's result and routes what it
+touched: delay cells on long nets become buffers where hold allows, and the select gates before 48 SRAM data inputs take
+a larger drive. `make signoff RECORD=1` then ran the ECO gate (passed), the GDS, the full sign-off (`--record`, 8
+threads) and the project's own checks. Sign-off ended `SIGNOFF OPEN ces_chip (not signed off): 27 passed; open: slack,
+clocks, electrical; not applicable: frozen, levels, faults, record`:
 
-- slack: setup misses at the slow corner on 2 of 15,539 endpoints (-0.147 ns, 0.223 ns in all, circuit 3's bank 0 and
-  bank 1 link `skid_data[41]` from the decoder's write data); hold, recovery and removal are met at every corner in both
-  modes (worst hold +0.043 ns fast), and every UTOPIA, tributary and SPI budget is met.
-- clocks: the UTOPIA port registers lie up to 1.210 ns from the clock's mean arrival at the slow corner (96 of 128 over
-  0.909 ns; in shift 1.209 ns against 1.2 ns); 3 of 12,884 register clock pins are slower than 150 ps at the typical
-  corner (worst 461 ps).
-- electrical: 88 slew and 6 capacitance pins over at the slow corner, 3 and 6 at the typical, 0 and 3 at the fast.
+- slack: setup misses at the slow corner on 1 of 15,539 endpoints (-0.083 ns, circuit 3's bank 0 link `down_data[66]`,
+  which the second pass's route moved); hold, recovery and removal are met at every corner in both modes (worst hold
+  +0.043 ns fast), and every UTOPIA, tributary and SPI budget is met.
+- clocks: the UTOPIA port registers lie up to 1.225 ns from the clock's mean arrival at the slow corner (96 of 128 over
+  0.909 ns; in shift 1.225 ns against 1.2 ns); 3 of 12,884 register clock pins are slower than 150 ps at the typical
+  corner (worst 460 ps).
+- electrical: 32 slew and 1 capacitance pins over at the slow corner, 3 and 0 at the typical, none at the fast (release-8:
+  88 and 6, 3 and 6, 0 and 3).
 
-The full sign-off run of release-8's `make signoff` (`--record`, 8 threads, 80 min) ended `SIGNOFF OPEN ces_chip (not
-signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, levels, faults, record`, with the same
-slack, clocks and electrical figures. Among its passed checks: DRC with no marker in 591 rules and density, LVS (412,868
-instances, 85,633 nets, 84 ports), antennas, routing, IR at the workload's peak (261.2 mW) VDD 1.062% and VSS 0.818%
-against 1.6%, and 7.89 m of wire. It wrote its figures to runs/signoff.csv, which now holds release-8's record. The
-project's own checks (`make checks`) on release-8 ended CHECKS PASS; the rows marked 'own checks' are release-8's. Release-8 is not signed off, and release 1.0 stays release-5, whose hand-off was
-built. HEAD also moves the
-UTOPIA clock gates beside their registers in the tree stage (404965f, runs/clock_groups.rst), which no routed run holds
-yet.
+Among its passed checks: DRC with no marker in 591 rules and density, LVS (412,880 instances, 85,633 nets, 84 ports),
+antennas, routing, IR at the workload's peak (261.2 mW) VDD 1.062% and VSS 0.818% against 1.6%, and 7.88 m of wire. It
+wrote its figures to runs/signoff.csv, which now holds release-8b's record. The rows marked 'own checks' are release-8's
+(CHECKS PASS); release-8b holds release-8's clock trees, scan chains and supply grid.
+
+Trial eco3-a ran one more ECO pass on release-8b's ECO database with what HEAD adds: the path sizing's 0.25 ns margin
+(twice a route had taken 0.13 to 0.20 ns from a path the swaps had left at 0.05 ns) and a repeater beside the driver of
+each long net that no swap mended (13 nets). Sign-off's slack, clocks, electrical, routing and parasitics checks on its
+result (SIGNOFF PARTIAL runs): slack met everywhere (worst setup +0.160 ns, hold +0.025 ns), electrical met at every
+corner in both modes, routing and parasitics passed; clocks stay open (UTOPIA port skew 1.3 ns). eco3-a was not
+streamed or judged by the other checks, so the slack and electrical rows stay in signoff/pending with release-8b's
+figures.
+
+Release-8b is not signed off, and release 1.0 stays release-5, whose hand-off was built. The UTOPIA port skew needs
+HEAD's tree stage (404965f places the UTOPIA clock gates beside their registers), which run release-9 holds: its tree and
+global route are built (runs/release.rst), not yet routed.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -0.147 ns, TNS -0.223 ns (2 of 15,539 endpoints, circuit 3's bank 0 and bank 1 link `skid_data[41]`); +1.90 ns typical, +2.71 ns fast; shift +4.94 / +10.73 / +13.68 ns | release-8 (slack check only); release 1.0 (release-5): -1.580 ns on 14 endpoints |
-| Hold at every corner, both modes | func +0.055 ns slow, +0.046 ns typical, +0.043 ns fast; shift +0.055 ns slow, +0.046 ns typical, +0.043 ns fast; recovery and removal met | release-8 (slack check only); release 1.0: shift -0.025 ns fast on one scan input |
-| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | every input and output budget met at every corner; UTOPIA port registers up to 1.210 ns from the clock's mean arrival at the slow corner, against 0.909 ns (96 of 128 over) | release-8 (slack and clocks checks); release 1.0: `utp_rx_clav` -0.072 ns, five transmit-side input registers down to -1.580 ns, port skew 0.94 ns |
+| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -0.083 ns, TNS -0.083 ns (1 of 15,539 endpoints, circuit 3's bank 0 link `down_data[66]`); +1.90 ns typical, +2.71 ns fast; shift +4.93 / +10.72 / +13.67 ns; trial eco3-a +0.160 ns (slack check only) | release-8b; release 1.0 (release-5): -1.580 ns on 14 endpoints |
+| Hold at every corner, both modes | func +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; shift +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; recovery and removal met | release-8b; release 1.0: shift -0.025 ns fast on one scan input |
+| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | every input and output budget met at every corner; UTOPIA port registers up to 1.225 ns from the clock's mean arrival at the slow corner, against 0.909 ns (96 of 128 over) | release-8b; release 1.0: `utp_rx_clav` -0.072 ns, five transmit-side input registers down to -1.580 ns, port skew 0.94 ns |
 | UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.567 to 3.257 ns at the slow corner, 0.753 to 1.520 ns at the fast, over 970 register clock pins (clock report, extracted parasitics); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-8 |
 | Tributary 38.88 MHz, 11.6 ns in and out | met; worst tributary output `trib_drop_data[0]` +4.72 ns at the slow corner | release-5 |
 | SPI and static pins, 4.8 ns | met; `spi_miso` register +0.89 ns at the slow corner; `irq_n` +2.71 ns at the fast | release-5 |
 | Decode: service cycles x width / 8 <= 1,000 | 842 (1,684 cycles at width 4, measured at the ports, an upper bound) | release-5 (sign-off's goals) |
 | About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 65,109 cells without buffers and ties, 131,820 in all, in release-5's synthesized netlist (size check: at most 96,000) | synth-count; release-5 |
-| Square core, 52% utilization | die 3,724.32 um, core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-8 |
+| Square core, 52% utilization | die 3,724.32 um, core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-8b |
 | Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-5 |
 | Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (1,118 s), and no control output is unknown after reset | own checks on release-8 |
 | Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass | release-5 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-5 |
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw | release-5 |
 | Memory BIST | `make bist-netlist` on release-5's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (3,110 s beside a sign-off run); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 34 min) | release-5 netlist |
-| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.2 mW): VDD 1.062% (worst beside a core clock leaf buffer of the middle channel at (1336.1, 1579.5) um), VSS 0.818%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.33% and 1.02% | release-8 |
+| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.2 mW): VDD 1.062% (worst beside a core clock leaf buffer of the middle channel at (1336.1, 1579.5) um), VSS 0.818%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.33% and 1.02% | release-8b |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-8, its currents times 1.25: worst TopMetal2 at 59.4% of the derated limit (a pad entry strap of `u_pad_vdd_4`, 0.6 points from the limit), Metal1 51.3%, Metal5 37.7%, Via1 to Via4 28.2%, TopVia2 23.1%, TopMetal1 22.2%, TopVia1 19.2% (runs/supply.rst describes the check) | own checks on release-8 |
-| Slew, capacitance, fanout | 88 slew and 6 capacitance pins over at the slow corner (worst `_119365_/B1` at 4.68 ns against 2.51 ns, delay cell `hold14533` at 466 fF against 300 fF), 3 and 6 at the typical, 0 and 3 at the fast; fanout passes | release-8 (electrical check); release 1.0: 233 and 97 at the slow corner |
-| Register clock pins 150 ps at typical | 3 of 12,884 over, worst 461 ps (circuit 3's bank 0 link `skid_data[38]`) | release-8 (clocks check); release 1.0: 15, worst 1,215 ps |
-| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (412,868 instances, 85,633 nets, 84 ports); antennas pass; routing: 0 of 84,699 signal nets open, 0 shorts, 0 rule markers, 7.89 m of wire | release-8 |
-| Power | 261.2 mW at the typical corner over the workload's window (sign-off's power check) | release-8 |
+| Slew, capacitance, fanout | 32 slew and 1 capacitance pins over at the slow corner (worst `_119365_/B1` at 4.66 ns against 2.51 ns, behind a 982 um net), 3 and 0 at the typical, none at the fast (shift: 1 capacitance pin at the typical and fast); fanout passes; trial eco3-a: none over (electrical check only) | release-8b; release 1.0: 233 and 97 at the slow corner |
+| Register clock pins 150 ps at typical | 3 of 12,884 over, worst 460 ps (circuit 3's bank 0 link `skid_data[38]`) | release-8b; release 1.0: 15, worst 1,215 ps |
+| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (412,880 instances, 85,633 nets, 84 ports); antennas pass; routing: 0 of 84,699 signal nets open, 0 shorts, 0 rule markers, 7.88 m of wire | release-8b |
+| Power | 261.2 mW at the typical corner over the workload's window (sign-off's power check) | release-8b |
 
 This is a flat chip, so there is no timing across levels to add up. The specification's routing bound is TopMetal2,
 since the chip's ports are its bond pads on TopMetal2; signal wires stay on Metal1 to Metal5, which the floorplan check in
@@ -98,11 +106,11 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   1.0 is therefore not signed off. `make release-bars` (`signoff run --release`, its own --out) on release-5 ended `SIGNOFF FAIL ces_chip (not signed off): 28 passed; failed: slack, clocks, electrical; not
   applicable: frozen, levels, faults` (81 min): under `--release` the pending rows cover nothing, and the record check
   passed 20 of 20 against the figures that the full run wrote.
-- Setup on release-8: 2 endpoints at the slow corner (-0.147 ns), circuit 3's link `skid_data[41]` of banks 0 and 1.
-  After the ECO's cell swaps they had 0.05 ns or more, and the incremental route and the hold repair after the swaps
-  took 0.2 ns from them. The ECO does not swap again after its route. Release 1.0 (release-5) misses on 14 endpoints
-  (-1.580 ns, the UTOPIA transmit-side registers behind the UTOPIA inputs and circuit 3's link request registers) and
-  `utp_rx_clav` by 0.072 ns.
+- Setup on release-8b: 1 endpoint at the slow corner (-0.083 ns), circuit 3's bank 0 link `down_data[66]`. The second
+  ECO pass left it at 0.05 ns or more and its route took it under zero, as the first pass's route had done to release-8's
+  `skid_data[41]` (0.2 ns). HEAD sizes paths to 0.25 ns, which trial eco3-a met at +0.160 ns in sign-off's slack check;
+  no full run holds that margin yet. Release 1.0 (release-5) misses on 14 endpoints (-1.580 ns) and `utp_rx_clav` by
+  0.072 ns.
 - HEAD's clock trees (runs/clock_groups.rst): the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
   channel at the tree, since no net on their side of the macro rows is early enough and a gate may not take one across;
   the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked on; the channel feeds cross
@@ -114,22 +122,25 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   blockages.
 - The repair of global route takes 60 to 95 minutes (repair_design about 34 minutes, then setup and hold), which makes a
   release about five and a half hours long.
-- Hold on release-8 passes at every corner in both modes (+0.043 ns worst). Release 1.0 misses in `shift` on one
-  endpoint at the fast corner (-0.025 ns).
-- The ECO adds no buffer for slew, capacitance or setup, since on trial eco-4 its repairs lost 1.1 ns of setup to new
-  buffers sized without their wires. It swaps cells instead (runs/eco.rst). A trial with `repair_design` after the swaps
-  (`ECO_REPAIRS="design hold"`, 97 buffers in 129 nets) was stopped in its antenna rounds for time and gave no figure.
-  The guard still refuses a result that is worse in worst setup by any amount (release-3, release-7).
-- Electrical on release-8: 88 slew and 6 capacitance pins over at the slow corner. The capacitance misses are delay cells
-  of the earlier hold repairs on long nets (`hold14533` at 466 fF against 300 fF), which have no larger drive, and one
-  gate (`_119364_`, 471 fF in shift), whose load also makes the worst slew (4.68 ns against 2.51 ns). The reset
-  distribution was not designed as its own tree. Release 1.0 has 233 slew and 97 capacitance pins over.
-- Clocks on release-8: the UTOPIA port registers lie up to 1.210 ns from the clock's mean arrival (96 of 128 over
-  0.909 ns), since the transmit slot gates stood 1.2 mm from their registers (runs/clock_groups.rst). HEAD places them
-  beside their registers in the tree stage (404965f), which a tree-stage trial put at 0.642 ns with placement
-  parasitics, not yet routed. 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst
-  461 ps). Release 1.0: 0.94 ns, and 15 pins (worst 1,215 ps); its UTOPIA insertion reaches 3.247 ns at the slow corner,
-  within 3.5 ns but well over the plan's 2.0 ns.
+- Hold on release-8b passes at every corner in both modes (+0.043 ns worst; eco3-a +0.025 ns). Release 1.0 misses in
+  `shift` on one endpoint at the fast corner (-0.025 ns).
+- The ECO adds no buffer by a repair for slew, capacitance or setup: on trial eco-4 its repairs lost 1.1 ns of setup, and
+  on trial eco2-b `repair_design` in the second pass (114 buffers in 84 nets) read -4.919 ns after its route and was
+  refused by the guard; why was not examined. It swaps cells and, at HEAD, puts one repeater beside the driver of each
+  long net still over its limit (runs/eco.rst). The guard still refuses a result that is worse in worst setup by any
+  amount (release-3, release-7, eco2-b).
+- Electrical on release-8b: 32 slew and 1 capacitance pins over at the slow corner, 3 and 0 at the typical: eleven long
+  gate nets (worst `_119364_` to `_119365_`, 982 um, 4.66 ns against 2.51 ns), a fanout buffer across 1.8 mm, the test
+  mode pad's core-side net (44 loads over 2 mm) and one SRAM data input at 0.600 ns against 0.595 ns. eco3-a's repeaters
+  cleared them in sign-off's electrical check; no full run holds them yet. The reset distribution was not designed as
+  its own tree. Release 1.0 has 233 slew and 97 capacitance pins over.
+- Clocks on release-8b: the UTOPIA port registers lie up to 1.225 ns from the clock's mean arrival (96 of 128 over
+  0.909 ns; eco3-a 1.3 ns, with the mean moved from 2.967 to 3.043 ns although no clock net changed, not examined),
+  since the transmit slot gates stood 1.2 mm from their registers (runs/clock_groups.rst). HEAD places them beside their
+  registers in the tree stage (404965f), which a tree-stage trial put at 0.642 ns with placement parasitics; release-9
+  holds it, not yet routed. 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 460 ps,
+  a leaf net of circuit 3's bank 0 link whose six registers span 378 um). Release 1.0: 0.94 ns, and 15 pins (worst
+  1,215 ps); its UTOPIA insertion reaches 3.247 ns at the slow corner, within 3.5 ns but well over the plan's 2.0 ns.
 - Supply current density: TopMetal2 at a pad entry strap reaches 59.4% of the derated limit on release-8 (59.6% on
   release-5, 56.1% on release-3), 0.6 points from the 60% bar, while sign-off's power figure rose from 247.6 mW on
   release-3 to 261.2 mW.
