@@ -811,3 +811,30 @@ own --out (SIGNOFF PARTIAL runs, 4 threads each):
 eco3-a's database was not streamed, and DRC, LVS, IR and the other checks were not run on it. Its clock figures moved
 although it changed no clock net: the UTOPIA clock's mean arrival over its 970 registers went from 2.967 to 3.043 ns,
 while the earliest port register stayed at 1.743 ns; why was not examined.
+
+Release-9 (HEAD's tree stage on release-5's placement, stopped in global route)
+===============================================================================
+
+Release-9 is a clone at 604ebfc holding release-5's placed database (RTL of 4822190), with the global-route stage of
+aee7a9a, run with ``make route FLOW_CORES=8`` (niced, beside the ECO trials of runs/eco.rst). It was to route the tree
+stage of 404965f, which places the UTOPIA clock gates beside their registers (runs/clock_groups.rst).
+
+- Tree: the stage placed each UTOPIA transmit slot gate beside its 416 registers.
+- First global route: stopped after 1 h 59 min with ``EST-0005`` (no global routes) in the parasitics estimate after
+  the antenna repair; aee7a9a routes again in that case.
+- Second global route: no overflow after 22 extra iterations; after the repair the worst setup endpoint was
+  ``utp_tx_clav`` at -0.022 ns; ``repair_timing`` took 5,330 s.
+
+The run was in the antenna repair of global route when its machine was shut down. Its databases and logs did not survive
+the machine, so the figures above are the ones noted while it ran, and release-9 has no routed database, extraction or
+sign-off run. The UTOPIA port skew of the new tree stage after routing is therefore still unmeasured.
+
+Release-10 (a clean build of a055947)
+=====================================
+
+Release-10 is a fresh clone of a055947 built from nothing with ``make signoff RECORD=1 FLOW_CORES=10 SIGNOFF_CORES=8``
+(niced), started at 03:07 on 2026-12-25. It is the first build that holds HEAD's tree stage, the global-route stage with
+its second route after ``EST-0005``, and the ECO with two passes, the 0.25 ns sizing margin and repeaters. A build from
+nothing takes about eight to nine hours by the stage times above (release-5: 28, 10, 69 and 95 minutes to detailed
+route; release-8: 1 h 58 min for one ECO pass; the GDS, sign-off and own checks about 2 h 15 min), more than was left
+for it here; the stages it reached are listed below.

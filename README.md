@@ -69,8 +69,10 @@ streamed or judged by the other checks, so the slack and electrical rows stay in
 figures.
 
 Release-8b is not signed off, and release 1.0 stays release-5, whose hand-off was built. The UTOPIA port skew needs
-HEAD's tree stage (404965f places the UTOPIA clock gates beside their registers), which run release-9 holds: its tree and
-global route are built (runs/release.rst), not yet routed.
+HEAD's tree stage (404965f places the UTOPIA clock gates beside their registers). Run release-9, which held it on
+release-5's placement, was stopped in its global route's antenna repair when its machine was shut down, and none of its
+results survived (runs/release.rst). Run release-10, a clean build of a055947, holds it from synthesis on; it had not
+reached detailed routing when this text was written.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -137,8 +139,8 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - Clocks on release-8b: the UTOPIA port registers lie up to 1.225 ns from the clock's mean arrival (96 of 128 over
   0.909 ns; eco3-a 1.3 ns, with the mean moved from 2.967 to 3.043 ns although no clock net changed, not examined),
   since the transmit slot gates stood 1.2 mm from their registers (runs/clock_groups.rst). HEAD places them beside their
-  registers in the tree stage (404965f), which a tree-stage trial put at 0.642 ns with placement parasitics; release-9
-  holds it, not yet routed. 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 460 ps,
+  registers in the tree stage (404965f), which a tree-stage trial put at 0.642 ns with placement parasitics; no routed
+  run holds it yet (release-9 was lost in global route, release-10 is being built). 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 460 ps,
   a leaf net of circuit 3's bank 0 link whose six registers span 378 um). Release 1.0: 0.94 ns, and 15 pins (worst
   1,215 ps); its UTOPIA insertion reaches 3.247 ns at the slow corner, within 3.5 ns but well over the plan's 2.0 ns.
 - Supply current density: TopMetal2 at a pad entry strap reaches 59.4% of the derated limit on release-8 (59.6% on
@@ -196,8 +198,8 @@ It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/c
 lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
-(`make ci-flow`, with `FLOW_CORES=8`). CI took 18 min 33 s on a clean clone of 3590feb with an empty HOME, while a
-sign-off run of eight threads and a global route shared the machine.
+(`make ci-flow`, with `FLOW_CORES=8`). CI took 10 min 25 s on a clean clone of
+a055947 with an empty HOME, beside the synthesis and placement of a ten-thread build.
 
     make ci-flow
 
