@@ -124,6 +124,9 @@ export WIRE_CAP_CORNER_SCALE ?= slow 1.12 fast 0.88
 # (flow/clock_balance.tcl). The reasons and figures are in those files.
 export CLOCK_CHANNELS     ?= 1
 export CLOCK_BALANCE      ?= 1
+# Flip-flops more than this many um from the buffer that drives their clock
+# net go behind a buffer beside them after the tree (flow/cts_repair.tcl).
+export CLOCK_FAR_SINK     ?= 300
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 200
 export PRE_CTS_TCL         = $(FLOW_DIR)/port_timing.tcl

@@ -75,6 +75,84 @@ if { [info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) == 1 } {
   ces_balance_clock_groups core_clk_trunk 4
 }
 
+# FAR REGISTERS ON CLOCK NETS
+# A tree buffer drives its loads over wires that global route can stretch
+# well beyond their half-perimeter. On release-10's tree, global-route
+# parasitics put register clock pins 300 to 650 um from their buffer at 168 to
+# 385 ps of slew at the slow corner (trial grt-clock, runs/clock_slew.rst),
+# and on release-8b such a pin read 460 ps at the typical corner in sign-off,
+# against 150 ps. A buffer of the placed estimates' clock trial kept every
+# register pin under 150 ps with wires of at most 300 um. So each flip-flop
+# whose clock pin lies more than CLOCK_FAR_SINK um (Manhattan) from the
+# driver of its clock net is moved behind a buffer at the centre of its
+# neighbours that are far too (within 150 um, at most 8 to a buffer). Those
+# registers get one stage more; the timing repair below sees it. Clock gates
+# are left where the balance put them.
+set far_limit [expr { round([expr { [info exists ::env(CLOCK_FAR_SINK)] ? $::env(CLOCK_FAR_SINK) : 300 }] * $dbu) }]
+set near_limit [expr { round(150 * $dbu) }]
+set far_count 0
+set far_pins 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] || ![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  while { [llength $far] } {
+    lassign [lindex $far 0] first_x first_y
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign $load x y iterm
+      if { [llength $group] < 8 && abs($x - $first_x) + abs($y - $first_y) <= $near_limit } {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set buffer [odb::dbInst_create $block $split_master clock_far_$far_count]
+    set group_net [odb::dbNet_create $block clock_far_${far_count}_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $group_net
+      incr sum_x $x
+      incr sum_y $y
+      incr far_pins
+    }
+    $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    incr far_count
+  }
+}
+utl::info FLW 993 [format "clock nets: %d registers more than %.0f um from their tree buffer, behind %d buffers beside them" \
+  $far_pins [expr { $far_limit / double($dbu) }] $far_count]
+
 # TIMING REPAIR
 # Setup and hold at both corners, with the margins of the configuration.
 estimate_parasitics -placement

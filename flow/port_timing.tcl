@@ -243,6 +243,104 @@ if { $utp_trunk != "NULL" } {
   }
 }
 
+# REGISTERS OUT OF THE MACRO GAPS
+# The placer leaves a few registers in the 60 um gaps between the macro
+# columns, beside the SRAM rows (seven link skid registers on release-10's
+# placement). Their leaf nets then run along a gap, and the gaps carry all the
+# traffic between channels: at global route those leaves' guides ran 2.5 to 6
+# times their half-perimeter, and the registers' clock pins read 283 to 1,586
+# ps of slew at the slow corner (trial grt-clock, runs/clock_slew.rst), where
+# sign-off allows 150 ps at the typical. Each register whose centre lies
+# between two macros side by side goes to the nearer mouth of that gap, just
+# outside the macro rows, before the tree is built; the tree's detailed
+# placement legalizes it there. Its data nets cross the gap as plain wires,
+# which the repairs buffer.
+proc ces_macro_stack { macros x_min x_max y } {
+  # Vertical extent of the macros beside the gap [x_min, x_max] that overlap
+  # height y, grown through macros of the same columns that lie within 20 um
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr { 20 * $dbu }]
+  set side {}
+  foreach box $macros {
+    lassign $box left bottom right top
+    if { $right <= $x_min + $reach && $right >= $x_min - $reach
+         || $left >= $x_max - $reach && $left <= $x_max + $reach } {
+      lappend side $box
+    }
+  }
+  set low $y
+  set high $y
+  set grown 1
+  while { $grown } {
+    set grown 0
+    foreach box $side {
+      lassign $box left bottom right top
+      if { $top >= $low - $reach && $bottom <= $high + $reach } {
+        if { $bottom < $low } {
+          set low $bottom
+          set grown 1
+        }
+        if { $top > $high } {
+          set high $top
+          set grown 1
+        }
+      }
+    }
+  }
+  return [list $low $high]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set grow [expr { $halo == "NULL" ? 0 : [$halo yMin] }]
+    lappend macro_boxes [list [$box xMin] [expr { [$box yMin] - $grow }] [$box xMax] [expr { [$box yMax] + $grow }]]
+  }
+}
+set gap_moves 0
+set core_area [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] || [$master isBlock] || [$inst isFixed] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set left_edge ""
+  set right_edge ""
+  foreach macro $macro_boxes {
+    lassign $macro m_left m_bottom m_right m_top
+    if { $y < $m_bottom || $y > $m_top } {
+      continue
+    }
+    if { $m_right <= $x && ($left_edge eq "" || $m_right > $left_edge) } {
+      set left_edge $m_right
+    }
+    if { $m_left >= $x && ($right_edge eq "" || $m_left < $right_edge) } {
+      set right_edge $m_left
+    }
+  }
+  if { $left_edge eq "" || $right_edge eq "" || $right_edge - $left_edge > 100 * $dbu } {
+    continue
+  }
+  lassign [ces_macro_stack $macro_boxes $left_edge $right_edge $y] low high
+  set height [$master getHeight]
+  if { $high - $y <= $y - $low && $high + 2 * $height < [$core_area yMax] } {
+    set new_y [expr { $high + $height }]
+  } else {
+    set new_y [expr { $low - 2 * $height }]
+  }
+  place_at $inst [$box xMin] $new_y
+  incr gap_moves
+  utl::info FLW 991 [format "register %s moved out of the macro gap from (%.1f, %.1f) to (%.1f, %.1f) um" \
+    [$inst getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+    [expr { [$box xMin] / double($dbu) }] [expr { $new_y / double($dbu) }]]
+}
+utl::info FLW 992 "$gap_moves registers moved out of the gaps between macros."
+
 # CLOCK CHANNELS (flow/clock_channels.tcl)
 # The UTOPIA trunk also gets a feed for loads east or west of the macros.
 if { [info exists ::env(CLOCK_CHANNELS)] && $::env(CLOCK_CHANNELS) == 1 } {

@@ -470,6 +470,16 @@ full sign-off run of that release. Sign-off's ``record`` check compares later ru
      - 0 (591 rules and density)
      - 1.61
      - release.rst
+   * - grt-clock (base, m45, gap, far)
+     - a055947 and the tree changes of this record, 3 and 4 threads
+     - global route of release-10's tree database without repair; register clock pins over 150 / 200 ps at the slow corner: base 22 / 9, gap and far 10 / 0
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_slew.rst
    * - eco3-a
      - ba474b4 (0.25 ns margin, repeaters), 6 threads
      - third ECO pass alone on release-8b's ECO database (accepted); sign-off of slack, clocks, electrical, routing and parasitics: slack and electrical met, clocks open
