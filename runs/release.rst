@@ -837,4 +837,26 @@ Release-10 is a fresh clone of a055947 built from nothing with ``make signoff RE
 its second route after ``EST-0005``, and the ECO with two passes, the 0.25 ns sizing margin and repeaters. A build from
 nothing takes about eight to nine hours by the stage times above (release-5: 28, 10, 69 and 95 minutes to detailed
 route; release-8: 1 h 58 min for one ECO pass; the GDS, sign-off and own checks about 2 h 15 min), more than was left
-for it here; the stages it reached are listed below.
+for it here.
+
+- Synthesis to placement (about 22 minutes with CI beside it): the placement report (``make placement-report``) gave
+  the same figures as release-5's placement, to the tenth of a percent: circuit 0 37.6% north and 57.7% middle (529 um
+  mean distance from its pin edge), circuit 3 54.9% middle and 44.8% south (513 um), channel densities north 13.8%,
+  middle 53.4%, south 5.5%.
+- Tree (6 min): the UTOPIA transmit gates went beside their 416 registers each; after the tree's repair ``worst slack
+  max -0.21``, ``worst slack min 0.02``, ``tns max -0.26``. A timing session of its own on the tree database
+  (placement parasitics, slow corner) put the UTOPIA port registers at most 0.609 ns from the mean arrival over the
+  clock's 970 registers (limit 0.909 ns; the platform's wire RC, without the flow's capacitance scale), and at the typical corner 6 register clock pins over 150 ps (worst 493 ps).
+- Global route: the first route took 324 s and ``repair_design`` 403 s; ``repair_timing`` was at ``-1.105`` ns worst
+  setup (circuit 3's bank 1 link ``down_data[24]``) after 1,160 iterations when the run was stopped at 04:34, to build
+  release-11 from the same placement with the tree changes of runs/clock_slew.rst (trials grt-clock): the global-route
+  trials on release-10's tree had shown its register clock pins up to 1,586 ps at the slow corner, so release-10 could
+  not have closed the clock item. Its log of global route was lost when it was stopped.
+
+Release-11 (release-10's placement, the tree of fc7c4a5)
+========================================================
+
+Release-11 is a clone of fc7c4a5 holding release-10's results up to ``3_place.odb`` (the flow before the tree is the
+same in both), dated anew in their order so that make starts at the tree. ``make signoff RECORD=1 FLOW_CORES=12
+SIGNOFF_CORES=8`` (niced) started at 04:35. Its tree stage moves the seven registers out of the macro gaps and puts the
+far flip-flops behind buffers (runs/clock_slew.rst).

@@ -71,8 +71,11 @@ figures.
 Release-8b is not signed off, and release 1.0 stays release-5, whose hand-off was built. The UTOPIA port skew needs
 HEAD's tree stage (404965f places the UTOPIA clock gates beside their registers). Run release-9, which held it on
 release-5's placement, was stopped in its global route's antenna repair when its machine was shut down, and none of its
-results survived (runs/release.rst). Run release-10, a clean build of a055947, holds it from synthesis on; it had not
-reached detailed routing when this text was written.
+results survived (runs/release.rst). Run release-10, a clean build of a055947, held it from synthesis on, and was
+stopped in global route once trials at global route had shown its register clock pins up to 1,586 ps (runs/clock_slew.rst).
+Run release-11 continues from release-10's placement with the tree stage of fc7c4a5, which moves registers out of the
+gaps between macro columns and puts flip-flops far from their tree buffer behind a buffer beside them; it had not reached
+detailed routing when this text was written.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -140,8 +143,11 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   0.909 ns; eco3-a 1.3 ns, with the mean moved from 2.967 to 3.043 ns although no clock net changed, not examined),
   since the transmit slot gates stood 1.2 mm from their registers (runs/clock_groups.rst). HEAD places them beside their
   registers in the tree stage (404965f), which a tree-stage trial put at 0.642 ns with placement parasitics; no routed
-  run holds it yet (release-9 was lost in global route, release-10 is being built). 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 460 ps,
-  a leaf net of circuit 3's bank 0 link whose six registers span 378 um). Release 1.0: 0.94 ns, and 15 pins (worst
+  run holds it yet (release-9 was lost in global route, release-10 was stopped there, release-11 is being built). 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 460 ps,
+  circuit 3's bank 0 link `skid_data[38]`). Trials at global route (runs/clock_slew.rst) traced such pins to link skid
+  registers that the placer leaves in the 60 um gaps between macro columns, whose clock wires detour 2.5 to 6 times, and
+  to a few long leaves; HEAD's tree stage (fc7c4a5) moves those registers out and buffers the far ones, which took the
+  global-route estimate from 9 pins over 200 ps at the slow corner to none. No routed run holds it yet. Release 1.0: 0.94 ns, and 15 pins (worst
   1,215 ps); its UTOPIA insertion reaches 3.247 ns at the slow corner, within 3.5 ns but well over the plan's 2.0 ns.
 - Supply current density: TopMetal2 at a pad entry strap reaches 59.4% of the derated limit on release-8 (59.6% on
   release-5, 56.1% on release-3), 0.6 points from the 60% bar, while sign-off's power figure rose from 247.6 mW on
