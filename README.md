@@ -74,14 +74,18 @@ release-5's placement, was stopped in its global route's antenna repair when its
 results survived (runs/release.rst). Run release-10, a clean build of a055947, held it from synthesis on, and was
 stopped in global route once trials at global route had shown its register clock pins up to 1,586 ps (runs/clock_slew.rst).
 Run release-11 continues from release-10's placement with the tree stage of fc7c4a5, which moves registers out of the
-gaps between macro columns and puts flip-flops far from their tree buffer behind a buffer beside them; it had not reached
-detailed routing when this text was written.
+gaps between macro columns and puts flip-flops far from their tree buffer behind a buffer beside them; its global route
+ended with setup and hold met (+0.004 and +0.007 ns after repair), detailed route took 56 minutes, and sign-off's clocks
+check on its routed database passed every item: UTOPIA port skew 0.361 ns against 0.909 ns, register clock pin slew at
+most 80.7 ps at the typical corner (runs/release.rst). That database still misses setup (-1.215 ns) and hold (-0.082
+ns) before its ECO, which was running when this text was written; the clocks row has left signoff/pending, since
+sign-off's check reads no miss under it, although no full run of release-11 exists yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -0.083 ns, TNS -0.083 ns (1 of 15,539 endpoints, circuit 3's bank 0 link `down_data[66]`); +1.90 ns typical, +2.71 ns fast; shift +4.93 / +10.72 / +13.67 ns; trial eco3-a +0.160 ns (slack check only) | release-8b; release 1.0 (release-5): -1.580 ns on 14 endpoints |
 | Hold at every corner, both modes | func +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; shift +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; recovery and removal met | release-8b; release 1.0: shift -0.025 ns fast on one scan input |
-| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | every input and output budget met at every corner; UTOPIA port registers up to 1.225 ns from the clock's mean arrival at the slow corner, against 0.909 ns (96 of 128 over) | release-8b; release 1.0: `utp_rx_clav` -0.072 ns, five transmit-side input registers down to -1.580 ns, port skew 0.94 ns |
+| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | every input and output budget met at every corner; UTOPIA port registers up to 1.225 ns from the clock's mean arrival at the slow corner, against 0.909 ns (96 of 128 over); release-11's routed database before its ECO: 0.361 ns, none over (sign-off's clocks check) | release-8b, release-11; release 1.0: `utp_rx_clav` -0.072 ns, five transmit-side input registers down to -1.580 ns, port skew 0.94 ns |
 | UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.567 to 3.257 ns at the slow corner, 0.753 to 1.520 ns at the fast, over 970 register clock pins (clock report, extracted parasitics); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-8 |
 | Tributary 38.88 MHz, 11.6 ns in and out | met; worst tributary output `trib_drop_data[0]` +4.72 ns at the slow corner | release-5 |
 | SPI and static pins, 4.8 ns | met; `spi_miso` register +0.89 ns at the slow corner; `irq_n` +2.71 ns at the fast | release-5 |
@@ -97,7 +101,7 @@ detailed routing when this text was written.
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.2 mW): VDD 1.062% (worst beside a core clock leaf buffer of the middle channel at (1336.1, 1579.5) um), VSS 0.818%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.33% and 1.02% | release-8b |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-8, its currents times 1.25: worst TopMetal2 at 59.4% of the derated limit (a pad entry strap of `u_pad_vdd_4`, 0.6 points from the limit), Metal1 51.3%, Metal5 37.7%, Via1 to Via4 28.2%, TopVia2 23.1%, TopMetal1 22.2%, TopVia1 19.2% (runs/supply.rst describes the check) | own checks on release-8 |
 | Slew, capacitance, fanout | 32 slew and 1 capacitance pins over at the slow corner (worst `_119365_/B1` at 4.66 ns against 2.51 ns, behind a 982 um net), 3 and 0 at the typical, none at the fast (shift: 1 capacitance pin at the typical and fast); fanout passes; trial eco3-a: none over (electrical check only) | release-8b; release 1.0: 233 and 97 at the slow corner |
-| Register clock pins 150 ps at typical | 3 of 12,884 over, worst 460 ps (circuit 3's bank 0 link `skid_data[38]`) | release-8b; release 1.0: 15, worst 1,215 ps |
+| Register clock pins 150 ps at typical | 3 of 12,884 over, worst 460 ps (circuit 3's bank 0 link `skid_data[38]`); release-11's routed database before its ECO: none over, worst 80.7 ps (sign-off's clocks check) | release-8b, release-11; release 1.0: 15, worst 1,215 ps |
 | DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (412,880 instances, 85,633 nets, 84 ports); antennas pass; routing: 0 of 84,699 signal nets open, 0 shorts, 0 rule markers, 7.88 m of wire | release-8b |
 | Power | 261.2 mW at the typical corner over the workload's window (sign-off's power check) | release-8b |
 
@@ -141,14 +145,14 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   its own tree. Release 1.0 has 233 slew and 97 capacitance pins over.
 - Clocks on release-8b: the UTOPIA port registers lie up to 1.225 ns from the clock's mean arrival (96 of 128 over
   0.909 ns; eco3-a 1.3 ns, with the mean moved from 2.967 to 3.043 ns although no clock net changed, not examined),
-  since the transmit slot gates stood 1.2 mm from their registers (runs/clock_groups.rst). HEAD places them beside their
-  registers in the tree stage (404965f), which a tree-stage trial put at 0.642 ns with placement parasitics; no routed
-  run holds it yet (release-9 was lost in global route, release-10 was stopped there, release-11 is being built). 3 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 460 ps,
-  circuit 3's bank 0 link `skid_data[38]`). Trials at global route (runs/clock_slew.rst) traced such pins to link skid
-  registers that the placer leaves in the 60 um gaps between macro columns, whose clock wires detour 2.5 to 6 times, and
-  to a few long leaves; HEAD's tree stage (fc7c4a5) moves those registers out and buffers the far ones, which took the
-  global-route estimate from 9 pins over 200 ps at the slow corner to none. No routed run holds it yet. Release 1.0: 0.94 ns, and 15 pins (worst
-  1,215 ps); its UTOPIA insertion reaches 3.247 ns at the slow corner, within 3.5 ns but well over the plan's 2.0 ns.
+  since the transmit slot gates stood 1.2 mm from their registers (runs/clock_groups.rst), and 3 of 12,884 register
+  clock pins are slower than 150 ps at the typical corner (worst 460 ps, circuit 3's bank 0 link `skid_data[38]`, a
+  register that the placer had left in a gap between macro columns, runs/clock_slew.rst). HEAD's tree stage places the
+  UTOPIA gates beside their registers (404965f), moves registers out of the macro gaps and buffers flip-flops far from
+  their tree buffer (fc7c4a5). On release-11's routed database, before its ECO, sign-off's clocks check passed every
+  item (port skew 0.361 ns, worst register clock pin 80.7 ps). That is not yet a full run: the ECO, the GDS and the full
+  sign-off of release-11 had not run when this text was written. Release 1.0: 0.94 ns, and 15 pins (worst 1,215 ps);
+  its UTOPIA insertion reaches 3.247 ns at the slow corner, within 3.5 ns but well over the plan's 2.0 ns.
 - Supply current density: TopMetal2 at a pad entry strap reaches 59.4% of the derated limit on release-8 (59.6% on
   release-5, 56.1% on release-3), 0.6 points from the 60% bar, while sign-off's power figure rose from 247.6 mW on
   release-3 to 261.2 mW.
