@@ -470,6 +470,26 @@ full sign-off run of that release. Sign-off's ``record`` check compares later ru
      - 0 (591 rules and density)
      - 1.61
      - release.rst
+   * - release-10
+     - a055947, 10 threads, a clean build
+     - synthesis to the tree, then global route stopped in its timing repair for release-11; placement figures equal to release-5's
+     - -0.21 (tree, estimate); -1.105 in the global-route repair when stopped
+     -
+     - +0.02 (tree, estimate)
+     -
+     -
+     -
+     - release.rst
+   * - release-11
+     - fc7c4a5, 12 threads, release-10's placement
+     - tree, global route (69 min, no overflow; setup +0.004, hold +0.007 after repair), detailed route (56 min, 0 violations); sign-off's clocks check on the routed database passed every item
+     - -1.215 (sign-off, routed, before the ECO; 43 endpoints)
+     - -17.12
+     - -0.082 slow (sign-off, before the ECO)
+     - 0
+     - 0 router violations
+     -
+     - release.rst
    * - grt-clock (base, m45, gap, far)
      - a055947 and the tree changes of this record, 3 and 4 threads
      - global route of release-10's tree database without repair; register clock pins over 150 / 200 ps at the slow corner: base 22 / 9, gap and far 10 / 0
