@@ -29,7 +29,7 @@ runs/signoff.csv (`--record`, since the synthesized netlist moved by more than 5
 own checks: CHECKS PASS. `make release-bars` (sign-off with `--release`): SIGNOFF FAIL, with slack, clocks and
 electrical failed and 28 checks passed.
 
-Open at release 1.0, each in signoff/pending with its figure:
+Open at release 1.0 (signoff/pending held a row for each then; it now holds what HEAD's build still misses):
 
 - slack: setup at the slow corner misses on 14 of 15,540 endpoints (-1.580 ns, 7.76 ns in all; the worst a UTOPIA input
   into `u_utp_tx.parity_bad_q`, the core clock's worst -0.657 ns on circuit 3's bank 1 link request register);
@@ -77,14 +77,18 @@ Run release-11 continues from release-10's placement with the tree stage of fc7c
 gaps between macro columns and puts flip-flops far from their tree buffer behind a buffer beside them; its global route
 ended with setup and hold met (+0.004 and +0.007 ns after repair), detailed route took 56 minutes, and sign-off's clocks
 check on its routed database passed every item: UTOPIA port skew 0.361 ns against 0.909 ns, register clock pin slew at
-most 80.7 ps at the typical corner (runs/release.rst). That database still misses setup (-1.215 ns) and hold (-0.082
-ns) before its ECO, which was running when this text was written; the clocks row has left signoff/pending, since
-sign-off's check reads no miss under it, although no full run of release-11 exists yet.
+most 80.7 ps at the typical corner (runs/release.rst). That database missed setup (-1.215 ns) and hold (-0.082 ns)
+before its ECO. After the ECO's first pass, sign-off's slack, clocks and electrical checks (SIGNOFF PARTIAL) met every
+slack item (setup +0.157 ns, hold +0.048 ns worst) and every clock item, and left 9 slew and 3 capacitance pins over at
+the slow corner (worst 2.651 ns against 2.507 ns, and 304.7 fF against 300 fF), none at the typical and fast corners.
+The slack and clocks rows have therefore left signoff/pending, and the electrical row carries release-11's figures. The
+ECO's second pass was running when this text was written; release-11 has no ECO gate, GDS or full sign-off yet, so these
+are not signed-off figures.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -0.083 ns, TNS -0.083 ns (1 of 15,539 endpoints, circuit 3's bank 0 link `down_data[66]`); +1.90 ns typical, +2.71 ns fast; shift +4.93 / +10.72 / +13.67 ns; trial eco3-a +0.160 ns (slack check only) | release-8b; release 1.0 (release-5): -1.580 ns on 14 endpoints |
-| Hold at every corner, both modes | func +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; shift +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; recovery and removal met | release-8b; release 1.0: shift -0.025 ns fast on one scan input |
+| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | sign-off setup WNS -0.083 ns, TNS -0.083 ns (1 of 15,539 endpoints, circuit 3's bank 0 link `down_data[66]`); +1.90 ns typical, +2.71 ns fast; shift +4.93 / +10.72 / +13.67 ns; trial eco3-a +0.160 ns (slack check only); release-11 after its first ECO pass (slack check only): +0.212 ns slow (+0.157 ns on the `irq_n` output budget), +3.43 ns typical, +4.12 ns fast, shift +11.35 / +14.41 / +16.10 ns | release-8b, release-11; release 1.0 (release-5): -1.580 ns on 14 endpoints |
+| Hold at every corner, both modes | func +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; shift +0.052 ns slow, +0.044 ns typical, +0.043 ns fast; recovery and removal met; release-11 after its first ECO pass (slack check only): func and shift +0.113 / +0.063 / +0.048 ns, recovery +0.199 ns slow, removal +0.338 ns fast | release-8b, release-11; release 1.0: shift -0.025 ns fast on one scan input |
 | UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | every input and output budget met at every corner; UTOPIA port registers up to 1.225 ns from the clock's mean arrival at the slow corner, against 0.909 ns (96 of 128 over); release-11's routed database before its ECO: 0.361 ns, none over (sign-off's clocks check) | release-8b, release-11; release 1.0: `utp_rx_clav` -0.072 ns, five transmit-side input registers down to -1.580 ns, port skew 0.94 ns |
 | UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.567 to 3.257 ns at the slow corner, 0.753 to 1.520 ns at the fast, over 970 register clock pins (clock report, extracted parasitics); `spi_miso` and `irq_n` on the west branch 0.58 ns from the port at the slow corner | own checks on release-8 |
 | Tributary 38.88 MHz, 11.6 ns in and out | met; worst tributary output `trib_drop_data[0]` +4.72 ns at the slow corner | release-5 |
@@ -100,7 +104,7 @@ sign-off's check reads no miss under it, although no full run of release-11 exis
 | Memory BIST | `make bist-netlist` on release-5's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (3,110 s beside a sign-off run); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 34 min) | release-5 netlist |
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.2 mW): VDD 1.062% (worst beside a core clock leaf buffer of the middle channel at (1336.1, 1579.5) um), VSS 0.818%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.33% and 1.02% | release-8b |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve of release-8, its currents times 1.25: worst TopMetal2 at 59.4% of the derated limit (a pad entry strap of `u_pad_vdd_4`, 0.6 points from the limit), Metal1 51.3%, Metal5 37.7%, Via1 to Via4 28.2%, TopVia2 23.1%, TopMetal1 22.2%, TopVia1 19.2% (runs/supply.rst describes the check) | own checks on release-8 |
-| Slew, capacitance, fanout | 32 slew and 1 capacitance pins over at the slow corner (worst `_119365_/B1` at 4.66 ns against 2.51 ns, behind a 982 um net), 3 and 0 at the typical, none at the fast (shift: 1 capacitance pin at the typical and fast); fanout passes; trial eco3-a: none over (electrical check only) | release-8b; release 1.0: 233 and 97 at the slow corner |
+| Slew, capacitance, fanout | 32 slew and 1 capacitance pins over at the slow corner (worst `_119365_/B1` at 4.66 ns against 2.51 ns, behind a 982 um net), 3 and 0 at the typical, none at the fast (shift: 1 capacitance pin at the typical and fast); fanout passes; trial eco3-a: none over (electrical check only); release-11 after its first ECO pass (electrical check only): 9 slew and 3 capacitance pins at the slow corner (2.651 ns against 2.507 ns, 304.7 fF against 300 fF), none at the typical and fast | release-8b, release-11; release 1.0: 233 and 97 at the slow corner |
 | Register clock pins 150 ps at typical | 3 of 12,884 over, worst 460 ps (circuit 3's bank 0 link `skid_data[38]`); release-11's routed database before its ECO: none over, worst 80.7 ps (sign-off's clocks check) | release-8b, release-11; release 1.0: 15, worst 1,215 ps |
 | DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cell are noted and not counted; the extra rules are not run, see Open); LVS passes (412,880 instances, 85,633 nets, 84 ports); antennas pass; routing: 0 of 84,699 signal nets open, 0 shorts, 0 rule markers, 7.88 m of wire | release-8b |
 | Power | 261.2 mW at the typical corner over the workload's window (sign-off's power check) | release-8b |
