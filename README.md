@@ -81,9 +81,11 @@ most 80.7 ps at the typical corner (runs/release.rst). That database missed setu
 before its ECO. After the ECO's first pass, sign-off's slack, clocks and electrical checks (SIGNOFF PARTIAL) met every
 slack item (setup +0.157 ns, hold +0.048 ns worst) and every clock item, and left 9 slew and 3 capacitance pins over at
 the slow corner (worst 2.651 ns against 2.507 ns, and 304.7 fF against 300 fF), none at the typical and fast corners.
-The slack and clocks rows have therefore left signoff/pending, and the electrical row carries release-11's figures. The
-ECO's second pass was running when this text was written; release-11 has no ECO gate, GDS or full sign-off yet, so these
-are not signed-off figures.
+The ECO's second pass then added one repeater and four driver swaps, and on its result sign-off's slack, clocks and
+electrical checks met every item at every corner in both modes (SIGNOFF PARTIAL; the only failures were the pending
+rows, which nothing failed under any more). signoff/pending is therefore empty. Release-11's ECO gate then passed
+(routing and parasitics) and its GDS was being streamed when this text was written; it has no full sign-off run yet, so
+these are not signed-off figures, and DRC, LVS, antennas, IR and the other checks have not been run on it.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
