@@ -8,7 +8,7 @@ loop per circuit paces the octets back onto the bus. The chip, `ces_chip`, is on
 
 ![Routed chip](runs/routed.png)
 
-The picture is the final database of run release-8b (RTL of 4822190 and release-5's placement, ECO of 753988a and b61bdbb): macros
+The picture is the final database of run release-11 (RTL of 4822190, placement rebuilt at a055947, tree to ECO of fc7c4a5): macros
 grey, pads and bond pads dark and light grey, registers coloured by unit (circuits 0 to 3 red, orange, green, blue;
 decoder purple; UTOPIA pink; tributary cyan; register file and BIST olive), other cells light grey. The UTOPIA group in
 the east margin is the transmit cell slots. `scripts/layout_picture.py` draws it.
