@@ -214,8 +214,8 @@ It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/c
 lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
-(`make ci-flow`, with `FLOW_CORES=8`). CI took 10 min 25 s on a clean clone of
-a055947 with an empty HOME, beside the synthesis and placement of a ten-thread build.
+(`make ci-flow`, with `FLOW_CORES=8`). CI took 8 min 12 s on a clean clone of
+f944503 with an empty HOME, beside the GDS and sign-off of a twelve-thread build.
 
     make ci-flow
 
@@ -225,7 +225,7 @@ Other targets:
 |---|---|
 | `make synth-count` | first-synthesis size at decoder widths 4, 8 and 16 |
 | `make place`, `make cts`, `make route`, `make gds` | the flow's stages; `gds` ends with the seal ring and fill, after the ECO and its gate |
-| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI, about 5.5 hours at eight threads on release-5) |
+| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI; on release-10 and release-11 at ten and twelve threads: synthesis to placement about 22 minutes, tree 6, global route 69, detailed route 56, the two ECO passes about 65, the gate and GDS about 25, then sign-off) |
 | `make signoff RECORD=1`, `make release-bars` | the same, writing runs/signoff.csv in place of comparing it (after a change that moves the recorded figures); sign-off with `--release` into build/signoff/release |
 | `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run, and each of them on its bad input |
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
