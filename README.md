@@ -84,8 +84,10 @@ the slow corner (worst 2.651 ns against 2.507 ns, and 304.7 fF against 300 fF), 
 The ECO's second pass then added one repeater and four driver swaps, and on its result sign-off's slack, clocks and
 electrical checks met every item at every corner in both modes (SIGNOFF PARTIAL; the only failures were the pending
 rows, which nothing failed under any more). signoff/pending is therefore empty. Release-11's ECO gate then passed
-(routing and parasitics) and its GDS was being streamed when this text was written; it has no full sign-off run yet, so
-these are not signed-off figures, and DRC, LVS, antennas, IR and the other checks have not been run on it.
+(routing and parasitics) and its GDS was being streamed when this text was written; its full sign-off run was stopped
+unfinished after about 45 minutes, before LVS, the record check and `make checks` had ended, with every check that had
+ended passed, DRC, IR, antennas, routing, slack, clocks and electrical among them (runs/release.rst). These are
+therefore not signed-off figures, and the chip stays not signed off until one run ends SIGNOFF PASS.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -174,7 +176,8 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   register loaded while idle, and the first stage of the core-side UTOPIA reset synchronizer). The bench cannot see the
   copy of a cell into its UTOPIA slot, so the resets in mid-fill are placed from the add octet that makes the cell due, and
   whether a cell already complete in the slot is still sent is not checked. UTP_PARITY's saturation at 0xFFFF is not tested
-  (65,535 parity cells would take about 60 ms of simulation).
+  (65,535 parity cells would take about 60 ms of simulation); release-11's sign-off run named a third survivor that
+  follows from it, bit 0 of a UTOPIA counter's saturation constant (`rtl/spi_counter.sv`, line 23).
 - Supply: IR and current density come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
   trial wire-rc-1 in runs/ quote the project's earlier second solve, whose layer resistances were the flow's and not the
   technology LEF's.
