@@ -259,6 +259,16 @@ module tb_spi_regs;
       end
     join
 
+    // UTOPIA counter saturation: 65,540 parity events, one a cycle, leave
+    // UTP_PARITY at 0xFFFF (the count passes 0xFFFF on the 65,536th); the
+    // clearing read returns it and empties the pair.
+    @(negedge clk);
+    utp_parity_inc = 1'b1;
+    repeat (65540) @(negedge clk);
+    utp_parity_inc = 1'b0;
+    expect_reg(7'h07, 32'h0000_FFFF, "UTP_PARITY saturated");
+    expect_reg(7'h07, 32'h0000_0000, "UTP_COUNT_A cleared after saturation");
+
     if (errors == 0) begin
       $display("PASS spi_regs");
     end else begin
@@ -268,7 +278,7 @@ module tb_spi_regs;
   end
 
   initial begin
-    #2ms;
+    #3ms;
     $display("FAIL spi_regs: timeout");
     $finish;
   end
