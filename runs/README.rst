@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Setup timing is at the slow corner: with ideal clocks and wires
 estimated from placement up to the placed runs, with propagated clocks from the clock-tree runs on, and with extracted wires
 for the routed runs. Hold is the worst of the corners named. Records of the runs are the other files in this folder.
-``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-8's results, in the
-full sign-off run of that release. Sign-off's ``record`` check compares later runs with it.
+``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-11's results, in the
+full sign-off run of that release (``make signoff RECORD=1``, which ended SIGNOFF PASS). Sign-off's ``record`` check
+compares later runs with it. ``mutants.rst`` lists the surviving mutants of that run and the tests that answer them.
 
 .. list-table::
    :header-rows: 1
@@ -481,14 +482,14 @@ full sign-off run of that release. Sign-off's ``record`` check compares later ru
      -
      - release.rst
    * - release-11
-     - fc7c4a5, 12 threads, release-10's placement
-     - tree, global route (69 min, no overflow; setup +0.004, hold +0.007 after repair), detailed route (56 min, 0 violations); sign-off's clocks check on the routed database passed every item
-     - -1.215 (sign-off, routed, before the ECO; 43 endpoints)
-     - -17.12
-     - -0.082 slow (sign-off, before the ECO)
+     - fc7c4a5 (tree to GDS, 12 threads), release-10's placement; sign-off at 53eae43
+     - tree, global route (69 min, no overflow; setup +0.004, hold +0.007 after repair), detailed route (56 min, 0 violations), two ECO passes, ECO gate, GDS; full sign-off ``SIGNOFF PASS`` (30 passed), ``CHECKS PASS``
+     - +0.157 (sign-off, after the ECO; -1.215 on the routed database before it)
      - 0
-     - 0 router violations
-     -
+     - +0.048 fast (sign-off, after the ECO)
+     - 0
+     - 0 markers in 591 rules and density
+     - 1.614
      - release.rst
    * - grt-clock (base, m45, gap, far)
      - a055947 and the tree changes of this record, 3 and 4 threads
