@@ -50,8 +50,9 @@ Figures at a glance (func mode unless named):
 
 Earlier runs named in the table: release 1.0 is run release-5, whose hand-off was built and which ended SIGNOFF OPEN
 (slack, clocks, electrical), and release-8b was the newest full run before release-11 (runs/release.rst). The layout
-picture is release-11's final database. `make release-bars` and `make handoff` on release-11 are recorded in
-runs/release.rst where they ran.
+picture is release-11's final database. `make release-bars` on release-11 (sign-off with `--release`) ended `SIGNOFF
+PASS ces_chip: 31 passed; not applicable: frozen, levels, faults`, its record check passing 20 of 20 against the
+figures of the full run, and `make handoff` built the 14 hand-off views with a manifest (runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -69,7 +70,7 @@ runs/release.rst where they ran.
 | Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass; eleven runs, 39.2 s in all | release-11 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-11 |
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is taken as equivalent by reading (runs/mutants.rst) | release-11 |
-| Memory BIST | `make bist-netlist` on release-5's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (3,110 s beside a sign-off run); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 34 min) | release-5 netlist |
+| Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-11 netlist |
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (259.7 mW): VDD 1.072% (beside the core clock trunk buffer `clkbuf_1_0_1_core_clk_trunk` at (1870.8, 1655.1) um), VSS 0.812%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.34% and 1.01% | release-11 |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um, 0.9 points from the limit), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1% (runs/supply.rst describes the check) | release-11 (own checks) |
 | Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-11 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
