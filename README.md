@@ -158,8 +158,8 @@ It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/c
 lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
-(`make ci-flow`, with `FLOW_CORES=8`). CI took 8 min 12 s on a clean clone of
-f944503 with an empty HOME, beside the GDS and sign-off of a twelve-thread build.
+(`make ci-flow`, with `FLOW_CORES=8`). CI took 10 min 26 s on a clean clone of
+cfe6ac3 with an empty HOME, with no other run on the machine.
 
     make ci-flow
 
