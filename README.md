@@ -155,7 +155,7 @@ The test command, which CI runs on every landing (CI passes `NUM_CORES=7`):
     make test
 
 It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/ces_chip.toml --only
-lock,design,bench,coverage,mutants`. Open items stand in signoff/pending. Beside it, on eight more cores, CI places the
+lock,design,bench,coverage,mutants`. Open sign-off items would stand in signoff/pending, which is empty now. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
 (`make ci-flow`, with `FLOW_CORES=8`). CI took 10 min 26 s on a clean clone of
@@ -175,7 +175,9 @@ Other targets:
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
 | `make handoff` | the hand-off views of the final database into build/handoff, with a manifest |
 | `make pin-list`, `make pin-list-bad` | doc/pins.rst from the database, and the generator stopping on a ring with a pad missing |
-| `make bist-netlist`, `make bist-netlist-bad` | BIST of all twelve memories on the final netlist over the chip's pins (about 30 minutes), and the run with one read bit held that must fail on that memory only |
+| `make bist-netlist`, `make bist-netlist-bad` | BIST of all twelve memories on the final netlist over the chip's pins (about 45 minutes, four runs at a time), and the run with one read bit held that must fail on that memory only |
 | `make model`, `make vectors` | the Murphi models (outside CI, needs `rumur`), and the vectors in tests/cases from the Python model |
 
-The sign-off run needs about 15 GB of memory on its own, so two sign-off runs must not share this machine.
+The sign-off run needs about 15 GB of memory on its own, so two full sign-off runs must not share this machine. Note that
+`make -n signoff` is not a dry run: make runs every recipe line that names `$(MAKE)` even under `-n`, and the sign-off
+line does, for `make checks`.
