@@ -238,3 +238,36 @@ Not run or not checked
 - Sign-off extracts parasitics from the database, without fill. The denser fill beside wires in the channel adds
   coupling capacitance that no timing figure here includes.
 - The next build has a 3,724.32 um die and a 3,005 um core. The fill was proved only on route-1's GDS.
+
+Extra rules on release-11
+-------------------------
+
+Trial drc-extra ran sign-off's DRC check alone on release-11's GDS with the extra rules switched on, from a copy of the
+sign-off configuration that is not committed (``extra_rules = true``, ``patience = 6``): ``signoff run
+signoff/ces_chip_extra.toml --only drc --out build/signoff/drc_extra -j 8``, from 12:33 on 2026-12-25, alone on the
+machine. Sign-off split the extra rules into six parts, each run flat on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Ended
+     - Markers
+   * - extra1 to extra4
+     - latch-up: LU.a, LU.c, LU.c1, LU.d, LU.d1
+     - 12:50 to 13:32
+     - 0
+   * - extra5
+     - 88 back-end rules (metal end and extension, filler, via and TopMetal rules)
+     - 13:09
+     - 0
+   * - extra0
+     - 179 front-end rules, NW.a to CntB.f, which read the memories flat
+     - not ended when the run was stopped at 14:33, after 116 minutes
+     - not known
+
+The main rules, density, wells and the front and back parts ran beside them with the same result as in the full
+sign-off (1,061 Pad.fR markers inside the I/O cells in ``back.lyrdb``, noted and not counted). The run gave no verdict,
+since it was stopped, so it is no DRC figure. What it shows is that the extra rules other than the front-end part leave
+no marker on release-11's GDS, and that the front-end part still does not end in two hours on one thread.

@@ -111,7 +111,9 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - DRC: the kit's extra rule set is left out (`extra_rules = false` in signoff/ces_chip.toml), as sign-off leaves it out of
   a release of over 10,000 cells. Its front-end part reads the memories flat and never finished on this chip (over 100
   minutes on one thread); its other parts ran on eco-2 and found only the 7 minimum-area markers of that run's open trunk
-  nets. They have not been run on release-11.
+  nets. On release-11's GDS, trial drc-extra (the DRC check alone with the extra rules on, from an uncommitted copy of the
+  configuration) found no marker in the latch-up rules and the 88 back-end extra rules; the front-end part had not ended
+  after 116 minutes and was stopped, so the run gave no verdict (runs/drc.rst).
 - Mutants: sign-off names three survivors (runs/mutants.rst). Two, the UTP_PARITY saturation constant and the UTOPIA
   reset synchronizer's first stage, are caught by unit tests that sign-off does not run; the top-level bench cannot
   reach them (65,536 parity cells are about 53 ms of bus time; a one-cycle earlier reset release shows at no port). The
