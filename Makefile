@@ -3,16 +3,20 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 NUM_CORES ?= 4
 
-.PHONY: test lint unit model-test vectors bench model
+.PHONY: test lint unit formal model-test vectors bench model
 
 # CHECKS RUN ON EVERY LANDING
-test: lint unit model-test bench
+test: lint unit formal model-test bench
 
 lint:
 	scripts/lint.sh
 
 unit:
 	scripts/unit_tests.sh
+
+# Sequential equivalence proofs (Yosys and ABC)
+formal:
+	tests/formal/reasm_current/run.sh
 
 model-test:
 	tests/model/run.sh

@@ -28,16 +28,23 @@ tests below are the project's own (``make unit``, part of ``make test``), and th
    * - 17 (main draw)
      - ``rtl/reasm_engine.sv`` line 294: the condition of ``if (cell_valid)`` in state IDLE stuck at 1, in the logic
        of ``u_core.u_reasm.current``
-     - None: no test can catch it, by reading of the RTL (not proved). With the mutant, ``current`` follows
-       ``cell_circuit`` in every IDLE cycle instead of only the one with ``cell_valid``. Every read of ``current``
-       (``current_active``, ``current_header``, ``current_a_ready``, ``current_b_ready``, the per-circuit state reads in
-       HEADER_HIGH, ``base_row`` and ``open_ok``) is in a state other than IDLE or gated by one, and the only way out
-       of IDLE loads ``current`` with ``cell_circuit`` in both designs. A sequential equivalence attempt with Yosys's
-       ``sat -tempinduct`` on the engine alone proved the base case to 12 cycles from the reset state and did not close
-       the induction, so it is not a proof.
+     - A proof of equivalence (``make formal``, part of ``make test``): no test can catch it. With the mutant,
+       ``current`` follows ``cell_circuit`` in every IDLE cycle instead of only the one with ``cell_valid``. Every
+       read of ``current`` (``current_active``, ``current_header``, ``current_a_ready``, ``current_b_ready``, the
+       per-circuit state reads in HEADER_HIGH, ``base_row`` and ``open_ok``) is in a state other than IDLE or gated by
+       one, and the only way out of IDLE loads ``current`` with ``cell_circuit`` in both designs. An earlier attempt
+       with Yosys's ``sat -tempinduct`` proved the base case to 12 cycles and did not close the induction.
+       ``tests/formal/reasm_current/run.sh`` writes the mutant from ``rtl/reasm_engine.sv`` with ``sed`` (a load of
+       ``current`` ahead of ``if (cell_valid)`` in IDLE), builds a miter of the engine and the mutant in Yosys with
+       every engine input free, reset included, and gives it to ABC's ``dprove``, which answers ``Networks are
+       equivalent`` (``Status = 1``) in about 2 s. Undefined constants are set to 0 in both designs alike, and the
+       proof starts from the all-zero register state, from which the reset state is one cycle away. Two controls run
+       with it: an unchanged copy must prove equivalent, and a copy that loads ``current`` at the start of
+       HEADER_HIGH must be told apart (ABC finds the difference in frame 3). The proof covers the mutant as written
+       here from sign-off's description of it; sign-off's own mutated source was not read.
 
 Each new check was seen to fail on a bad input (RTL copies edited with ``sed``, run through the unit test's
-``RTL_DIR``):
+``RTL_DIR``, and for the proof a mutant that is not equivalent):
 
 - spi_regs with ``count_next = 16'hFFFE;``: ``ERROR UTP_PARITY saturated: address 0x07 read 0x0000fffe, expected
   0x0000ffff`` (and the existing CELLS_LOST(3) saturation check, since the edit changes every counter); ``FAIL spi_regs:
@@ -48,6 +55,9 @@ Each new check was seen to fail on a bad input (RTL copies edited with ``sed``, 
   rst_out_n is 1, expected 0``.
 - reset_sync with the second stage loading 1 instead of the first stage: three errors, the first ``ERROR first release:
   after the first edge: rst_out_n is 1, expected 0``.
+- reasm_current with the mutant's edit replaced by the HEADER_HIGH load (``MUTANT_EDIT``, a mutant that is not
+  equivalent): ``ERROR mutant: different, expected equivalent``; ``FAIL reasm_current: 1 errors``. With an edit that
+  does not apply: ``FAIL reasm_current: the edit for mutant did not apply``.
 
-Sign-off's mutants check still counts 101 and 26 as survivors, since it runs only the top-level bench; the unit tests
-are the project's answer to them.
+Sign-off's mutants check still counts 101, 26 and 17 as survivors, since it runs only the top-level bench; the unit tests
+and the proof are the project's answer to them.

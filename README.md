@@ -69,7 +69,7 @@ figures of the full run, and `make handoff` built the 14 hand-off views with a m
 | Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (888 s), and no control output is unknown after reset | release-11 (own checks) |
 | Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass; eleven runs, 39.2 s in all | release-11 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-11 |
-| Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is taken as equivalent by reading (runs/mutants.rst) | release-11 |
+| Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is proved equivalent by `make formal` (runs/mutants.rst) | release-11 |
 | Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-11 netlist |
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (259.7 mW): VDD 1.072% (beside the core clock trunk buffer `clkbuf_1_0_1_core_clk_trunk` at (1870.8, 1655.1) um), VSS 0.812%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.34% and 1.01% | release-11 |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um, 0.9 points from the limit), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1% (runs/supply.rst describes the check) | release-11 (own checks) |
@@ -117,8 +117,8 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - Mutants: sign-off names three survivors (runs/mutants.rst). Two, the UTP_PARITY saturation constant and the UTOPIA
   reset synchronizer's first stage, are caught by unit tests that sign-off does not run; the top-level bench cannot
   reach them (65,536 parity cells are about 53 ms of bus time; a one-cycle earlier reset release shows at no port). The
-  third, the reassembler's `current` loaded in every IDLE cycle, is taken as equivalent by reading of the RTL; Yosys's
-  induction did not prove it. The bench cannot see the copy of a cell into its UTOPIA slot, so whether a cell already
+  third, the reassembler's `current` loaded in every IDLE cycle, is proved equivalent to the engine by
+  `make formal` (Yosys miter, ABC `dprove`, part of `make test`), so no test can catch it. The bench cannot see the copy of a cell into its UTOPIA slot, so whether a cell already
   complete in the slot is still sent after a reset in mid-fill is not checked.
 - The bench's eleven runs take 39.2 s together, just under the 40 s that sign-off's bench rules ask for.
 - Supply: IR and current density come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
@@ -136,7 +136,7 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | the self-checking top-level testbench, and the BIST bench for the final netlist |
 | `model/` | the Python reference model and its vector writer; `model/murphi/` the protocol models |
-| `tests/` | unit tests of the RTL, model tests, vectors (`tests/cases/`) |
+| `tests/` | unit tests of the RTL, the equivalence proof (`tests/formal/`), model tests, vectors (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
 | `flow/` | ORFS configuration and the project's hooks: floorplan, power grid, scan stitch, placed repair, clock trees, routing, ECO, fill |
 | `scripts/` | lint, unit-test runner, floorplan check, layout picture, placement report, hand-off views, pin list, supply report, and the project's own checks |
@@ -146,7 +146,7 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 
 ## Tools
 
-The installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog,
+The installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end and ABC (`yosys-abc`), Verilator, Icarus Verilog,
 KLayout and the IHP SG13G2 kit (`$PDK_ROOT`). Sign-off is the machine's `signoff` command; only its SIGNOFF PASS counts as
 signed off. `make model` needs the Debian package `rumur`.
 
@@ -156,7 +156,7 @@ The test command, which CI runs on every landing (CI passes `NUM_CORES=7`):
 
     make test
 
-It lints the RTL, runs the unit and model tests, and runs `signoff run signoff/ces_chip.toml --only
+It lints the RTL, runs the unit tests, the equivalence proof of mutant 17 (`make formal`) and the model tests, and runs `signoff run signoff/ces_chip.toml --only
 lock,design,bench,coverage,mutants`. Open sign-off items would stand in signoff/pending, which is empty now. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
