@@ -135,4 +135,6 @@ pass, the README lists it as open.
        in the slot is sent.
      - bench run ``circuit_reset`` (three resets in mid-fill, the other circuits keep sending). The bench cannot see the copy
        itself, so the resets are placed from the add octet that makes the cell due; a design with other copy timing would move
-       them. Whether a cell already complete in the slot is still sent is not checked.
+       them. The utp_rx_port unit test resets a circuit at four points of a fill and with a complete cell in the slot (before
+       the poll and during the transfer), and checks that the slot is free again, that a complete cell is still sent whole
+       and that the other circuits keep sending.

@@ -125,6 +125,7 @@ module tb_utp_rx_port;
   logic        seen_clav_oe;
 
   task automatic utp_cycle(input logic [4:0] address, input logic enb_n);
+    int circuit;
     @(negedge utp_clk);
     utp_rx_addr = address;
     utp_rx_enb_n = enb_n;
@@ -136,6 +137,11 @@ module tb_utp_rx_port;
     seen_oe = utp_rx_data_oe;
     seen_clav = utp_rx_clav;
     seen_clav_oe = utp_rx_clav_oe;
+
+    // clav only for a complete cell
+    circuit = int'(address) - int'(phy_base);
+    if (seen_clav_oe && seen_clav && circuit >= 0 && circuit < 4 && expected[circuit].size() == 0)
+      fail($sformatf("circuit %0d: clav with no complete cell", circuit));
   endtask
 
   task automatic poll(input logic [4:0] address, input logic expect_oe, input logic expect_clav);
@@ -159,13 +165,29 @@ module tb_utp_rx_port;
     if (seen_prty !== ~^seen_data) fail($sformatf("word %0d: parity", w));
   endtask
 
-  // select the PHY of a circuit and take its whole cell
-  task automatic take_cell(input int circuit);
+  task automatic set_active(input int circuit, input logic active);
+    @(negedge clk);
+    circuit_active[circuit] = active;
+  endtask
+
+  int reading = -1;    // circuit whose cell is on the bus
+
+  // select the PHY of a circuit and take its whole cell, optionally with a
+  // circuit reset from a pause before word reset_word up to word release_word
+  task automatic take_cell(input int circuit, input int reset_word = -1, input int release_word = -1);
     utp_cycle(phy_base + 5'(circuit), 1'b1);
+    reading = circuit;
     for (int w = 0; w < 27; w++) begin
+      if (w == reset_word) begin
+        set_active(circuit, 1'b0);
+        utp_cycle(phy_base + 5'(circuit), 1'b1);
+        if (w > 0 && !seen_oe) fail($sformatf("circuit %0d: paused transfer not driven", circuit));
+      end
+      if (w == release_word) set_active(circuit, 1'b1);
       utp_cycle(5'd31, 1'b0);
       check_word(circuit, w);
     end
+    reading = -1;
     if (expected[circuit].size() > 0) void'(expected[circuit].pop_front());
     slot_full[circuit] = 1'b0;
     taken[circuit]++;
@@ -174,14 +196,18 @@ module tb_utp_rx_port;
   endtask
 
   // poll the PHYs in mask in turn and take every cell offered, until each
-  // has given count cells
-  task automatic serve(input logic [3:0] mask, input int count, input int limit);
+  // has given count cells; PHYs in watch are polled only
+  task automatic serve(input logic [3:0] mask, input int count, input int limit, input logic [3:0] watch = 4'b0000);
     int got [4] = '{0, 0, 0, 0};
     int cycles = 0;
     bit done = 1'b0;
     while (!done && cycles < limit) begin
       done = 1'b1;
       for (int n = 0; n < 4; n++) begin
+        if (watch[n] && !mask[n]) begin
+          utp_cycle(phy_base + 5'(n), 1'b1);
+          cycles++;
+        end
         if (!mask[n] || got[n] >= count) continue;
         done = 1'b0;
         utp_cycle(phy_base + 5'(n), 1'b1);
@@ -204,26 +230,128 @@ module tb_utp_rx_port;
     repeat (8) @(posedge utp_clk);
   endtask
 
-  // circuit reset for a few cycles once the fill has reached octet (-1: header)
-  task automatic reset_in_fill(input int circuit, input int octet);
+  // CIRCUIT RESETS
+
+  // Reset once the fill has reached octet (-1: header) and hold it for hold
+  // polls and a read attempt of the PHY. The source has a second cell to send
+  // as soon as the reset ends.
+  task automatic reset_in_fill(input int circuit, input int octet, input int hold);
+    logic [4:0] phy;
     int lost;
+    int was_sent;
+    int was_aborted;
+
+    phy = phy_base + 5'(circuit);
+    pending[circuit] = 2;
     for (int i = 0; i < 2000 && !cell_gnt[circuit]; i++) @(posedge clk);
     if (!cell_gnt[circuit]) fail($sformatf("circuit %0d: no grant", circuit));
     if (octet < 0) begin
       repeat (2) @(posedge clk);
+      @(negedge clk);
     end else begin
-      while (octet_index[circuit] < octet) @(posedge clk);
+      for (int i = 0; i < 2000 && octet_index[circuit] < octet; i++) @(negedge clk);
     end
+    if (octet_index[circuit] != (octet < 0 ? 0 : octet)) fail($sformatf("circuit %0d: reset not placed at octet %0d", circuit, octet));
     lost = produced[circuit];
-    @(negedge clk);
+    was_sent = sent[circuit];
+    was_aborted = aborted;
     circuit_active[circuit] = 1'b0;
-    repeat (12) @(posedge clk);
-    @(negedge clk);
-    circuit_active[circuit] = 1'b1;
+
+    // nothing to poll or read
+    for (int i = 0; i < hold; i++) poll(phy, 1, 0);
+    utp_cycle(phy, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      utp_cycle(5'd31, 1'b0);
+      if (seen_oe) fail($sformatf("circuit %0d: data driven from the slot of a fill in reset", circuit));
+    end
+    poll(5'd31, 0, 0);
     if (produced[circuit] != lost + 1) fail($sformatf("circuit %0d: cell in progress not dropped", circuit));
-    repeat (6) @(posedge utp_clk);
-    poll(phy_base + 5'(circuit), 1, 0);
+
+    // slot free, next cell whole
+    set_active(circuit, 1'b1);
+    for (int i = 0; i < 100 && !cell_gnt[circuit]; i++) @(posedge clk);
+    if (!cell_gnt[circuit]) fail($sformatf("circuit %0d: slot not free after the reset", circuit));
+    for (int i = 0; i < 400 && !slot_full[circuit]; i++) utp_cycle(phy, 1'b1);
+    if (!slot_full[circuit]) fail($sformatf("circuit %0d: slot never filled after the reset", circuit));
+    repeat (8) @(posedge utp_clk);
+    poll(phy, 1, 1);
+    take_cell(circuit);
+    repeat (20) @(posedge clk);
+    if (sent[circuit] != was_sent + 1 || aborted != was_aborted)
+      fail($sformatf("circuit %0d: %0d sent, %0d aborted over the reset", circuit, sent[circuit] - was_sent, aborted - was_aborted));
   endtask
+
+  // Reset with a complete cell in the slot, from before the poll (reset_word
+  // -1) or from a pause before a word of the transfer, and ended before the
+  // poll (release_word -1), before a word, or after the transfer (27).
+  task automatic reset_full_slot(input int circuit, input int reset_word, input int release_word);
+    logic [4:0] phy;
+    int was_sent;
+    int was_aborted;
+
+    phy = phy_base + 5'(circuit);
+    pending[circuit] = 1;
+    wait_slot_full(circuit);
+    was_sent = sent[circuit];
+    was_aborted = aborted;
+
+    if (reset_word < 0) begin
+      set_active(circuit, 1'b0);
+      repeat (20) @(posedge utp_clk);
+      poll(phy, 1, 1);
+    end
+
+    // the next cell must wait for the slot
+    if (release_word < 0) begin
+      pending[circuit] = 1;
+      set_active(circuit, 1'b1);
+      repeat (200) @(posedge clk);
+      poll(phy, 1, 1);
+    end
+
+    take_cell(circuit, reset_word, release_word);
+    repeat (20) @(posedge clk);
+    if (sent[circuit] != was_sent + 1 || aborted != was_aborted)
+      fail($sformatf("circuit %0d: %0d sent, %0d aborted for a cell taken in reset", circuit, sent[circuit] - was_sent, aborted - was_aborted));
+    if (!circuit_active[circuit]) begin
+      poll(phy, 1, 0);
+      set_active(circuit, 1'b1);
+    end
+
+    if (release_word >= 0) pending[circuit] = 1;
+    serve(4'(1 << circuit), 1, 400);
+  endtask
+
+  // Once the other circuits are being served, reset in the second fill after
+  // octet 16 with a cell of another circuit on the bus, and hold the reset
+  // for a number of core cycles.
+  task automatic reset_in_traffic(input int circuit, input int cycles);
+    int earlier [4];
+
+    for (int i = 0; i < 3000 && reading < 0; i++) @(posedge clk);
+    pending[circuit] = 2;
+    for (int i = 0; i < 3000 && octet_index[circuit] < 16; i++) @(posedge clk);
+    while (reading < 0 && octet_index[circuit] >= 0) @(posedge clk);
+    if (octet_index[circuit] < 0 || reading < 0) fail($sformatf("circuit %0d: reset not placed in a fill during a transfer", circuit));
+    earlier = sent;
+    set_active(circuit, 1'b0);
+    repeat (cycles) @(posedge clk);
+    for (int n = 0; n < 4; n++)
+      if (n != circuit && sent[n] < earlier[n] + 3)
+        fail($sformatf("circuit %0d: %0d cells sent during the reset of circuit %0d", n, sent[n] - earlier[n], circuit));
+    set_active(circuit, 1'b1);
+  endtask
+
+  // Started by the main sequence, which serves the other circuits meanwhile.
+  // A fork in the main sequence is avoided because Verilator 5.046 splits the
+  // long initial block and loses the fork's join variable.
+  int traffic_reset = -1;
+
+  initial begin
+    wait (traffic_reset >= 0);
+    reset_in_traffic(traffic_reset, 1500);
+    traffic_reset = -1;
+  end
 
   function automatic int total(input int values [4]);
     return values[0] + values[1] + values[2] + values[3];
@@ -317,35 +445,31 @@ module tb_utp_rx_port;
       if (sent[n] != taken[n]) fail($sformatf("circuit %0d: %0d sent, %0d taken", n, sent[n], taken[n]));
     end
 
-    // circuit reset in the header and in the payload of a fill, with circuit
-    // 3 sending meanwhile; each slot is free again afterwards
-    pending[1] = 1;
-    pending[3] = 2;
-    reset_in_fill(1, -1);
-    pending[1] = 1;
-    serve(4'b1010, 1, 400);
-    pending[1] = 1;
-    reset_in_fill(1, 20);
-    pending[1] = 1;
-    serve(4'b1010, 1, 400);
-    pending[2] = 1;
-    reset_in_fill(2, 30);
-    pending[2] = 1;
-    serve(4'b0100, 1, 400);
-    if (expected[1].size() != 0 || expected[2].size() != 0 || expected[3].size() != 0) fail("cells left over after the resets");
+    // circuit reset in a fill: the partial cell never shows, the slot is
+    // free again and the next cell is sent whole
+    reset_in_fill(1, -1, 8);
+    reset_in_fill(1, 1, 3);
+    reset_in_fill(2, 30, 20);
+    reset_in_fill(3, 47, 5);
 
-    // a full slot of a circuit in reset is still sent
-    pending[3] = 1;
-    wait_slot_full(3);
-    @(negedge clk);
-    circuit_active[3] = 1'b0;
-    repeat (20) @(posedge utp_clk);
-    poll(5'd8, 1, 1);
-    take_cell(3);
+    // circuit reset with a complete cell in the slot: the cell is still sent
+    reset_full_slot(3, -1, 27);
+    reset_full_slot(0, -1, -1);
+    reset_full_slot(2, 9, 27);
+    reset_full_slot(1, 4, 20);
+    reset_full_slot(0, 0, 27);
+
+    // circuit 1 in reset from mid-fill while the others keep sending
+    pending = '{12, 0, 12, 12};
+    traffic_reset = 1;
+    serve(4'b1101, 12, 2500, 4'b0010);
+    wait (traffic_reset < 0);
+    serve(4'b0010, 1, 400);
     repeat (20) @(posedge clk);
-    circuit_active[3] = 1'b1;
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < 4; n++) begin
+      if (pending[n] != 0 || expected[n].size() != 0) fail($sformatf("circuit %0d: cells left after the resets", n));
       if (sent[n] != taken[n]) fail($sformatf("circuit %0d: %0d sent, %0d taken", n, sent[n], taken[n]));
+    end
 
     // UTOPIA reset in mid-fill: the rest of the cell is taken and dropped
     pending[0] = 2;

@@ -118,8 +118,9 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   reset synchronizer's first stage, are caught by unit tests that sign-off does not run; the top-level bench cannot
   reach them (65,536 parity cells are about 53 ms of bus time; a one-cycle earlier reset release shows at no port). The
   third, the reassembler's `current` loaded in every IDLE cycle, is proved equivalent to the engine by
-  `make formal` (Yosys miter, ABC `dprove`, part of `make test`), so no test can catch it. The bench cannot see the copy of a cell into its UTOPIA slot, so whether a cell already
-  complete in the slot is still sent after a reset in mid-fill is not checked.
+  `make formal` (Yosys miter, ABC `dprove`, part of `make test`), so no test can catch it.
+- The top-level bench cannot see the copy of a cell into its UTOPIA receive slot. A circuit reset in mid-fill and with a
+  complete cell in the slot is checked by the utp_rx_port unit test only (runs/rx_slot_reset.rst).
 - The bench's eleven runs take 39.2 s together, just under the 40 s that sign-off's bench rules ask for.
 - Supply: IR and current density come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
   trial wire-rc-1 in runs/ quote the project's earlier second solve, whose layer resistances were the flow's and not the
