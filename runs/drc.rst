@@ -271,3 +271,43 @@ The main rules, density, wells and the front and back parts ran beside them with
 sign-off (1,061 Pad.fR markers inside the I/O cells in ``back.lyrdb``, noted and not counted). The run gave no verdict,
 since it was stopped, so it is no DRC figure. What it shows is that the extra rules other than the front-end part leave
 no marker on release-11's GDS, and that the front-end part still does not end in two hours on one thread.
+
+Trial drc-extra2 ran the same check again on release-11's GDS, with ``patience = 12`` in the uncommitted copy, at three
+threads and a lower priority beside the release-12 build, from 14:53 on 2026-12-25, and left it to end:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 7657 s
+            note: not counted: 1061 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PARTIAL ces_chip_extra (not signed off): 1 passed; not run: lock, design, ...
+
+Its deck item reads ``ran 863 KLayout rules, density`` (591 without the extra rules). Every part's report holds no
+marker, except the 1,061 Pad.fR markers of ``back.lyrdb`` that sign-off does not count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (s)
+     - Peak memory (GB)
+     - Markers
+   * - extra0 (179 front-end rules)
+     - 7,168
+     - 8.0
+     - 0
+   * - extra1 to extra4 (latch-up)
+     - 707, 1,039, 997, 3,144
+     - 2.1 to 4.3
+     - 0
+   * - extra5 (88 back-end rules)
+     - 781
+     - 5.2
+     - 0
+   * - front, back, wells, density
+     - 543, 666, 516, 1,419
+     - 1.9 to 4.7
+     - 0 counted
+
+extra0 needs about two hours on one thread, which the sign-off configuration's ``patience = 3`` does not allow. The
+trial is a partial run from a copy of the configuration, so it does not enter the verdict of a release. The committed
+configuration keeps ``extra_rules = false``, as sign-off leaves the extra rules out of a release of over 10,000 cells.

@@ -75,7 +75,7 @@ figures of the full run, and `make handoff` built the 14 hand-off views with a m
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um, 0.9 points from the limit), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1% (runs/supply.rst describes the check) | release-11 (own checks) |
 | Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-11 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
 | Register clock pins 150 ps at typical | none over, worst 80.6 ps (circuit 0's bank 1 link `skid_data[20]`) | release-11 (sign-off); release-8b: 3, worst 460 ps; release 1.0: 15, worst 1,215 ps |
-| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted; the extra rules are not run, see Open); LVS passes (413,015 instances, 85,779 nets, 84 ports); antennas pass; routing: 0 of 84,858 signal nets open, 0 shorts, 0 rule markers, 7.87 m of wire | release-11 |
+| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); with the extra rules, 863 rules and no counted marker in trial drc-extra2 on release-11's GDS (outside sign-off, see Open); LVS passes (413,015 instances, 85,779 nets, 84 ports); antennas pass; routing: 0 of 84,858 signal nets open, 0 shorts, 0 rule markers, 7.87 m of wire | release-11 |
 | Power | 259.7 mW at the typical corner over the workload's window (sign-off's power check) | release-11 |
 
 This is a flat chip, so there is no timing across levels to add up. The specification's routing bound is TopMetal2,
@@ -108,12 +108,11 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   and on trial eco2-b `repair_design` in the second pass read -4.919 ns after its route and was refused by the guard;
   why was not examined. It swaps cells and puts one repeater beside the driver of each long net still over its limit
   (runs/eco.rst).
-- DRC: the kit's extra rule set is left out (`extra_rules = false` in signoff/ces_chip.toml), as sign-off leaves it out of
-  a release of over 10,000 cells. Its front-end part reads the memories flat and never finished on this chip (over 100
-  minutes on one thread); its other parts ran on eco-2 and found only the 7 minimum-area markers of that run's open trunk
-  nets. On release-11's GDS, trial drc-extra (the DRC check alone with the extra rules on, from an uncommitted copy of the
-  configuration) found no marker in the latch-up rules and the 88 back-end extra rules; the front-end part had not ended
-  after 116 minutes and was stopped, so the run gave no verdict (runs/drc.rst).
+- DRC: the kit's extra rule set is left out of sign-off (`extra_rules = false` in signoff/ces_chip.toml), as sign-off
+  leaves it out of a release of over 10,000 cells. Trial drc-extra2, the DRC check alone with the extra rules on from an
+  uncommitted copy of the configuration (`patience = 12`), ran on release-11's GDS and ended `PASS drc 3 of 3 items
+  passed, 7657 s`: 863 rules and density with no counted marker. Its front-end part alone takes about two hours on one
+  thread (runs/drc.rst). It is a partial run, not part of a sign-off verdict.
 - Mutants: sign-off names three survivors (runs/mutants.rst). Two, the UTP_PARITY saturation constant and the UTOPIA
   reset synchronizer's first stage, are caught by unit tests that sign-off does not run; the top-level bench cannot
   reach them (65,536 parity cells are about 53 ms of bus time; a one-cycle earlier reset release shows at no port). The
