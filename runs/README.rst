@@ -5,7 +5,8 @@ Each row is one run of the flow that decided something. Setup timing is at the s
 estimated from placement up to the placed runs, with propagated clocks from the clock-tree runs on, and with extracted wires
 for the routed runs. Hold is the worst of the corners named. Records of the runs are the other files in this folder.
 ``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-11's results, in the
-full sign-off run of that release (``make signoff RECORD=1``, which ended SIGNOFF PASS). Sign-off's ``record`` check
+full sign-off run of that release (``make signoff RECORD=1``, which ended SIGNOFF PASS), and release-12's run wrote the
+same file again. Sign-off's ``record`` check
 compares later runs with it. ``mutants.rst`` lists the surviving mutants of that run and the tests that answer them.
 
 .. list-table::
@@ -487,6 +488,16 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      - +0.157 (sign-off, after the ECO; -1.215 on the routed database before it)
      - 0
      - +0.048 fast (sign-off, after the ECO)
+     - 0
+     - 0 markers in 591 rules and density
+     - 1.614
+     - release.rst
+   * - release-12
+     - 87226f0, clean clone, 12 threads (sign-off at 8)
+     - one ``make signoff RECORD=1``: synthesis to GDS, full sign-off ``SIGNOFF PASS`` (30 passed), ``CHECKS PASS``, in 4 h 30 min; every database from placement on the same as release-11's
+     - +0.157 (sign-off)
+     - 0
+     - +0.048 fast (sign-off)
      - 0
      - 0 markers in 591 rules and density
      - 1.614

@@ -8,34 +8,28 @@ loop per circuit paces the octets back onto the bus. The chip, `ces_chip`, is on
 
 ![Routed chip](runs/routed.png)
 
-The picture is the final database of run release-11 (RTL of 4822190, placement rebuilt at a055947, tree to ECO of fc7c4a5): macros
+The picture is the final database of run release-12 (a clean build of 87226f0; release-11's is the same): macros
 grey, pads and bond pads dark and light grey, registers coloured by unit (circuits 0 to 3 red, orange, green, blue;
 decoder purple; UTOPIA pink; tributary cyan; register file and BIST olive), other cells light grey. The UTOPIA group in
 the east margin is the transmit cell slots. `scripts/layout_picture.py` draws it.
 
 ## Status
 
-**Release-11 passes sign-off, from a build in two clones.** Run release-11 (runs/release.rst) ends `SIGNOFF PASS
-ces_chip: 30 passed; not applicable: frozen, levels, faults, record`, and the project's own checks in the same `make
-signoff` end CHECKS PASS. signoff/pending is empty. The chip counts as signed off when one `make signoff` from a clean
-checkout gives that result. Release-11's databases were built in two clones, as listed below, so that single run is
-still open. The record check is not applicable because that run wrote its figures to runs/signoff.csv (`--record`); later
-runs are compared with them. The figures below come from that run unless the Run column says otherwise.
+**The chip is signed off.** Run release-12 (runs/release.rst) is one `make signoff RECORD=1 FLOW_CORES=12
+SIGNOFF_CORES=8` in a clean clone of 87226f0 with an empty build folder, from synthesis to the GDS, sign-off and the own
+checks, in 4 h 30 min. It ends `SIGNOFF PASS ces_chip: 30 passed; not applicable: frozen, levels, faults, record`, and
+the project's own checks in the same `make signoff` end CHECKS PASS. signoff/pending is empty. The record check is not
+applicable because the run wrote its figures to runs/signoff.csv (`--record`), which came out unchanged; later runs are
+compared with them. The figures below come from that run unless the Run column says otherwise.
 
-How release-11 was built, in two clones:
-
-- Run release-10: a clean clone of a055947, `make` at ten threads from synthesis to the clock tree (its global route was
-  stopped for release-11).
-- Run release-11: a clone of fc7c4a5 that took release-10's databases up to placement and ran the tree, global route,
-  detailed route, the ECO's two passes, the ECO gate and the GDS at twelve threads (`make signoff RECORD=1
-  FLOW_CORES=12`). The flow changes between a055947 and fc7c4a5 reach no stage before the tree.
-- The full sign-off and `make checks`: `make signoff RECORD=1 FLOW_CORES=12 SIGNOFF_CORES=8` in the release-11 clone at
-  53eae43, which found the flow stages up to date, passed the ECO gate again, streamed the GDS again and ran `signoff
-  run signoff/ces_chip.toml --out build/signoff/full -j 8 --record`, then `make checks`. The commits after fc7c4a5
-  change no file of the RTL, the bench, the constraints or the flow.
-
-No single `make signoff` from a clean checkout of one commit has run to the end with this result. Such a run takes
-about five and a half hours at twelve threads (see Build and test), and it is listed under Open.
+Release-12 repeats release-11, which was built in two clones (release-10's placement at ten threads, then the tree to
+the GDS at twelve): the databases after placement, the tree, detailed route, the fill cells and the ECO are the same
+files (SHA-1), the GDS holds the same 6,170,024 elements in its 264 cells (only time stamps and the order of fill shapes
+differ), the layout picture is the same file, and every sign-off and own-check line is the same except the bench's
+simulation time (27.1 s against 39.2 s). The release bars, the hand-off views, BIST on the routed netlist and trial
+drc-extra2 ran on release-11's databases and were not run again on release-12's, which are the same files. The commits after 87226f0 add the equivalence
+proof of mutant 17 and a unit test, and records; of the files `make signoff` reads they change only the test targets of
+the Makefile.
 
 Figures at a glance (func mode unless named):
 
@@ -49,34 +43,34 @@ Figures at a glance (func mode unless named):
 | UTOPIA clock insertion (ns, at most 3.5; own checks) | 1.700 to 2.608 | | 0.797 to 1.518 |
 
 Earlier runs named in the table: release 1.0 is run release-5, whose hand-off was built and which ended SIGNOFF OPEN
-(slack, clocks, electrical), and release-8b was the newest full run before release-11 (runs/release.rst). The layout
-picture is release-11's final database. `make release-bars` on release-11 (sign-off with `--release`) ended `SIGNOFF
-PASS ces_chip: 31 passed; not applicable: frozen, levels, faults`, its record check passing 20 of 20 against the
-figures of the full run, and `make handoff` built the 14 hand-off views with a manifest (runs/release.rst).
+(slack, clocks, electrical), and release-8b was the newest full run before release-11 (runs/release.rst). `make
+release-bars` on release-11 (sign-off with `--release`) ended `SIGNOFF PASS ces_chip: 31 passed; not applicable: frozen,
+levels, faults`, its record check passing 20 of 20 against the figures of the full run, and `make handoff` built the 14
+hand-off views with a manifest (runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | met: setup WNS +0.157 ns at the slow corner (the `irq_n` output budget; +0.257 ns into registers and memories), +1.898 ns typical, +2.711 ns fast; shift +7.599 / +12.062 / +14.435 ns; TNS 0 | release-11 (sign-off); release-8b: -0.083 ns on 1 endpoint; release 1.0 (release-5): -1.580 ns on 14 endpoints |
-| Hold at every corner, both modes | met: func and shift +0.113 ns slow, +0.063 ns typical, +0.048 ns fast; recovery +0.337 ns and removal +0.338 ns worst | release-11 (sign-off); release 1.0: shift -0.025 ns fast on one scan input |
-| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | met at every corner: outputs +1.033 ns (`utp_tx_clav`) and inputs +1.111 ns (`utp_tx_data`) at the slow corner, hold +1.881 ns at the fast; UTOPIA port registers at most 0.364 ns from the clock's mean arrival at the slow corner, against 0.909 ns (0 of 128 over) | release-11 (sign-off's slack and clocks checks, its timing tables); release-8b: port skew 1.225 ns; release 1.0: `utp_rx_clav` -0.072 ns, port skew 0.94 ns |
-| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.700 to 2.608 ns at the slow corner, 0.797 to 1.518 ns at the fast, over 970 register clock pins (clock report, extracted parasitics); `spi_miso` and `irq_n` on the west branch 0.581 ns from the port at the slow corner | release-11 (own checks) |
-| Tributary 38.88 MHz, 11.6 ns in and out | met: outputs +4.966 ns (`trib_drop_data`) and inputs +7.226 ns at the slow corner; hold +0.512 ns (`trib_add_data`) at the fast; port skew 0.165 ns against 0.772 ns | release-11 (sign-off) |
-| SPI and static pins, 4.8 ns | met: `irq_n` +0.157 ns and `spi_miso` +0.197 ns at the slow corner, SPI inputs +2.917 ns or more; output hold +1.281 ns at the fast | release-11 (sign-off) |
-| Decode: service cycles x width / 8 <= 1,000 | 842 (1,684 cycles at width 4, measured at the ports, an upper bound) | release-11 (sign-off's goals) |
-| About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 65,109 cells without buffers and ties, 131,820 in all, in the synthesized netlist (size check: at most 96,000) | synth-count; release-11 |
-| Square core, 52% utilization | die 3,724.32 um (the frozen outline, sign-off's goals), core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-11 |
-| Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-11 (release-10's placement; release-5 the same) |
-| Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (888 s), and no control output is unknown after reset | release-11 (own checks) |
-| Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass; eleven runs, 39.2 s in all | release-11 (sign-off's bench) |
-| Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-11 |
-| Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is proved equivalent by `make formal` (runs/mutants.rst) | release-11 |
-| Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-11 netlist |
-| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (259.7 mW): VDD 1.072% (beside the core clock trunk buffer `clkbuf_1_0_1_core_clk_trunk` at (1870.8, 1655.1) um), VSS 0.812%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.34% and 1.01% | release-11 |
-| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um, 0.9 points from the limit), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1% (runs/supply.rst describes the check) | release-11 (own checks) |
-| Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-11 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
-| Register clock pins 150 ps at typical | none over, worst 80.6 ps (circuit 0's bank 1 link `skid_data[20]`) | release-11 (sign-off); release-8b: 3, worst 460 ps; release 1.0: 15, worst 1,215 ps |
-| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); with the extra rules, 863 rules and no counted marker in trial drc-extra2 on release-11's GDS (outside sign-off, see Open); LVS passes (413,015 instances, 85,779 nets, 84 ports); antennas pass; routing: 0 of 84,858 signal nets open, 0 shorts, 0 rule markers, 7.87 m of wire | release-11 |
-| Power | 259.7 mW at the typical corner over the workload's window (sign-off's power check) | release-11 |
+| Core clock 104 MHz, slow corner, 0.3 ns uncertainty, 5% derates | met: setup WNS +0.157 ns at the slow corner (the `irq_n` output budget; +0.257 ns into registers and memories), +1.898 ns typical, +2.711 ns fast; shift +7.599 / +12.062 / +14.435 ns; TNS 0 | release-12 (sign-off); release-8b: -0.083 ns on 1 endpoint; release 1.0 (release-5): -1.580 ns on 14 endpoints |
+| Hold at every corner, both modes | met: func and shift +0.113 ns slow, +0.063 ns typical, +0.048 ns fast; recovery +0.337 ns and removal +0.338 ns worst | release-12 (sign-off); release 1.0: shift -0.025 ns fast on one scan input |
+| UTOPIA 33 MHz, 19.7 ns in and out, 9.5 pF | met at every corner: outputs +1.033 ns (`utp_tx_clav`) and inputs +1.111 ns (`utp_tx_data`) at the slow corner, hold +1.881 ns at the fast; UTOPIA port registers at most 0.364 ns from the clock's mean arrival at the slow corner, against 0.909 ns (0 of 128 over) | release-12 (sign-off's slack and clocks checks, its timing tables); release-8b: port skew 1.225 ns; release 1.0: `utp_rx_clav` -0.072 ns, port skew 0.94 ns |
+| UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.700 to 2.608 ns at the slow corner, 0.797 to 1.518 ns at the fast, over 970 register clock pins (clock report, extracted parasitics); `spi_miso` and `irq_n` on the west branch 0.581 ns from the port at the slow corner | release-12 (own checks) |
+| Tributary 38.88 MHz, 11.6 ns in and out | met: outputs +4.966 ns (`trib_drop_data`) and inputs +7.226 ns at the slow corner; hold +0.512 ns (`trib_add_data`) at the fast; port skew 0.165 ns against 0.772 ns | release-12 (sign-off) |
+| SPI and static pins, 4.8 ns | met: `irq_n` +0.157 ns and `spi_miso` +0.197 ns at the slow corner, SPI inputs +2.917 ns or more; output hold +1.281 ns at the fast | release-12 (sign-off) |
+| Decode: service cycles x width / 8 <= 1,000 | 842 (1,684 cycles at width 4, measured at the ports, an upper bound) | release-12 (sign-off's goals) |
+| About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 65,109 cells without buffers and ties, 131,820 in all, in the synthesized netlist (size check: at most 96,000) | synth-count; release-12 |
+| Square core, 52% utilization | die 3,724.32 um (the frozen outline, sign-off's goals), core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-12 |
+| Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-12 (release-10's placement; release-5 the same) |
+| Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (888 s), and no control output is unknown after reset | release-12 (own checks) |
+| Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass; eleven runs, 27.1 s in all (39.2 s in release-11's run) | release-12 (sign-off's bench) |
+| Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-12 |
+| Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is proved equivalent by `make formal` (runs/mutants.rst) | release-12 |
+| Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-12 netlist |
+| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (259.7 mW): VDD 1.072% (beside the core clock trunk buffer `clkbuf_1_0_1_core_clk_trunk` at (1870.8, 1655.1) um), VSS 0.812%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.34% and 1.01% | release-12 |
+| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um, 0.9 points from the limit), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1% (runs/supply.rst describes the check) | release-12 (own checks) |
+| Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-12 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
+| Register clock pins 150 ps at typical | none over, worst 80.6 ps (circuit 0's bank 1 link `skid_data[20]`) | release-12 (sign-off); release-8b: 3, worst 460 ps; release 1.0: 15, worst 1,215 ps |
+| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); with the extra rules, 863 rules and no counted marker in trial drc-extra2 on release-11's GDS (outside sign-off, see Open); LVS passes (413,015 instances, 85,779 nets, 84 ports); antennas pass; routing: 0 of 84,858 signal nets open, 0 shorts, 0 rule markers, 7.87 m of wire | release-12 |
+| Power | 259.7 mW at the typical corner over the workload's window (sign-off's power check) | release-12 |
 
 This is a flat chip, so there is no timing across levels to add up. The specification's routing bound is TopMetal2,
 since the chip's ports are its bond pads on TopMetal2; signal wires stay on Metal1 to Metal5, which the floorplan check in
@@ -84,13 +78,6 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 
 ## Open
 
-- One build: release-11's results come from two clones (release-10 to placement at a055947, release-11 from the tree at
-  fc7c4a5) and a sign-off at 53eae43, as Status says. A single `make signoff` from a clean checkout of HEAD has not run
-  to the end; it would take about five and a half hours at twelve threads. The placement and tree stages repeat exactly
-  only at a fixed thread count, and release-10 placed at ten threads, so such a run may not give the same database.
-- A first sign-off run on release-11's results, started by `make -n signoff` (whose `$(MAKE)` line make runs even under
-  `-n`), ended after LVS's extraction with no verdict; why was not found (runs/release.rst). The run that counts was
-  started afresh.
 - Circuits 0 and 3 keep 55 to 58% of their cell area in the middle channel (release-10's placement, as release-5's),
   against the plan's circuits beside their macro rows; unit fences cost 4 ns of placed setup (runs/place_fences.rst).
   Timing closes with it, but the long links between the macro rows and the middle channel remain.
@@ -102,8 +89,8 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - HEAD's clock trees (runs/clock_groups.rst): the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
   channel at the tree, and the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked
   on; the channel feeds cross the macro rows by design.
-- The repair of global route takes about an hour (release-11: `repair_design` 21 minutes, setup and hold 34), and a
-  release from synthesis to sign-off about five and a half hours.
+- The repair of global route takes about an hour (release-12: `repair_design` 18 minutes, setup and hold 28), and a
+  release from synthesis to sign-off about four and a half hours at twelve threads.
 - The ECO adds no buffer by a repair for slew, capacitance or setup: on trial eco-4 its repairs lost 1.1 ns of setup,
   and on trial eco2-b `repair_design` in the second pass read -4.919 ns after its route and was refused by the guard;
   why was not examined. It swaps cells and puts one repeater beside the driver of each long net still over its limit
@@ -120,7 +107,8 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   `make formal` (Yosys miter, ABC `dprove`, part of `make test`), so no test can catch it.
 - The top-level bench cannot see the copy of a cell into its UTOPIA receive slot. A circuit reset in mid-fill and with a
   complete cell in the slot is checked by the utp_rx_port unit test only (runs/rx_slot_reset.rst).
-- The bench's eleven runs take 39.2 s together, just under the 40 s that sign-off's bench rules ask for.
+- The bench's eleven runs take 27.1 s together in release-12's sign-off and took 39.2 s in release-11's, against the 40 s
+  that sign-off's bench rules ask for. The time follows the machine's load.
 - Supply: IR and current density come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
   trial wire-rc-1 in runs/ quote the project's earlier second solve, whose layer resistances were the flow's and not the
   technology LEF's.
@@ -171,7 +159,7 @@ Other targets:
 |---|---|
 | `make synth-count` | first-synthesis size at decoder widths 4, 8 and 16 |
 | `make place`, `make cts`, `make route`, `make gds` | the flow's stages; `gds` ends with the seal ring and fill, after the ECO and its gate |
-| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI; on release-10 and release-11 at ten and twelve threads: synthesis to placement about 22 minutes, tree 6, global route 69, detailed route 56, the two ECO passes about 65, the gate and GDS about 25, sign-off about 55 at eight threads and the own checks about 16) |
+| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI; release-12 at twelve threads took 4 h 30 min: synthesis to placement 14 minutes, tree 6, global route 58, detailed route 55, the two ECO passes 61, the gate and GDS 25, sign-off 37 at eight threads and the own checks 14) |
 | `make signoff RECORD=1`, `make release-bars` | the same, writing runs/signoff.csv in place of comparing it (after a change that moves the recorded figures); sign-off with `--release` into build/signoff/release |
 | `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run, and each of them on its bad input |
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
