@@ -6,9 +6,10 @@ Integration notes
 holds the twelve memories and the logic of four DS3/E3 circuits. The behaviour at the ports and registers is given in the
 interface specification, and the bond pad of every port is listed, with its coordinates, in the Pin list.
 
-The chip is not signed off (see `Not signed off`_). Figures that depend on the routed chip (slack, insertion delay,
-power, IR drop and current density) are from run release-5, release 1.0 (RTL of 4822190, flow of 7fe2f3d), unless a
-figure names another run. Ports, clocks, registers, pads and scan chains follow the RTL and the floorplan script, and do
+The chip is signed off on run release-12, one ``make signoff`` from a clean checkout of 87226f0 that ended SIGNOFF PASS
+with the project's own checks passing (see `Sign-off and open items`_). Figures that depend on the routed chip (slack,
+insertion delay, power, IR drop and current density) are from release-12 unless a figure names another run. Release-11
+was built from the same commits' RTL and flow, and its databases are the same files as release-12's. Ports, clocks, registers, pads and scan chains follow the RTL and the floorplan script, and do
 not change with the layout.
 
 Pad ring
@@ -144,7 +145,7 @@ the ``core_clk`` pad on a branch of their own, so that their outputs meet the 4.
 Insertion delay is measured from the clock port, through its pad, to the clock pins of the registers. It counts against
 every port budget, because the ports are timed against the clock at the pin.
 
-.. list-table:: Insertion delay on release-5 (the project's clock report on the extracted routed chip)
+.. list-table:: Insertion delay on release-12 (the project's clock report on the extracted routed chip)
    :header-rows: 1
 
    * - Clock
@@ -152,20 +153,20 @@ every port budget, because the ports are timed against the clock at the pin.
      - Fast corner
      - Limit
    * - ``core_clk``
-     - 0.465 to 4.212 ns
-     - 0.192 to 2.258 ns
+     - 0.466 to 3.622 ns
+     - 0.193 to 1.773 ns
      -
    * - ``core_clk``, west branch
-     - 0.580 ns, no spread
-     - 0.237 ns
+     - 0.581 ns, no spread
+     - 0.238 ns
      - spread of 0.3 ns at most
    * - ``utp_clk``
-     - 1.867 to 3.247 ns
-     - 0.945 to 1.729 ns
+     - 1.700 to 2.608 ns
+     - 0.797 to 1.518 ns
      - 3.5 ns
    * - ``trib_clk``
-     - 1.386 to 2.280 ns
-     - 0.641 to 1.190 ns
+     - 1.723 to 2.334 ns
+     - 0.893 to 1.214 ns
      -
 
 Resets
@@ -275,7 +276,7 @@ the flow's reports, and a pattern set must be built from the order of the same d
 
 ``scripts/scan_shift.py`` traces the chains in the routed database, compares them with that record and shifts five
 patterns through all eight chains at 40 ns in Icarus (``make checks-scan``). Two of the patterns set and clear every
-flop that reaches an asynchronous reset, the six software reset bits included. On release-5 it shifted 79,228 bits with
+flop that reaches an asynchronous reset, the six software reset bits included. On release-12 it shifted 79,228 bits with
 no error.
 
 Memory BIST
@@ -318,11 +319,12 @@ over all 1,024 words, with an all-zeros background and then a checkerboard, and 
 104 MHz), so all twelve take about 2.4 ms. The circuit stays in reset while its memory is under test, whatever
 CIRCUIT_RESET says, and starts again from its first matrix once the test has ended and CIRCUIT_RESET[n] is 0.
 
-The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-5 (its gatesim check). That
-simulation has no cell delays. ``make bist-netlist`` runs BIST alone on release-5's routed netlist, over the chip's pins,
-one memory at a time with its circuit in reset: all twelve pass, each in 20,479 core cycles, with 0.1 ns on every
-flip-flop and no other delay (3,110 s). ``make bist-netlist-bad`` holds read-data bit 13 of memory 7 and sees that memory
-fail with BIST_STATUS FAIL while the other two memories of its circuit pass (release-5's netlist, 34 min).
+The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-12 (its gatesim check). That
+simulation has no cell delays. ``make bist-netlist`` runs BIST alone on the routed netlist, over the chip's pins, one
+memory at a time with its circuit in reset. On release-11's netlist, which is release-12's, all twelve pass, each in
+20,479 core cycles, with 0.1 ns on every flip-flop and no other delay (2,612 s). ``make bist-netlist-bad`` holds
+read-data bit 13 of memory 7 and sees that memory fail with BIST_STATUS FAIL while the other two memories of its circuit
+pass (22 min).
 
 Board loads and port timing
 ---------------------------
@@ -368,10 +370,31 @@ The UTOPIA budget is 65% of the cycle for a shared multi-PHY backplane, and the 
 sits beside the chip. ``rst_n``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` reach the logic only through synchronizers.
 Their paths are bounded to one core period, and hold is not checked on them. SPI runs in mode 0 at up to 10 MHz.
 
-On release-5 every tributary and SPI budget is met at every corner, with 9.5 pF on the UTOPIA outputs. At the slow
-corner ``utp_rx_clav`` misses its output budget by 0.072 ns, and five UTOPIA transmit-side registers miss setup from the
-UTOPIA inputs (``utp_tx_soc`` into ``u_utp_tx.parity_bad_q`` by 1.580 ns, the others by 0.59 to 0.92 ns). The typical and
-fast corners meet every budget.
+On release-12 every UTOPIA, tributary and SPI budget is met at every corner, with 9.5 pF on the UTOPIA outputs.
+
+.. list-table:: Worst port slack on release-12, ``func`` mode
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow corner
+     - Hold, fast corner
+   * - UTOPIA outputs
+     - +1.033 ns (``utp_tx_clav``)
+     - +1.881 ns (``utp_rx_data``)
+   * - UTOPIA inputs
+     - +1.111 ns (``utp_tx_data``)
+     - +2.078 ns
+   * - Tributary outputs
+     - +4.966 ns (``trib_drop_data``)
+     - +2.231 ns
+   * - Tributary inputs
+     - +7.226 ns
+     - +0.512 ns (``trib_add_data``)
+   * - ``irq_n``, ``spi_miso``
+     - +0.157 ns, +0.197 ns
+     - +1.281 ns
+
+The UTOPIA port registers lie within 0.364 ns of their clock's mean arrival at the slow corner, against 0.909 ns.
 
 Power, IR drop and supply current
 ---------------------------------
@@ -392,8 +415,8 @@ of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at t
      - Value
      - Run
    * - Power, sign-off's power check
-     - 261.9 mW
-     - release-5
+     - 259.7 mW
+     - release-12
    * - Logic cells, memories (estimate), pad ring
      - 79.5, 145.0 and 23.1 mW
      - release-3
@@ -401,12 +424,12 @@ of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at t
      - 280.6 mW
      - release-3
    * - Drop at the workload's peak, sign-off (limit 1.6%)
-     - ``VDD`` 1.227% (14.7 mV), ``VSS`` 0.981% (11.8 mV), both beside a core clock leaf buffer of the middle channel at
-       (1288.6, 2199.5) um
-     - release-5
+     - ``VDD`` 1.072% (12.9 mV) beside the core clock trunk buffer at (1870.8, 1655.1) um, ``VSS`` 0.812% (9.74 mV)
+       beside a core clock buffer of the middle channel at (1646.6, 1848.8) um
+     - release-12
    * - Drop at 1.25 x peak, sign-off's solve scaled (limit 2%)
-     - ``VDD`` 1.53% (18.4 mV), ``VSS`` 1.23% (14.7 mV)
-     - release-5
+     - ``VDD`` 1.34% (16.1 mV), ``VSS`` 1.01% (12.2 mV)
+     - release-12
 
 Every core supply wire and via must stay within 60% of the technology LEF's DC limit at 1.25 times the peak. The
 per-segment currents come from sign-off's solve, which takes its layer resistance from the technology LEF. The project's
@@ -420,46 +443,46 @@ places, so its figures are given beside sign-off's.
      - Derated limit
      - release-2, project's solve
      - release-3, sign-off's solve
-     - release-5, sign-off's solve
+     - release-12, sign-off's solve
    * - Metal1
      - 0.6 mA/um
      - 55.2%
      - 50.8%
-     - 53.2%
+     - 51.0%
    * - Via1 to Via4
      - 0.24 mA a cut
      - 30.4%
      - 27.9%
-     - 29.3%
+     - 28.1%
    * - Metal5
      - 1.2 mA/um
      - 61.3% (E)
      - 36.0% (E)
-     - 37.8% (E)
+     - 37.5% (E)
    * - TopVia1
      - 0.84 mA a cut
      - 54.6% (E)
      - 18.2% (E)
-     - 19.2% (E)
+     - 19.1% (E)
    * - TopMetal1
      - 9 mA/um
      - not reported
      - 20.9%
-     - 22.3%
+     - 22.1%
    * - TopVia2
      - 6 mA a cut
      - not reported
      - 21.8%
-     - 23.1%
+     - 22.9%
    * - TopMetal2
      - 9.6 mA/um
      - not reported
      - 56.1%
-     - 59.6%
+     - 59.1%
 
 (E) marks figures over the memories, which rest directly on the 12 mW budget. On wire-rc-1 the most loaded pad entry is
-that of ``u_pad_vdd_4`` (west 10), with 44.9 mA at 1.25 times the peak in its 8.33 um TopMetal2 strap; on release-5 the
-same strap carries 47.7 mA, 59.6% of the derated limit, 0.4 points under the 60% bar.
+that of ``u_pad_vdd_4`` (west 10), with 44.9 mA at 1.25 times the peak in its 8.33 um TopMetal2 strap; on release-12 the
+same strap carries 47.25 mA, 59.1% of the derated limit, 0.9 points under the 60% bar.
 
 Hand-off views
 --------------
@@ -486,26 +509,23 @@ Hand-off views
    * - ``pins.rst``
      - the Pin list
 
-Not signed off
---------------
+Sign-off and open items
+-----------------------
 
-The items below stay open on release-5, release 1.0, whose sign-off run ended SIGNOFF OPEN. Each stands in
-``signoff/pending`` or in the README with its figure.
+Release-12 ended ``SIGNOFF PASS ces_chip: 30 passed; not applicable: frozen, levels, faults, record``, and the project's
+own checks (scan shift, reset, current density and clocks) passed in the same run. Setup is met at every corner in both
+modes, by +0.157 ns at the slow corner (the ``irq_n`` output budget), and hold by +0.048 ns at the fast corner. No pin
+is over its slew, capacitance or fanout limit at any corner, and no register clock pin is slower than 150 ps at the
+typical corner (worst 80.6 ps). These items are outside that verdict or stay open:
 
-- Setup misses by up to 1.580 ns at the slow corner (14 of 15,540 endpoints, 7.76 ns in all): five UTOPIA transmit-side
-  registers behind the UTOPIA inputs, circuit 3's link request registers (``core_clk``, -0.657 ns worst), circuit 3's
-  transmit memory BIST read flag and the reassembly's slot word. ``utp_rx_clav`` misses its output budget by 0.072 ns.
-  The typical and fast corners pass. The chip does not yet reach its clocks at the slow corner.
-- Hold passes in ``func`` at every corner and misses by 0.025 ns on one scan input in ``shift`` at the fast corner.
-- Electrical limits: 233 slew and 97 capacitance pins over at the slow corner, 6 and 31 at the typical and 0 and 15 at the
-  fast.
-- Clocks: 15 of 12,884 register clock pins are slower than 150 ps at the typical corner (worst 1,215 ps), and the UTOPIA
-  port registers' clock arrivals spread 0.94 ns against 0.91 ns.
-- DRC is run with the kit's main and density rules only. The extra rule set is left out, and 1,061 Pad.fR markers inside
-  the kit's I/O cells are noted and not counted.
+- DRC in sign-off runs the kit's main and density rules. The extra rule set is left out, as sign-off leaves it out of a
+  release of over 10,000 cells. A separate run of the same check with the extra rules on release-11's GDS (the same
+  layout) found no marker in its 863 rules, and 1,061 Pad.fR markers inside the kit's I/O cells are noted and not
+  counted.
 - The IR and current figures carry the 12 mW memory budget. ``IOVDD``, ``IOVSS`` and the pads' own current are not
   analysed.
-- Memory BIST has been simulated on the final netlist of release-5 with 0.1 ns on every flip-flop and no other delays.
+- Memory BIST has been simulated on the final netlist (release-11's, which is release-12's) with 0.1 ns on every
+  flip-flop and no other delays.
 - The Reed-Solomon field and generator polynomials are those that the specification gives for ITU-T I.363.1. They have not
   been checked against the recommendation itself, and a far end built to the recommendation decodes correctly only if they
   agree.
