@@ -26,8 +26,8 @@ Release-12 repeats release-11, which was built in two clones (release-10's place
 the GDS at twelve): the databases after placement, the tree, detailed route, the fill cells and the ECO are the same
 files (SHA-1), the GDS holds the same 6,170,024 elements in its 264 cells (only time stamps and the order of fill shapes
 differ), the layout picture is the same file, and every sign-off and own-check line is the same except the bench's
-simulation time (27.1 s against 39.2 s). The release bars, the hand-off views, BIST on the routed netlist and trial
-drc-extra2 ran on release-11's databases and were not run again on release-12's, which are the same files. The commits after 87226f0 add the equivalence
+simulation time (27.1 s against 39.2 s). `make release-bars` and `make handoff` ran again on release-12
+(below); BIST on the routed netlist and trial drc-extra2 ran on release-11's databases, which are the same files. The commits after 87226f0 add the equivalence
 proof of mutant 17 and a unit test, and records; of the files `make signoff` reads they change only the test targets of
 the Makefile.
 
@@ -44,9 +44,9 @@ Figures at a glance (func mode unless named):
 
 Earlier runs named in the table: release 1.0 is run release-5, whose hand-off was built and which ended SIGNOFF OPEN
 (slack, clocks, electrical), and release-8b was the newest full run before release-11 (runs/release.rst). `make
-release-bars` on release-11 (sign-off with `--release`) ended `SIGNOFF PASS ces_chip: 31 passed; not applicable: frozen,
-levels, faults`, its record check passing 20 of 20 against the figures of the full run, and `make handoff` built the 14
-hand-off views with a manifest (runs/release.rst).
+release-bars` on release-12 (sign-off with `--release`, ten threads) ended `SIGNOFF PASS ces_chip: 31 passed; not
+applicable: frozen, levels, faults`, its record check passing 20 of 20 against runs/signoff.csv, and `make handoff` built
+the 14 hand-off views with a manifest naming 87226f0 with a clean tree (runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
