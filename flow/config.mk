@@ -68,8 +68,13 @@ export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 
 # PLACEMENT
-# Cells fill about a fifth of the channels on average. A target density of 0.6
-# keeps each circuit's logic in the channel beside its macro row.
+# Cells fill about a fifth of the channels on average. Global placement
+# spreads them until no bin is fuller than the target density of 0.6. That
+# does not keep the circuits beside their macro rows. On release-10's
+# placement (release-12 repeats it) circuits 0 and 3 keep 57.7% and 54.9% of
+# their cell area in the middle channel, 529 and 513 um from their pin edges,
+# and the channels are at 13.8% (north), 53.4% (middle) and 5.5% (south)
+# (make placement-report).
 export DONT_BUFFER_PORTS   = 1
 export PLACE_DENSITY       = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1

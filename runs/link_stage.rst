@@ -1,5 +1,5 @@
 Register stages and read registers (trials base and c1)
-======================================================
+=======================================================
 
 Release-3's worst setup path (-1.41 ns at the slow corner) ran from the reassembly's bank valid flag through the
 arbitration of circuit 1's or 2's memory port (``p2_ready``) into the decoder's bank request register
@@ -84,7 +84,7 @@ that reading (below).
 Release-4, without the move
 ---------------------------
 
-Release-4 is ``make gds FLOW_CORES=8`` in a fresh clone (``/work/release4``): synthesis and floorplan of 4c3e247, global
+Release-4 is ``make gds FLOW_CORES=8`` in a fresh clone beside the main checkout: synthesis and floorplan of 4c3e247, global
 placement on of 5aec030 (the same RTL as c1, the move off, rebuffer chains removed). It was meant as release 1.0 and
 was stopped in the hold repair of global route, because the rest of the flow and sign-off could no longer end within
 the session. Figures at the slow corner for setup, the fast corner for hold:

@@ -8,45 +8,131 @@ every memory at its simulated power plus the 12 mW budget of ``power.macro_mw``.
 for the hand-off now come from that one solve. We scale its currents and drops by 1.25, the margin on the workload's
 peak, and judge every core supply wire and via against 60% of the technology LEF's ``DCCURRENTDENSITY``.
 
-The hand-off figures are release-5's, release 1.0 (the first section below, with both maps); release-3's follow. The check and the report were first
-written and run on trial wire-rc-1 (``build/flow_dev12``, ``6_1_fill.odb``); the later sections give that run, whose
-figures differ from release-3's by at most 0.1 points, and the format of sign-off's files.
+The hand-off figures are those of release 1.1, run release-12, in the first section below with both maps. Release-5's
+(release 1.0) and release-3's follow. The check and the report were first written and run on trial wire-rc-1
+(``build/flow_dev12``, ``6_1_fill.odb``); the later sections give that run, whose figures differ from release-3's by at
+most 0.1 points, and the format of sign-off's files.
 
-Release-5 (release 1.0): hand-off figures
------------------------------------------
+Release 1.1 (release-12): hand-off figures
+------------------------------------------
 
-``make checks`` on release-5's full sign-off run ran ``checks-current`` (``PASS`` on every layer), and
-``scripts/supply_report.py /work/release5/build/signoff/full --grid .../grid.tsv --label release-5`` was run on the same
-folder afterwards. The solve carries 238.8 mW (298.5 mW at 1.25 x): logic cells 93.9 mW simulated, the memories
-144.9 mW (12 x 12 mW budget plus 0.92 mW simulated, an estimate, E), and the pad ring's 23.1 mW is left out. Corner
-``typ_1p20V_25C``, window 2,912,293 to 3,009,086 ns of the workload; the ten feed points are those of release-3. At
-1.25 x peak, from its ``supply.txt``::
+``make signoff`` on release-12 ran ``checks-current`` on its own sign-off run and database, and it ended ``CURRENT
+DENSITY PASS`` with every layer passing. Afterwards we ran the report on the same sign-off folder, with the grid that
+the check had read from the database::
 
-    VDD       18.4   1.53     13.4  FILLER_486_1907/VDD (1276.8, 2200.0)
-    VSS       14.7   1.23      9.8  FILLER_485_1942/VSS (1293.6, 2196.2)
-    Metal1        0.6 mA/um    1042041   53.2%   39.0%  VDD 0.141 mA, 0.44 um wide, (341.3, 1013.0), 124 um from u_pad_vdd_3
-    Via1         0.24 mA/cut     31496   29.3%   21.4%  VDD 0.141 mA, 2 cuts, (335.5, 1013.0), 119 um from u_pad_vdd_3
-    Metal5        1.2 mA/um      26524   37.8%   31.2%  VDD 0.907 mA, 2.00 um wide, (2948.9, 1500.7), over u_core.gen_circuit[2].u_rx_mem_b.u_sram.u_macro (E)
-    TopVia1      0.84 mA/cut     35144   19.2%   12.0%  VDD 1.778 mA, 11 cuts, (504.5, 2846.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
-    TopMetal1       9 mA/um      39900   22.3%   20.2%  VDD 24.075 mA, 12.00 um wide, (3389.2, 1383.5), 118 um from u_pad_vdd_1
-    TopVia2         6 mA/cut      8096   23.1%   15.6%  VDD 49.969 mA, 36 cuts, (289.0, 2592.5), 79 um from u_pad_vdd_4
-    TopMetal2     9.6 mA/um      44866   59.6%   37.0%  VDD 47.688 mA, 8.33 um wide, (289.6, 2592.5), 79 um from u_pad_vdd_4
+    python3 scripts/supply_report.py <release-12>/build/signoff/full --grid <release-12>/build/checks/current/grid.tsv \
+      --label release-12 --out <report folder>
 
-The worst drop lies beside the middle channel's core clock leaf buffers between the receive memory columns, as on
-release-3. The worst segment of all is the TopMetal2 entry strap of ``u_pad_vdd_4`` (west), at 59.6% of the derated
-limit, 0.4 points under the bar (56.1% on release-3): the check passes with almost no margin. The memory via stacks
-reach 9.5% (Via4) and 19.2% (TopVia1, E), the Metal5 straps 37.8% (E), the TopMetal1 straps away from the entries 13.8%.
-Sign-off's own drop at the workload's peak is VDD 1.227% and VSS 0.981% (limit 1.6%).
+The solve carries 236.6 mW (295.7 mW at 1.25 x). Of that, the logic cells draw 91.7 mW simulated and the memories
+144.9 mW (12 x 12 mW budget plus 0.92 mW simulated, an estimate, E). The pad ring's 23.1 mW is left out. The window is
+2,912,293 to 3,009,086 ns of the workload, and the ten feed points are those of release-3 and release-5. At 1.25 x
+peak, from the report's ``supply.txt``::
+
+    VDD       16.1   1.34     13.2  FILLER_343_3144/VDD (1870.6, 1655.6)
+    VSS       12.2   1.01      9.7  FILLER_393_2664/VSS (1640.2, 1848.4)
+    Metal1        0.6 mA/um    1030397   51.0%   35.1%  VDD 0.135 mA, 0.44 um wide, (348.5, 1005.5), 128 um from u_pad_vdd_3
+    Via1         0.24 mA/cut     31496   28.1%   19.3%  VDD 0.135 mA, 2 cuts, (335.5, 1005.5), 116 um from u_pad_vdd_3
+    Metal5        1.2 mA/um      26524   37.5%   31.0%  VDD 0.900 mA, 2.00 um wide, (2948.9, 1500.7), over u_core.gen_circuit[2].u_rx_mem_b.u_sram.u_macro (E)
+    TopVia1      0.84 mA/cut     35144   19.1%   11.9%  VDD 1.765 mA, 11 cuts, (504.5, 2846.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
+    TopMetal1       9 mA/um      39900   22.1%   20.0%  VDD 23.850 mA, 12.00 um wide, (3389.2, 1383.5), 118 um from u_pad_vdd_1
+    TopVia2         6 mA/cut      8096   22.9%   15.4%  VDD 49.512 mA, 36 cuts, (289.0, 2592.5), 79 um from u_pad_vdd_4
+    TopMetal2     9.6 mA/um      44866   59.1%   36.7%  VDD 47.250 mA, 8.33 um wide, (289.6, 2592.5), 79 um from u_pad_vdd_4
+
+The worst drop lies in the middle channel beside the core clock trunk buffer ``clkbuf_1_0_1_core_clk_trunk``. By part
+of the grid, the worst segments are:
+
+- Pad entries: the TopMetal2 strap of ``u_pad_vdd_4`` (west), 8.33 um wide with 47.25 mA, at 59.1% of the derated
+  limit, 0.9 points under the bar. Next come the 13.33 um strap of ``u_pad_vdd_1`` (east) with 57.6 mA at 45.0% and the
+  13.33 um strap of ``u_pad_vss_3`` (west) with 47.0 mA at 36.7%. TopVia2 reaches 22.9% and the ring beside the entries
+  22.1%.
+- Via stacks over the memories (E): Via4 9.5% and TopVia1 19.1%, over circuit 0's transmit memory.
+- Metal5 straps (E): 37.5% over circuit 2's receive memory B.
+- TopMetal1 and TopMetal2 straps away from the entries: 13.6% and 13.8%.
+- Core rails: Metal1 51.0% and the stacks from the rail to the ring 28.1%, at the west core edge near ``u_pad_vdd_3``.
+
+The pad ring cells' own rails are not judged. They carry up to 31.0 mA on TopMetal1 inside a pad cell on ``VDD`` and
+21.6 mA on ``VSS``.
+
+Sign-off's own drop at the workload's peak is ``VDD`` 1.072% (12.9 mV at ``clkbuf_1_0_1_core_clk_trunk``) and ``VSS``
+0.812% (9.74 mV at ``clkbuf_6_14_0_core_clk_trunk_middle_regs``), against 1.6%.
+
+.. list-table:: Release 1.0 against release 1.1, at 1.25 x peak (share of the derated limit for the layers)
+   :header-rows: 1
+
+   * - Item
+     - release-5 (release 1.0)
+     - release-12 (release 1.1)
+   * - Solved power
+     - 238.8 mW
+     - 236.6 mW
+   * - ``VDD`` worst drop
+     - 18.4 mV (1.53%)
+     - 16.1 mV (1.34%)
+   * - ``VSS`` worst drop
+     - 14.7 mV (1.23%)
+     - 12.2 mV (1.01%)
+   * - Sign-off's drop at peak, ``VDD`` / ``VSS``
+     - 1.227% / 0.981%
+     - 1.072% / 0.812%
+   * - Metal1
+     - 53.2%
+     - 51.0%
+   * - Via1 to Via4
+     - 29.3%
+     - 28.1%
+   * - Metal5 (E)
+     - 37.8%
+     - 37.5%
+   * - TopVia1 (E)
+     - 19.2%
+     - 19.1%
+   * - TopMetal1
+     - 22.3%
+     - 22.1%
+   * - TopVia2
+     - 23.1%
+     - 22.9%
+   * - TopMetal2
+     - 59.6%
+     - 59.1%
+
+North and south pad entries
+---------------------------
+
+Reading release-12's database showed that the north and south entries do not reach the core ring. The TopMetal2 straps
+that the grid generator drew from the pad ring toward the core ring stop 2 um short of it:
+
+- North: the straps run from y 3396.2 um up, and the top edge of the ``VDD`` ring is at 3394.2 um.
+- South: the straps end at y 327.1 um, and the ring starts at 329.1 um.
+
+These straps therefore connect only to the pad ring cells' own rails. The north and south supply pads
+(``u_pad_vdd_0``, ``u_pad_vss_0``, ``u_pad_vdd_2``, ``u_pad_vss_2``) reach the core grid only through the pad ring's
+rails and the east and west entries. That is why the most loaded segments are the west and east entries
+(``u_pad_vdd_4``, 8.33 um strap, 47.25 mA, 59.1%; ``u_pad_vdd_1``, 13.33 um strap, 57.6 mA, 45.0%), and why up to
+31.0 mA flows on TopMetal1 inside pad ring cells. Sign-off's grid and IR checks pass with it, and LVS sees each rail as
+one net. The pad entries are revised next for this reason.
 
 .. figure:: supply_vdd.png
 
-   Static drop of ``VDD`` at 1.25 x peak on release-5, drawn by ``scripts/supply_report.py``. Memories are drawn flat
-   at their worst pin (E). White frames are the memories and the ``VDD`` pads, squares the feed points, and the cross
-   the worst drop.
+   Static drop of ``VDD`` at 1.25 x peak on release-12 (release 1.1), drawn by ``scripts/supply_report.py`` (9 to
+   17 mV). Memories are drawn flat at their worst pin (E). White frames are the memories and the ``VDD`` pads, squares
+   the feed points, and the cross the worst drop. The map dips only at the east and west feed points, because the north
+   and south entries stop short of the core ring.
 
 .. figure:: supply_vss.png
 
-   Static drop of ``VSS`` at 1.25 x peak on release-5, as above.
+   Static drop of ``VSS`` at 1.25 x peak on release-12 (release 1.1), as above (6 to 13 mV).
+
+Release-5 (release 1.0): earlier hand-off figures
+-------------------------------------------------
+
+``make checks`` on release-5's full sign-off run ran ``checks-current`` (``PASS`` on every layer), and
+``scripts/supply_report.py`` was run on the same folder afterwards. The solve carried 238.8 mW (298.5 mW at 1.25 x),
+with the memories at 144.9 mW (E). At 1.25 x peak the worst drop was 18.4 mV (1.53%) on ``VDD`` and 14.7 mV (1.23%) on
+``VSS``, beside the middle channel's core clock leaf buffers between the receive memory columns. The worst segment was
+the TopMetal2 entry strap of ``u_pad_vdd_4`` at 59.6% (47.7 mA in 8.33 um). Sign-off's own drop at the workload's peak
+was ``VDD`` 1.227% and ``VSS`` 0.981%. The table above gives the other layers. Its maps were replaced by release-12's,
+and ``scripts/supply_report.py`` draws them again from release-5's sign-off folder.
 
 Release-3: hand-off figures
 ---------------------------
@@ -73,8 +159,8 @@ over circuit 2's receive memory B (E); the TopMetal1 and TopMetal2 straps away f
 Sign-off's own drop at the workload's peak is VDD 1.22% and VSS 1.02% (limit 1.6%). The figures differ from wire-rc-1's
 by at most 0.1 points, since the grid and the placement are the same.
 
-Release-3's maps were replaced by release-5's above; ``scripts/supply_report.py`` draws them again from release-3's
-sign-off folder.
+Release-3's maps were replaced by later ones; ``scripts/supply_report.py`` draws them again from release-3's sign-off
+folder.
 
 Power (wire-rc-1; release-3 solved 224.5 mW)
 ---------------------------------------------
@@ -284,6 +370,8 @@ column, not sign-off's.
 Open
 ----
 
+- The north and south pad entries stop 2 um short of the core ring on release-12, so those four pads feed the grid
+  through the pad ring's rails only.
 - Sign-off's other checks were not run on wire-rc-1 for this record, and release-2 was not solved again.
 - The pad ring cells' own rails, the pin pieces inside cells and the memories' pins are not judged (see above).
 - The drop map shows instance pins only. Between the Metal5 straps over a memory there is no pin to show.

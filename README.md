@@ -8,28 +8,37 @@ loop per circuit paces the octets back onto the bus. The chip, `ces_chip`, is on
 
 ![Routed chip](runs/routed.png)
 
-The picture is the final database of run release-12 (a clean build of 87226f0; release-11's is the same): macros
+The picture is the final database of release 1.1, run release-12 (a clean build of 87226f0; release-11's is the same): macros
 grey, pads and bond pads dark and light grey, registers coloured by unit (circuits 0 to 3 red, orange, green, blue;
 decoder purple; UTOPIA pink; tributary cyan; register file and BIST olive), other cells light grey. The UTOPIA group in
 the east margin is the transmit cell slots. `scripts/layout_picture.py` draws it.
 
 ## Status
 
-**The chip is signed off.** Run release-12 (runs/release.rst) is one `make signoff RECORD=1 FLOW_CORES=12
-SIGNOFF_CORES=8` in a clean clone of 87226f0 with an empty build folder, from synthesis to the GDS, sign-off and the own
-checks, in 4 h 30 min. It ends `SIGNOFF PASS ces_chip: 30 passed; not applicable: frozen, levels, faults, record`, and
-the project's own checks in the same `make signoff` end CHECKS PASS. signoff/pending is empty. The record check is not
+**The chip is signed off.** Release 1.1 is run release-12 at 87226f0 (runs/release.rst). It is one `make signoff
+RECORD=1 FLOW_CORES=12 SIGNOFF_CORES=8` in a clean clone of 87226f0 with an empty build folder, from synthesis to the
+GDS, sign-off and the own checks, in 4 h 30 min. It ends `SIGNOFF PASS ces_chip: 30 passed; not applicable: frozen,
+levels, faults, record`, and the project's own checks in the same `make signoff` end CHECKS PASS. signoff/pending is empty. The record check is not
 applicable because the run wrote its figures to runs/signoff.csv (`--record`), which came out unchanged; later runs are
-compared with them. The figures below come from that run unless the Run column says otherwise.
+compared with them. On the same build, `make release-bars` (sign-off with `--release`, ten threads) ended `SIGNOFF
+PASS ces_chip: 31 passed; not applicable: frozen, levels, faults`, its record check passing 20 of 20 against
+runs/signoff.csv, and `make handoff` built the 14 hand-off views with a manifest naming 87226f0 with `tree_dirty`
+false. The figures below come from release-12 unless the Run column says otherwise.
 
 Release-12 repeats release-11, which was built in two clones (release-10's placement at ten threads, then the tree to
 the GDS at twelve): the databases after placement, the tree, detailed route, the fill cells and the ECO are the same
 files (SHA-1), the GDS holds the same 6,170,024 elements in its 264 cells (only time stamps and the order of fill shapes
 differ), the layout picture is the same file, and every sign-off and own-check line is the same except the bench's
 simulation time (27.1 s against 39.2 s). `make release-bars` and `make handoff` ran again on release-12
-(below); BIST on the routed netlist and trial drc-extra2 ran on release-11's databases, which are the same files. The commits after 87226f0 add the equivalence
+(above); BIST on the routed netlist and trial drc-extra2 ran on release-11's databases, which are the same files. The commits after 87226f0 add the equivalence
 proof of mutant 17 and a unit test, and records; of the files `make signoff` reads they change only the test targets of
 the Makefile.
+
+The release was repeated as a new user would build it: the plain `make signoff FLOW_CORES=12 SIGNOFF_CORES=8` in a
+clean clone of 15345cf with an empty build folder. By the run's reported figures it ended `SIGNOFF PASS ces_chip: 30
+passed; not applicable: lock, frozen, levels, faults` (the clone has no lock beside it), its record check passing 20 of
+20 and CHECKS PASS, in 5 h 17 min. Its databases after placement, the tree, detailed route, the fill cells and the ECO
+are the same files as release-12's. Its bench took 47 s, over the 40 s that sign-off notes.
 
 Figures at a glance (func mode unless named):
 
@@ -43,10 +52,7 @@ Figures at a glance (func mode unless named):
 | UTOPIA clock insertion (ns, at most 3.5; own checks) | 1.700 to 2.608 | | 0.797 to 1.518 |
 
 Earlier runs named in the table: release 1.0 is run release-5, whose hand-off was built and which ended SIGNOFF OPEN
-(slack, clocks, electrical), and release-8b was the newest full run before release-11 (runs/release.rst). `make
-release-bars` on release-12 (sign-off with `--release`, ten threads) ended `SIGNOFF PASS ces_chip: 31 passed; not
-applicable: frozen, levels, faults`, its record check passing 20 of 20 against runs/signoff.csv, and `make handoff` built
-the 14 hand-off views with a manifest naming 87226f0 with a clean tree (runs/release.rst).
+(slack, clocks, electrical), and release-8b was the newest full run before release-11 (runs/release.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -61,7 +67,7 @@ the 14 hand-off views with a manifest naming 87226f0 with a clean tree (runs/rel
 | Square core, 52% utilization | die 3,724.32 um (the frozen outline, sign-off's goals), core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-12 |
 | Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-12 (release-10's placement; release-5 the same) |
 | Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (888 s), and no control output is unknown after reset | release-12 (own checks) |
-| Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass; eleven runs, 27.1 s in all (39.2 s in release-11's run) | release-12 (sign-off's bench) |
+| Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass; eleven runs, 27.1 s in all (39.2 s in release-11's run, 47 s on the repeat from 15345cf) | release-12 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-12 |
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is proved equivalent by `make formal` (runs/mutants.rst) | release-12 |
 | Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-12 netlist |
@@ -85,6 +91,11 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   +0.338 ns worst) and no reset net is over its slew limit, through the flow's repair alone.
 - Supply current density: TopMetal2 at a pad entry strap of `u_pad_vdd_4` reaches 59.1% of the derated limit (59.4% on
   release-8, 56.1% on release-3), 0.9 points from the 60% bar. A rise in power or a weaker strap would take it over.
+- Pad entries: on the north and south sides the TopMetal2 straps from the pad ring stop 2 um short of the core ring,
+  so `u_pad_vdd_0`, `u_pad_vss_0`, `u_pad_vdd_2` and `u_pad_vss_2` feed the core grid only through the pad ring's
+  rails and the east and west entries (runs/supply.rst). That is why the west and east entries carry the most current
+  (`u_pad_vdd_4` 59.1%, `u_pad_vdd_1` 45.0%) and up to 31.0 mA flows on TopMetal1 inside pad ring cells. Sign-off's
+  grid and IR checks pass and LVS sees one net per rail. The pad entries are revised next.
 - UTOPIA clock insertion reaches 2.608 ns at the slow corner, within the 3.5 ns limit but over the plan's 2.0 ns.
 - HEAD's clock trees (runs/clock_groups.rst): the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
   channel at the tree, and the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked
@@ -107,8 +118,9 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   `make formal` (Yosys miter, ABC `dprove`, part of `make test`), so no test can catch it.
 - The top-level bench cannot see the copy of a cell into its UTOPIA receive slot. A circuit reset in mid-fill and with a
   complete cell in the slot is checked by the utp_rx_port unit test only (runs/rx_slot_reset.rst).
-- The bench's eleven runs take 27.1 s together in release-12's sign-off and took 39.2 s in release-11's, against the 40 s
-  that sign-off's bench rules ask for. The time follows the machine's load.
+- The bench's eleven runs take 27.1 s together in release-12's sign-off, took 39.2 s in release-11's and 47 s on the
+  repeat from 15345cf, against the 40 s that sign-off's bench rules ask for. On the repeat, sign-off notes the overrun
+  and its bench check still passes. The time follows the machine's load.
 - Supply: IR and current density come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
   trial wire-rc-1 in runs/ quote the project's earlier second solve, whose layer resistances were the flow's and not the
   technology LEF's.
@@ -159,7 +171,7 @@ Other targets:
 |---|---|
 | `make synth-count` | first-synthesis size at decoder widths 4, 8 and 16 |
 | `make place`, `make cts`, `make route`, `make gds` | the flow's stages; `gds` ends with the seal ring and fill, after the ECO and its gate |
-| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI; release-12 at twelve threads took 4 h 30 min: synthesis to placement 14 minutes, tree 6, global route 58, detailed route 55, the two ECO passes 61, the gate and GDS 25, sign-off 37 at eight threads and the own checks 14) |
+| `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI; release-12 at twelve threads took 4 h 30 min: synthesis to placement 14 minutes, tree 6, global route 58, detailed route 55, the two ECO passes 61, the gate and GDS 25, sign-off 37 at eight threads and the own checks 14; the repeat from 15345cf took 5 h 17 min) |
 | `make signoff RECORD=1`, `make release-bars` | the same, writing runs/signoff.csv in place of comparing it (after a change that moves the recorded figures); sign-off with `--release` into build/signoff/release |
 | `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run, and each of them on its bad input |
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
