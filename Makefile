@@ -129,6 +129,7 @@ $(SEAL_RING): flow/config.mk
 final gds: $(SRAM_VIEWS) $(SEAL_RING)
 	$(FLOW_MAKE) WORK_HOME=$(FLOW_WORK) $(FLOW_RESULTS)/6_1_fill.odb
 	$(MAKE) eco-gate
+	$(MAKE) pad-entries
 	$(FLOW_MAKE) WORK_HOME=$(FLOW_WORK) $(FLOW_MERGED)
 	$(MAKE) $(FLOW_GDS)
 
@@ -146,6 +147,29 @@ eco-gate:
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_1_fill.odb; \
 	  $(ECO_GATE) --out build/signoff/eco_gate_routed; \
 	fi
+
+# PAD ENTRIES
+# A metal-only stage on the gated database: the core supply pads' entries are
+# redrawn on TopMetal1 and TopMetal2 (flow/pad_entries.py). Its input is kept
+# as 6_1_base.odb, which sign-off's frozen check compares with the result. A
+# database that already holds the entries is recognised by its checksum, and
+# the entries are then drawn again from 6_1_base.odb.
+ENTRIES_BASE = $(FLOW_RESULTS)/6_1_base.odb
+ENTRIES_SUM  = $(FLOW_RESULTS)/6_1_fill.entries.sha1
+ENTRIES_LOG  = $(FLOW_WORK)/logs/ihp-sg13g2/ces_chip/base/6_1_entries.log
+
+.PHONY: pad-entries
+pad-entries:
+	set -eo pipefail; \
+	if [ -f $(ENTRIES_SUM) ] && sha1sum -c --status $(ENTRIES_SUM); then \
+	  echo "pad-entries: 6_1_fill.odb holds the entries, they are drawn again from 6_1_base.odb"; \
+	else \
+	  cp $(FLOW_RESULTS)/6_1_fill.odb $(ENTRIES_BASE); \
+	fi; \
+	ENTRIES_IN=$(ENTRIES_BASE) ENTRIES_OUT=$(FLOW_RESULTS)/6_1_fill.odb \
+	  openroad -python -no_init -exit flow/pad_entries.py 2>&1 | tee $(ENTRIES_LOG); \
+	if grep -q "^FAIL\|Traceback" $(ENTRIES_LOG) || ! grep -q "^entries: written" $(ENTRIES_LOG); then exit 1; fi; \
+	sha1sum $(FLOW_RESULTS)/6_1_fill.odb > $(ENTRIES_SUM)
 
 $(FLOW_GDS): $(FLOW_MERGED) flow/chip_fill.py
 	$(KIT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \

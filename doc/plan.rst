@@ -391,9 +391,10 @@ that is 280.8 mW, or 234 mA a rail, 9% above the estimate. The derivations below
 keep the estimate, and each bullet gives what was measured. The memory budget
 stays an estimate, since the simulated memories draw far less.
 
-Each rail is fed at five points, where a TopMetal2 strap of the core ring meets the
-pad ring beside one of its pads (``[power] sources`` of the sign-off configuration).
-``flow/pdn.tcl`` builds the grid as derived here, with the ring joined to the pads.
+Each rail is fed at its five pads, where the pad's entry lands on the pad's own pin
+(``[power] sources`` of the sign-off configuration). ``flow/pdn.tcl`` builds the ring,
+the mesh and the stacks as derived here. The entries are drawn after the ECO by
+``flow/pad_entries.py``, a metal-only stage on TopMetal1, TopVia2 and TopMetal2.
 
 Limits are 60% of the technology LEF's DC figures: Metal1 0.6 mA/um, Metal2 to Metal5
 1.2 mA/um, Via1 to Via4 0.24 mA a cut, TopVia1 0.84 mA a cut, TopMetal1 9 mA/um,
@@ -410,6 +411,36 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   grid is the pad entry, which the plan did not size. The 8.33 um TopMetal2 strap
   from ``u_pad_vdd_4`` carries 44.9 mA (56.1%), and its 36 TopVia2 cuts 47.1 mA
   (21.8%).
+* **Pad entries.** An entry carries one pad's current from the pad's own pin to the
+  core ring. Release 1.1 had none sized. The grid generator joined the ring to the pad
+  ring's rails at every pad cell, beside the supply pads rather than on them, and on
+  the north and south sides its straps stop 2 um short of the ring. The north and
+  south pads therefore reached the core only through the pad ring's rails, and the
+  west entry of ``u_pad_vdd_4`` carried 47.3 mA in 8.33 um of TopMetal2 (59.1% of its
+  limit at 1.25 times peak).
+
+  The solve on release 1.1 carries 236.6 mW, or 246 mA a rail at 1.25 times peak and
+  49 mA a pad on average. We size every entry for 100 mA, twice the mean, so that
+  one pad can take two fifths of its rail. The aim is 45% of the derated limit (27%
+  of the LEF's figure): 4.32 mA/um on TopMetal2, 4.05 mA/um on TopMetal1 and 2.7 mA
+  a TopVia2 cut. That needs 23 um of TopMetal2, 25 um of TopMetal1 and 37 cuts.
+
+  - ``VDD`` enters on TopMetal2, which lands directly on the 65 by 15 um TopMetal2
+    pin of the ``vdd`` pad cell. The entry is 40 um wide (2.5 mA/um, 26%). On the
+    north and south it merges with the TopMetal2 ring. On the east and west it
+    crosses the TopMetal1 ring with 120 to 150 TopVia2 cuts (0.8 mA a cut, 14%).
+  - ``VSS`` has no TopMetal2 pin, so its entry lands on the pad's 18 um TopMetal1
+    pin. On the east and west a TopMetal2 entry drops onto the pin and onto the
+    ``VSS`` ring with 135 to 180 and 90 to 120 cuts, crossing the ``VDD`` ring
+    without a cut. Between the ``VDD`` TopMetal2 stripes that run out to the outer
+    ring it is 30 to 40 um wide (3.3 mA/um, 35% at 30 um). On the north and south
+    the ``VDD`` ring is TopMetal2, so the entry is 30 um of TopMetal1 from the pin
+    under the ``VDD`` ring (3.3 mA/um, 37%), with 90 cuts onto the ``VSS`` ring.
+  - Every entry keeps 5 um from the other rail, TopMetal2's spacing for wide metal.
+    The grid generator's straps toward the pad ring are removed with their cuts.
+    The pad ring cells then draw their own supply from the supply pads through the
+    pad ring's rails.
+
 * **Mesh.** Static drop, not current density, sets the mesh. With stripes of width w
   at pitch p the mesh is a sheet of R x p / w: 0.105 ohm/sq on TopMetal1 and 0.073 on
   TopMetal2 for w = 10 um and p = 50 um (VDD and VSS 25 um apart). A uniformly loaded

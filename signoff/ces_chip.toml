@@ -124,12 +124,19 @@ reason = "board loads of 3 to 10 pF lie above the output pads' Liberty limits an
 name = ["u_core.u_regs.spi_miso*", "u_core.u_regs.irq_n*"]
 reason = "spi_miso and irq_n port registers on the short west branch of core_clk, for their output budget at the pin"
 
+# METAL-ONLY STAGE
+# The pad entries are drawn on the gated ECO database, which make keeps as
+# 6_1_base.odb. Against it, nothing below TopMetal1 may change.
+[frozen]
+start = "$results/6_1_base.odb"
+keep = ["netlist", "placement", "base_layers", "pins", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
+reason = "the core supply pad entries are a metal-only revision on TopVia2, TopMetal1 and TopMetal2"
+
 # POWER
 # The window is the decode burst of the four circuits' second matrices. Each
-# net is fed where the core ring's straps meet the pad ring next to its five
-# supply pads. scripts/supply_sources.py reads the points from the database at
-# floorplan: for VDD the strap nearest each VDD pad, for VSS the strap inside
-# each VSS pad.
+# net is fed at its five supply pads, where the pad's entry lands on the pad's
+# own pin. scripts/supply_sources.py reads the points from the final database.
 [power]
 workload = "test=workload"
 from_ns = "power_window_start_ns"
@@ -138,10 +145,10 @@ to_ns = "power_window_end_ns"
 # budgeted at its power writing every cycle at the typical corner instead, the
 # load that the current budget of the plan takes.
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 12.0
-sources.VDD = [["TopMetal2", 1994.0, 3440.0], ["TopMetal2", 3440.0, 1415.0], ["TopMetal2", 1772.0, 284.0],
-               ["TopMetal2", 284.0, 1010.5], ["TopMetal2", 284.0, 2592.5]]
-sources.VSS = [["TopMetal2", 2020.7, 3420.0], ["TopMetal2", 3420.0, 1441.7], ["TopMetal2", 1924.7, 304.0],
-               ["TopMetal2", 304.0, 1190.7], ["TopMetal2", 304.0, 2772.7]]
+sources.VDD = [["TopMetal2", 1912.0, 3438.5], ["TopMetal2", 3438.5, 1330.0], ["TopMetal2", 1666.0, 285.5],
+               ["TopMetal2", 285.5, 949.1], ["TopMetal2", 285.5, 2540.0]]
+sources.VSS = [["TopMetal1", 2029.5, 3420.0], ["TopMetal2", 3420.0, 1435.0], ["TopMetal1", 1929.5, 304.0],
+               ["TopMetal2", 304.0, 1184.1], ["TopMetal2", 304.0, 2779.1]]
 
 # DRC
 # The kit's extra (maximum) rule set is left out, as a release of over 10,000
