@@ -91,7 +91,7 @@ ring_outline = (min(b[0] for b in ring_boxes), min(b[1] for b in ring_boxes),
 # The grid generator's straps toward the pad ring end on the pad ring's rails,
 # beside the pads on the east and west and short of the core ring on the north
 # and south. They are removed with their cuts and replaced by the entries.
-removed = {"straps": 0, "cuts": 0}
+removed = {"straps": 0, "cuts": 0, "pins": 0}
 for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)
     straps = []
@@ -113,7 +113,19 @@ for net_name in ("VDD", "VSS"):
     removed["straps"] += len(straps)
     for box in doomed:
         odb.dbSBox_destroy(box)
-print(f"entries: removed {removed['straps']} floorplan pad straps and {removed['cuts']} of their via arrays")
+
+    # The grid generator also made each strap a shape of the rail's port
+    for port in net.getBTerms():
+        for pin in list(port.getBPins()):
+            shapes = list(pin.getBoxes())
+            stale = [shape for shape in shapes if rect(shape) in straps]
+            for shape in stale:
+                odb.dbBox_destroy(shape)
+            removed["pins"] += len(stale)
+            if stale and len(stale) == len(shapes):
+                odb.dbBPin_destroy(pin)
+print(f"entries: removed {removed['straps']} floorplan pad straps, {removed['cuts']} of their via arrays"
+      f" and {removed['pins']} of their port shapes")
 
 
 # VIA ARRAYS
