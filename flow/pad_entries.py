@@ -5,10 +5,11 @@ import odb
 from openroad import Design, Tech
 
 # SETTINGS
-# Widths and cut counts follow the entry budget in the floorplan notes (Power
-# grid, Pad entries). Spacing to the other rail is TopMetal2's wide-metal rule.
-ENTRY_WIDTH_UM = 40.0
+# 30 um keeps every entry within the kit's widest unslotted top metal. The
+# spacing to the other rail is TopMetal2's wide-metal rule.
+ENTRY_WIDTH_UM = 30.0
 MIN_WIDTH_UM = 20.0
+MESH_REACH_UM = 4.0
 SPACING_UM = 5.0
 CUT_UM = 0.9
 CUT_SPACE_UM = 1.06
@@ -165,17 +166,15 @@ def via_array(box):
 
 
 def place_cuts(net, wire, box):
-    # A same-rail via under the new array goes, and the array grows over it
+    # Same-rail vias under the new array go. The array stays inside the
+    # crossing, where both metals are the entry's and the ring's or pin's.
     for old_wire in net.getSWires():
         for old in list(old_wire.getWires()):
             if old.isVia() and via_layers(old)[1] == tv2 and overlaps(rect(old), box):
-                old_box = rect(old)
-                box = (min(box[0], old_box[0]), min(box[1], old_box[1]),
-                       max(box[2], old_box[2]), max(box[3], old_box[3]))
                 odb.dbSBox_destroy(old)
     via, cuts = via_array(box)
     odb.dbSBox_create(wire, via, (box[0] + box[2]) // 2, (box[1] + box[3]) // 2, "IOWIRE")
-    return box, cuts
+    return cuts
 
 
 # ENTRIES
@@ -259,33 +258,54 @@ for pad_name, inst in pads:
     # Entry layer: VSS crosses the VDD ring on the other top metal where the rings are TopMetal2
     entry_layer = tm1 if (net_name == "VSS" and vertical) else tm2
 
-    # Span from the pin's outer edge to the ring's inner edge
+    # Span from the pin's outer edge to the ring's inner edge. On the east and
+    # west the entry may run on over the inner ring to where the mesh stripes
+    # start, because a ring side can have no stripe of its own rail for
+    # hundreds of microns.
+    reach = round(MESH_REACH_UM * dbu)
+    centre_x = (die.xMin() + die.xMax()) // 2
+    side_rings = [rect(box) for boxes in rings.values() for box in boxes
+                  if box.getTechLayer() == tm1 and box.yMax() - box.yMin() > box.xMax() - box.xMin()
+                  and (box.xMax() < centre_x) == (side == "west")]
+    inner = max(box[2] for box in side_rings) if side == "west" else min(box[0] for box in side_rings)
     if side == "north":
-        normal = (ring[1], pin[3])
+        spans = [(ring[1], pin[3])]
     elif side == "south":
-        normal = (pin[1], ring[3])
+        spans = [(pin[1], ring[3])]
     elif side == "east":
-        normal = (ring[0], pin[2])
+        spans = [(inner - reach, pin[2]), (ring[0], pin[2])]
     else:
-        normal = (pin[0], ring[2])
+        spans = [(pin[0], inner + reach), (pin[0], ring[2])]
     along = (pin[0], pin[2]) if vertical else (pin[1], pin[3])
 
-    # Room between the other rail's shapes on the entry layer. Both ends are
-    # flush with shapes of the entry's own rail, so only its sides need room.
-    blocked = []
-    for box in shapes_on(entry_layer, [other]):
+    # Room between the other rail's shapes on the entry layer. The entry's
+    # ends are flush with its own rail's shapes, so only its sides need room.
+    choice = None
+    for normal in spans:
+        blocked = []
         region = (along[0] - spacing, normal[0], along[1] + spacing, normal[1]) if vertical \
             else (normal[0], along[0] - spacing, normal[1], along[1] + spacing)
-        if overlaps(box, region):
-            blocked.append((box[0] - spacing, box[2] + spacing) if vertical else (box[1] - spacing, box[3] + spacing))
-    span = free_span(along[0], along[1], blocked)
-    if span is None or span[1] - span[0] < MIN_WIDTH_UM * dbu:
+        for box in shapes_on(entry_layer, [other]):
+            if overlaps(box, region):
+                blocked.append((box[0] - spacing, box[2] + spacing) if vertical else (box[1] - spacing, box[3] + spacing))
+        span = free_span(along[0], along[1], blocked)
+        if span is None or span[1] - span[0] < MIN_WIDTH_UM * dbu:
+            continue
+        width = min(span[1] - span[0], round(ENTRY_WIDTH_UM * dbu))
+        centre = min(max((along[0] + along[1]) // 2, span[0] + width // 2), span[1] - width + width // 2)
+        low = centre - width // 2
+        entry = (low, normal[0], low + width, normal[1]) if vertical else (normal[0], low, normal[1], low + width)
+        meets_mesh = any(overlaps(entry, rect(box)) for wire in net.getSWires() for box in wire.getWires()
+                         if not box.isVia() and box.getWireShapeType() == "STRIPE"
+                         and box.getTechLayer() in (tm1, tm2) and inside(rect(box), ring_outline))
+        if choice is None or (meets_mesh and not choice[2]) or (meets_mesh == choice[2] and width > choice[1]):
+            choice = (entry, width, meets_mesh)
+    if choice is None:
         fail(f"{pad_name}: no {MIN_WIDTH_UM} um span free of {other.getName()} beside the pin")
-    width = min(span[1] - span[0], round(ENTRY_WIDTH_UM * dbu))
-    centre = min(max((along[0] + along[1]) // 2, span[0] + width // 2), span[1] - width + width // 2)
-    low = centre - width // 2
-    high = low + width
-    entry = (low, normal[0], high, normal[1]) if vertical else (normal[0], low, normal[1], high)
+    entry, width, meets_mesh = choice
+    if not meets_mesh:
+        fail(f"{pad_name}: the entry meets no {net_name} mesh stripe")
+    normal = (entry[1], entry[3]) if vertical else (entry[0], entry[2])
 
     wire = odb.dbSWire_create(net, "ROUTED")
     odb.dbSBox_create(wire, entry_layer, *entry, "IOWIRE")
@@ -300,8 +320,7 @@ for pad_name, inst in pads:
         cut_boxes.append((max(entry[0], pin[0]), max(entry[1], pin[1]), min(entry[2], pin[2]), min(entry[3], pin[3])))
     cuts = []
     for box in cut_boxes:
-        placed, count = place_cuts(net, wire, box)
-        cuts.append(count)
+        cuts.append(place_cuts(net, wire, box))
     report.append((pad_name, side, entry_layer.getName(), um(width), um(normal[1] - normal[0]), cuts))
 
 # REPORT

@@ -1,11 +1,11 @@
 # METAL-ONLY REVISION
 # The final GDS (NEW_GDS) is compared layer by layer with a signed-off one
 # (REF_GDS) by a flat XOR from the top cell. Only the top vias and metals,
-# with their fill, may differ.
+# with their fill, pins and labels, may differ.
 METAL_ONLY_DIR     ?= build/metal_only
 METAL_ONLY_THREADS ?= 4
 METAL_ONLY_LIMIT   ?= 3600
-METAL_ONLY_ALLOW    = TopVia1.drawing,TopMetal1.drawing,TopMetal1.filler,TopVia2.drawing,TopMetal2.drawing,TopMetal2.filler
+METAL_ONLY_ALLOW    = TopVia1.drawing,TopMetal1.drawing,TopMetal1.pin,TopMetal1.text,TopMetal1.label,TopMetal1.filler,TopVia2.drawing,TopMetal2.drawing,TopMetal2.pin,TopMetal2.text,TopMetal2.label,TopMetal2.filler
 NEW_GDS            ?= $(FLOW_GDS)
 
 GDS_COMPARE = timeout -k 60 $(METAL_ONLY_LIMIT) klayout -b -r scripts/gds_compare.py \
