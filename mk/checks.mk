@@ -98,7 +98,8 @@ bad-reset-x:
 	grep "FAIL  trib_drop_data" $(BAD_DIR)/reset_x.log
 
 # Each case is a sign-off IR folder of its own, built from the small grid's
-# files. The case within the limit must pass, so that each failure is the
+# files. In the entry case the feed sends 125 mA into the 10 um wire, split
+# over two 62.5 mA segments that pass alone. The case within the limit must pass, so that each failure is the
 # input's.
 CURRENT_CASES = $(BAD_DIR)/current
 CURRENT_CHECK = python3 scripts/current_density.py --grid tests/cases/supply_grid_small.tsv --power VDD --ground \
@@ -106,23 +107,31 @@ CURRENT_CHECK = python3 scripts/current_density.py --grid tests/cases/supply_gri
 
 bad-current:
 	rm -rf $(CURRENT_CASES)
-	for case in within over garbled empty missing; do mkdir -p $(CURRENT_CASES)/$$case/ir; done
-	for case in within over garbled empty; do cp tests/cases/supply_voltage_small.csv $(CURRENT_CASES)/$$case/ir/VDD.voltage.csv; done
+	for case in within over entry garbled empty missing nosource; do mkdir -p $(CURRENT_CASES)/$$case/ir; done
+	for case in within over entry garbled empty nosource; do cp tests/cases/supply_voltage_small.csv $(CURRENT_CASES)/$$case/ir/VDD.voltage.csv; done
+	for case in within over entry garbled empty missing; do cp tests/cases/supply_sources_small.tcl $(CURRENT_CASES)/$$case/ir/VDD.tcl; done
+	grep -v "^set ::so::sources" tests/cases/supply_sources_small.tcl > $(CURRENT_CASES)/nosource/ir/VDD.tcl
 	cp tests/cases/current_within_limit.csv $(CURRENT_CASES)/within/ir/VDD.current.csv
 	cp tests/cases/current_via_over_limit.csv $(CURRENT_CASES)/over/ir/VDD.current.csv
+	cp tests/cases/current_within_limit.csv $(CURRENT_CASES)/entry/ir/VDD.current.csv
+	echo "TopMetal2,400.0000,105.0000,TopMetal2,300.0000,105.0000,5.000e-02" >> $(CURRENT_CASES)/entry/ir/VDD.current.csv
 	sed '4s/,[^,]*$$//' tests/cases/current_within_limit.csv > $(CURRENT_CASES)/garbled/ir/VDD.current.csv
 	head -1 tests/cases/current_within_limit.csv > $(CURRENT_CASES)/empty/ir/VDD.current.csv
 	cp tests/cases/current_within_limit.csv $(CURRENT_CASES)/missing/ir/VDD.current.csv
+	cp tests/cases/current_within_limit.csv $(CURRENT_CASES)/nosource/ir/VDD.current.csv
 	$(CURRENT_CHECK) $(CURRENT_CASES)/within > $(CURRENT_CASES)/within.log 2>&1 || { cat $(CURRENT_CASES)/within.log; exit 1; }
-	for case in over garbled empty missing; do \
+	for case in over entry garbled empty missing nosource; do \
 	  if $(CURRENT_CHECK) $(CURRENT_CASES)/$$case > $(CURRENT_CASES)/$$case.log 2>&1; then \
 	    echo "current density passed the $$case case"; exit 1; \
 	  fi; \
 	done
 	grep "FAIL  Via1 within 60% of the DC limit" $(CURRENT_CASES)/over.log
+	grep "FAIL  pad entries" $(CURRENT_CASES)/entry.log
+	! grep "^FAIL  TopMetal2" $(CURRENT_CASES)/entry.log
 	grep "VDD.current.csv line 4 does not parse" $(CURRENT_CASES)/garbled.log
 	grep "VDD.current.csv holds no segment" $(CURRENT_CASES)/empty.log
 	grep "VDD.voltage.csv is missing" $(CURRENT_CASES)/missing.log
+	grep "VDD.tcl has no sources line" $(CURRENT_CASES)/nosource.log
 
 bad-clock:
 	mkdir -p $(BAD_DIR)/clock

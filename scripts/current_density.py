@@ -4,6 +4,7 @@ import hashlib
 import json
 import math
 import os
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -13,6 +14,7 @@ VOLTAGE_HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
 BUCKET_UM = 50.0
 TOLERANCE_UM = 0.001
 NODE_PITCH_UM = 10.0   # the solver merges nodes up to this far apart
+DBU_PER_UM = 1000      # sign-off writes its feed boxes in database units
 OUTSIDE_GRID = {"macro": "macros", "ring": "pad ring cells", "cell": "cells"}
 DEFAULT_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
@@ -277,6 +279,45 @@ class Judged:
         self.left_out[(layer, kind)][1] = max(self.left_out[(layer, kind)][1], milliamps)
 
 
+def read_sources(path):
+    """Sign-off's feed boxes, (layer, box in um), from the set ::so::sources line of its ir/NET.tcl."""
+    if not Path(path).is_file():
+        raise CheckError(f"{path} is missing")
+    line = next((line for line in Path(path).read_text().splitlines() if line.startswith("set ::so::sources ")), None)
+    if line is None:
+        raise CheckError(f"{path} has no sources line")
+    sources = [(layer, tuple(int(value) / DBU_PER_UM for value in corners))
+               for layer, *corners in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', line)]
+    if len(sources) != line.count("[list [list") + line.count("] [list ") and len(sources) != line.count('[list "') // 2:
+        raise CheckError(f"{path}: the sources line does not parse: {line[:200]}")
+    if not sources:
+        raise CheckError(f"{path} lists no source")
+    return sources
+
+
+def judge_entries(grid, limits, net, rows, sources, scale):
+    """Each feed's whole current on its entry wire and on every top via array on that wire."""
+    entries = []
+    for layer, box in sources:
+        milliamps = 1000.0 * scale * sum(abs(amperes) for layer0, start, layer1, end, amperes in rows
+                                         if (layer0 == layer and inside(start, box)) != (layer1 == layer and inside(end, box)))
+        centre_point = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        wires = [wire for wire in grid.wires[(net, layer)][bucket_of(centre_point)] if inside(centre_point, wire)]
+        if not wires:
+            raise CheckError(f"{net}: no {layer} grid wire holds the feed at ({centre_point[0]:.1f}, {centre_point[1]:.1f})")
+        wire = max(wires, key=lambda wire: min(wire[2] - wire[0], wire[3] - wire[1]))
+        width = min(wire[2] - wire[0], wire[3] - wire[1])
+        parts = [(layer, milliamps / width / limits.per_unit[layer], f"{width:.2f} um wide")]
+        top = limits.routing[-2:]
+        entry_cuts = {limits.cut_between[(top[0], top[1])]}
+        for via_net, cut, via_box, cuts in grid.via_boxes:
+            if via_net == net and cut in entry_cuts and via_box[0] < wire[2] and wire[0] < via_box[2] and via_box[1] < wire[3] \
+                    and wire[1] < via_box[3]:
+                parts.append((cut, milliamps / cuts / limits.per_unit[cut], f"{cuts} cuts"))
+        entries.append((grid.place(centre_point, net).split(" from ")[-1], milliamps, parts))
+    return entries
+
+
 def worst_drop(rows, volts, ground):
     """Largest drop in volts and the row where it is."""
     worst = max(rows, key=lambda row: row[4] if ground else -row[4])
@@ -297,6 +338,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="factor on every current and drop")
     parser.add_argument("--volts", type=float, default=1.2, help="supply of the power nets")
     parser.add_argument("--worst", type=int, default=5, help="segments listed per layer")
+    parser.add_argument("--entry-aim", type=float, default=0.45, help="share of the derated limit aimed at on the pad entries")
     args = parser.parse_args()
 
     failures = []
@@ -314,12 +356,15 @@ def main():
         nets = [(net, False) for net in args.power] + [(net, True) for net in args.ground]
         judged = []
         drops = []
+        entries = []
         for net, ground in nets:
             folder = Path(args.run) / "ir"
             voltages = read_voltages(folder / f"{net}.voltage.csv")
             drops.append((net, *worst_drop(voltages, args.volts, ground)))
             rows = read_currents(folder / f"{net}.current.csv", limits)
             judged.append((Judged(grid, limits, net, rows, args.scale), len(rows)))
+            sources = read_sources(folder / f"{net}.tcl")
+            entries += [(net, *entry) for entry in judge_entries(grid, limits, net, rows, sources, args.scale)]
     except CheckError as error:
         sys.exit(f"CURRENT DENSITY FAIL: {error}")
 
@@ -361,6 +406,20 @@ def main():
             print(f"note: {result.net}: {count} segments on {layer} lie inside {OUTSIDE_GRID[kind]} and are not judged"
                   f" (largest {largest:.3f} mA)")
     print()
+
+    # PAD ENTRIES
+    # Sign-off's feed box covers the pad end of each entry, so the entry and
+    # its cuts are also judged with the pad's whole current.
+    print(f"{'entry':<6} {'pad':<12} {'current':>10}  wire and cuts, share of the derated limit")
+    worst_entry = 0.0
+    for net, pad, milliamps, parts in entries:
+        text = "  ".join(f"{layer} {size} {100 * ratio:.1f}%" for layer, ratio, size in parts)
+        print(f"{net:<6} {pad:<12} {milliamps:7.1f} mA  {text}")
+        worst_entry = max([worst_entry] + [ratio for _, ratio, _ in parts])
+    print(f"note: worst pad entry {100 * worst_entry:.1f}% of the derated limit, against an aim of"
+          f" {100 * args.entry_aim:.0f}%")
+    print()
+    report("pad entries", worst_entry <= 1.0, f"worst {100 * worst_entry:.1f}% of the derated limit")
 
     for layer in limits.layers():
         if layer in worst:
