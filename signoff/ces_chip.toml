@@ -129,7 +129,7 @@ reason = "spi_miso and irq_n port registers on the short west branch of core_clk
 # 6_1_base.odb. Against it, nothing below TopMetal1 may change.
 [frozen]
 start = "$results/6_1_base.odb"
-keep = ["netlist", "placement", "base_layers", "outline"]
+keep = ["netlist", "placement", "base_layers", "pins", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
 reason = "the core supply pad entries are a metal-only revision on TopVia2, TopMetal1 and TopMetal2"
 
