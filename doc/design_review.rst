@@ -138,3 +138,76 @@ pass, the README lists it as open.
        them. The utp_rx_port unit test resets a circuit at four points of a fill and with a complete cell in the slot (before
        the poll and during the transfer), and checks that the slot is free again, that a complete cell is still sent whole
        and that the other circuits keep sending.
+
+Pad entry revision
+------------------
+
+Before release 1.2, the metal-only revision of the core supply pad entries (``flow/pad_entries.py``, the floorplan notes'
+Power grid) was read for ordinary load, the limits and the budgets, with a solve of release-12's ECO database with the
+entries drawn. The rows follow the same form. Figures are at 1.25 times the workload's peak, as shares of the derated
+limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The entry of ``u_pad_vdd_3`` lands on a stretch of the west ``VDD`` ring that has no TopVia2 to a ``VDD`` stripe
+       between the south-west corner and y 2454 um, because the grid generator stopped those stripes short of the ring.
+       The pad carried 8.8 mA, 3.6% of its rail, so one of five ``VDD`` pads was all but unused.
+     - serious
+     - East and west entries run on over the inner ring to the mesh stripes where that is the only way to meet one, and
+       the stage fails on an entry that meets no stripe of its rail.
+     - own check's entry table on trial entries-30 (``u_pad_vdd_3`` current); the stage's own stop
+   * - R21
+     - Sign-off's feed box is a square as wide as the wire at the feed point, so it covers 30 to 40 um of each 55 to 60 um
+       entry and, on the east and west ``VSS`` entries, the whole cut array onto the pin. The sized parts of the entries
+       were then judged by no run. On release-12 the entry of ``u_pad_vdd_4`` carries 78.4 mA in 8.33 um, 98.0% of the
+       limit, where its per-segment figure was 59.1%.
+     - serious
+     - The own current-density check also judges every entry and its TopVia2 arrays with the pad's whole current.
+     - ``checks-current`` entry table; ``bad-current`` case ``entry`` (an entry over its limit whose segments pass)
+   * - R22
+     - The kit's ``VSS`` pad cell has no TopMetal2 on its core side. Read from the kit's GDS (not extracted), the path from
+       its bond pad to its TopMetal1 pin passes rows of 92 Via3 cuts near the pin edge, good for about 22 mA at the derated
+       0.24 mA a cut, while the ``VSS`` pads carry 37 to 59 mA. The kit gives no current rating for its pad cells, and
+       neither sign-off nor the own check judges the inside of a kit cell.
+     - serious
+     - Not changed. The cell is the kit's and the pad count is fixed, and no entry can reach past the pin. Listed as open
+       until the kit's rating for the pad cell is known.
+     - README Open
+   * - R23
+     - A draft of the frozen table left out the ports' shapes, so the 80 signal bond pads were no longer held.
+     - minor
+     - ``pins`` kept. The removed strap shapes of the supply ports are not among what the check compares.
+     - sign-off frozen check, 15 of 15 on trial entries-30
+   * - R24
+     - Every ``VDD`` entry lies over the pad cell's TopMetal2 obstruction, which covers the pin. Release 1.1's straps never
+       did, and a windowed router check could not tell a spacing error apart on that layer.
+     - minor
+     - None needed if the kit's deck finds nothing there.
+     - sign-off DRC on trial entries-40 and trial entries-30, no marker
+   * - R25
+     - Entries 40 um wide exceed the kit's widest unslotted top metal, a rule of the kit's extra set that sign-off leaves
+       out.
+     - minor
+     - Entries 30 um wide, which still meet the 45% aim at 100 mA.
+     - ``flow/pad_entries.py`` report on trial entries-30
+   * - R26
+     - A new via array merged over an old one grew past the entry and the ring (to 49.1 um for ``u_pad_vdd_1``), where only
+       a stripe happened to cover it.
+     - minor
+     - Old arrays under the crossing are removed and the new array stays inside the crossing.
+     - sign-off DRC on trial entries-30
+   * - R27
+     - Ring segments beside the north and south pads, which fed almost nothing in release 1.1, now carry those pads'
+       current, so they rise above their release 1.1 share.
+     - none
+     - Recorded in the floorplan notes and the supply record. The aim is per entry, and every layer's worst share is
+       compared with release 1.1's.
+     - supply record, trial entries-30

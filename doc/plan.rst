@@ -420,26 +420,38 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
   limit at 1.25 times peak).
 
   The solve on release 1.1 carries 236.6 mW, or 246 mA a rail at 1.25 times peak and
-  49 mA a pad on average. We size every entry for 100 mA, twice the mean, so that
-  one pad can take two fifths of its rail. The aim is 45% of the derated limit (27%
-  of the LEF's figure): 4.32 mA/um on TopMetal2, 4.05 mA/um on TopMetal1 and 2.7 mA
-  a TopVia2 cut. That needs 23 um of TopMetal2, 25 um of TopMetal1 and 37 cuts.
+  49 mA a pad on average. Its pads were far from even (``u_pad_vdd_1`` 104.7 mA, the
+  north and south pads 11 to 16 mA), so we size every entry for 100 mA, two fifths
+  of its rail. The aim is 45% of the derated limit (27% of the LEF's figure):
+  4.32 mA/um on TopMetal2, 4.05 mA/um on TopMetal1 and 2.7 mA a TopVia2 cut. That
+  needs 23 um of TopMetal2, 25 um of TopMetal1 and 37 cuts. Every entry is 30 um wide,
+  the widest top metal that the kit's extra rules allow without slots, which puts
+  100 mA at 35% on TopMetal2 and 37% on TopMetal1.
 
   - ``VDD`` enters on TopMetal2, which lands directly on the 65 by 15 um TopMetal2
-    pin of the ``vdd`` pad cell. The entry is 40 um wide (2.5 mA/um, 26%). On the
-    north and south it merges with the TopMetal2 ring. On the east and west it
-    crosses the TopMetal1 ring with 120 to 150 TopVia2 cuts (0.8 mA a cut, 14%).
+    pin of the ``vdd`` pad cell. On the north and south it merges with the TopMetal2
+    ring, whose TopMetal1 stripes drop into the core every 50 um. On the east and
+    west it crosses the TopMetal1 ring with 90 TopVia2 cuts and runs on over the
+    ``VSS`` ring to the ``VDD`` stripes of the mesh. Without that, the entry of
+    ``u_pad_vdd_3`` would land on 2 mm of ring with no ``VDD`` stripe.
   - ``VSS`` has no TopMetal2 pin, so its entry lands on the pad's 18 um TopMetal1
-    pin. On the east and west a TopMetal2 entry drops onto the pin and onto the
-    ``VSS`` ring with 135 to 180 and 90 to 120 cuts, crossing the ``VDD`` ring
-    without a cut. Between the ``VDD`` TopMetal2 stripes that run out to the outer
-    ring it is 30 to 40 um wide (3.3 mA/um, 35% at 30 um). On the north and south
-    the ``VDD`` ring is TopMetal2, so the entry is 30 um of TopMetal1 from the pin
-    under the ``VDD`` ring (3.3 mA/um, 37%), with 90 cuts onto the ``VSS`` ring.
-  - Every entry keeps 5 um from the other rail, TopMetal2's spacing for wide metal.
-    The grid generator's straps toward the pad ring are removed with their cuts.
-    The pad ring cells then draw their own supply from the supply pads through the
-    pad ring's rails.
+    pin. On the east and west a TopMetal2 entry drops onto the pin with 135 cuts and
+    onto the ``VSS`` ring with 90, crossing the ``VDD`` ring without a cut. On the
+    north and south the ``VDD`` ring is TopMetal2, so the entry is TopMetal1 from the
+    pin, under the ``VDD`` ring and over a ``VSS`` stripe, with 90 cuts onto the
+    ``VSS`` ring.
+  - The sides of every entry keep 5 um from the other rail, TopMetal2's spacing for
+    wide metal. Its ends come within 2 um of the other rail's ring or stripe ends,
+    over at most 30 um of parallel run, which the minimum spacing allows. Where a
+    30 um entry does not fit between the other rail's stripes, it is narrowed to the
+    room there (``u_pad_vdd_1``, 23.4 um, 55 mA).
+  - The grid generator's straps toward the pad ring are removed with their cuts and
+    port shapes, and ``flow/pad_entries.py`` fails on an entry that meets no stripe
+    of its rail. The pad ring cells then draw their own supply from the supply pads
+    through the pad ring's rails. Those cells draw 23.1 mW, at most 24 mA around the
+    ring at 1.25 times, and the longest stretch between two pads of a rail is
+    3.6 mm, so a rail segment carries about 3.5 mA, 2% of the 18 um TopMetal1 rail's
+    derated limit. The kit states no rating for these rails.
 
 * **Mesh.** Static drop, not current density, sets the mesh. With stripes of width w
   at pitch p the mesh is a sheet of R x p / w: 0.105 ohm/sq on TopMetal1 and 0.073 on

@@ -7,9 +7,9 @@ SIGNOFF_RUN    ?= build/signoff/full
 CURRENT_SCALE  ?= 1.25
 CORE_VOLTS     ?= 1.2
 
-CHECKS = checks-scan checks-reset-x checks-current checks-clock
+CHECKS = checks-scan checks-reset-x checks-sources checks-current checks-clock
 
-.PHONY: checks checks-bad $(CHECKS) $(addprefix bad-,scan scan-order reset-x current clock)
+.PHONY: checks checks-bad $(CHECKS) $(addprefix bad-,scan scan-order reset-x sources current clock)
 
 # Every check runs, and the target fails at the end if any failed
 checks:
@@ -27,6 +27,15 @@ checks-scan:
 # UNKNOWN OUTPUTS AFTER RESET
 checks-reset-x:
 	python3 scripts/reset_x_check.py --out $(CHECKS_DIR)/reset_x
+
+# FEED POINTS
+# The configuration's feed points must be the ones that the final database
+# gives, since sign-off feeds a rail at any listed point that lies on a wire.
+checks-sources:
+	mkdir -p $(CHECKS_DIR)/sources
+	openroad -python -no_init -exit scripts/supply_sources.py $(FINAL_ODB) > $(CHECKS_DIR)/sources/database.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/sources/database.log; exit 1; }
+	python3 scripts/sources_check.py $(SIGNOFF_CONFIG) $(CHECKS_DIR)/sources/database.log
 
 # SUPPLY CURRENT DENSITY
 # Currents are those of sign-off's own IR solve in SIGNOFF_RUN, with every
@@ -62,7 +71,7 @@ PLACED_RECORD ?= $(subst /results/,/reports/,$(dir $(PLACED_ODB)))scan_chains.ts
 CTS_ODB       ?= $(FLOW_RESULTS)/4_cts.odb
 BAD_DIR        = $(CHECKS_DIR)/bad
 
-checks-bad: bad-scan bad-reset-x bad-current bad-clock
+checks-bad: bad-scan bad-reset-x bad-sources bad-current bad-clock
 	@echo "CHECKS-BAD PASS: every check failed on its bad input"
 
 bad-scan:
@@ -104,6 +113,17 @@ bad-reset-x:
 CURRENT_CASES = $(BAD_DIR)/current
 CURRENT_CHECK = python3 scripts/current_density.py --grid tests/cases/supply_grid_small.tsv --power VDD --ground \
   --scale $(CURRENT_SCALE)
+
+bad-sources:
+	mkdir -p $(BAD_DIR)/sources
+	sed 's/\["TopMetal2", 1912.0, 3438.5\]/["TopMetal2", 1922.0, 3438.5]/' $(SIGNOFF_CONFIG) > $(BAD_DIR)/sources/moved.toml
+	! cmp -s $(SIGNOFF_CONFIG) $(BAD_DIR)/sources/moved.toml
+	$(MAKE) --no-print-directory checks-sources CHECKS_DIR=$(BAD_DIR)
+	if python3 scripts/sources_check.py $(BAD_DIR)/sources/moved.toml $(BAD_DIR)/sources/database.log \
+	    > $(BAD_DIR)/sources.log 2>&1; then \
+	  echo "feed point check passed a point moved by 10 um"; exit 1; \
+	fi
+	grep "FAIL  VDD" $(BAD_DIR)/sources.log
 
 bad-current:
 	rm -rf $(CURRENT_CASES)

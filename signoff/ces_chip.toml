@@ -145,10 +145,10 @@ to_ns = "power_window_end_ns"
 # budgeted at its power writing every cycle at the typical corner instead, the
 # load that the current budget of the plan takes.
 macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 12.0
-sources.VDD = [["TopMetal2", 1912.0, 3438.5], ["TopMetal2", 3438.5, 1330.0], ["TopMetal2", 1666.0, 285.5],
-               ["TopMetal2", 285.5, 949.1], ["TopMetal2", 285.5, 2540.0]]
-sources.VSS = [["TopMetal1", 2029.5, 3420.0], ["TopMetal2", 3420.0, 1435.0], ["TopMetal1", 1929.5, 304.0],
-               ["TopMetal2", 304.0, 1184.1], ["TopMetal2", 304.0, 2779.1]]
+sources.VDD = [["TopMetal2", 1912.0, 3438.5], ["TopMetal2", 3438.5, 1350.8], ["TopMetal2", 1666.0, 285.5],
+               ["TopMetal2", 285.5, 954.1], ["TopMetal2", 285.5, 2554.1]]
+sources.VSS = [["TopMetal1", 2029.5, 3420.0], ["TopMetal2", 3420.0, 1429.1], ["TopMetal1", 1929.5, 304.0],
+               ["TopMetal2", 304.0, 1179.1], ["TopMetal2", 304.0, 2779.1]]
 
 # DRC
 # The kit's extra (maximum) rule set is left out, as a release of over 10,000
