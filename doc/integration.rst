@@ -101,8 +101,10 @@ and the west side two core supply pairs.
 
 The corners are those of the timing: 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C for the core, with the pad
 Liberty at the I/O voltage shown. The part runs at 125 C junction. The core supply pads were placed by the IR analysis and
-are fixed with the RTL. Each core pad feeds the core ring through a TopMetal2 strap. Every core supply pad must be bonded,
-because the IR figures below assume all five pads of each rail.
+are fixed with the RTL. In release 1.1 the core ring is joined to the pad ring's rails by TopMetal2 straps beside the
+pads, and on the north and south sides those straps stop short of the ring, so the four pads there reach the core through
+the pad ring's rails. Release 1.2 lands one entry on each core pad's own pin and runs it to the ring. Every core supply pad
+must be bonded, because the IR figures below assume all five pads of each rail.
 
 Clocks
 ------
@@ -524,6 +526,14 @@ typical corner (worst 80.6 ps). These items are outside that verdict or stay ope
   counted.
 - The IR and current figures carry the 12 mW memory budget. ``IOVDD``, ``IOVSS`` and the pads' own current are not
   analysed.
+- Charged with its pad's whole current, release 1.1's west strap from ``u_pad_vdd_4`` stands at 98.0% of the derated
+  current-density limit (78.4 mA in 8.33 um at 1.25 times the peak). Release 1.2's entries, tried on release 1.1's
+  database and not yet built as a release, bring every entry to at most 32.2% and the drop at the peak to 0.594%
+  (``VDD``) and 0.567% (``VSS``).
+- The kit gives no current rating for its supply pad cells. Inside the ``VSS`` pad cell the path from the bond pad to
+  the core-side pin passes rows of 92 Via3 cuts (read from the kit's layout, not extracted), about 22 mA at the derated
+  limit per cut, while each ``VSS`` pad carries 45 to 76 mA at 1.25 times the peak. The rating of the pad cell should be
+  confirmed with the kit's owner.
 - Memory BIST has been simulated on the final netlist (release-11's, which is release-12's) with 0.1 ns on every
   flip-flop and no other delays.
 - The Reed-Solomon field and generator polynomials are those that the specification gives for ITU-T I.363.1. They have not

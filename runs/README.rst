@@ -502,6 +502,26 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      - 0 markers in 591 rules and density
      - 1.614
      - release.rst
+   * - entries-40
+     - 63f87c7 (pad entries 40 um), release-12's ECO database, 8 threads
+     - pad entries stage, final report, GDS; sign-off ``--only drc,lvs,frozen``: all pass
+     -
+     -
+     -
+     -
+     - 0 markers in 591 rules and density
+     -
+     - pad_entries.rst
+   * - entries-30
+     - 98f58e9 (pad entries 30 um), sign-off at 7899209, its IR rerun with the feed points of d58b25b; release-12's ECO database, 8 threads
+     - pad entries stage, GDS; full sign-off ``SIGNOFF FAIL`` (31 passed; ir on a stale feed point), ``--only ir`` then passes; own checks; metal-only comparison passes
+     - +0.157 (sign-off)
+     - 0
+     - +0.048 fast (sign-off)
+     - 0
+     - 0 markers in 591 rules and density
+     - 1.614
+     - pad_entries.rst, supply.rst, metal_only.rst
    * - grt-clock (base, m45, gap, far)
      - a055947 and the tree changes of this record, 3 and 4 threads
      - global route of release-10's tree database without repair; register clock pins over 150 / 200 ps at the slow corner: base 22 / 9, gap and far 10 / 0

@@ -123,6 +123,95 @@ one net. The pad entries are revised next for this reason.
 
    Static drop of ``VSS`` at 1.25 x peak on release-12 (release 1.1), as above (6 to 13 mV).
 
+Trial entries-30: the pad entries of release 1.2
+------------------------------------------------
+
+Trial entries-30 is release-12's ECO database with the entries of ``flow/pad_entries.py`` drawn on it, streamed and
+filled as in a release (runs/pad_entries.rst). Each rail is fed at its five pads' own pins. Sign-off's full run on the
+trial failed its IR check alone, because the configuration still held the feed points of an earlier draft with 40 um
+entries and one of them lay on no wire. With the points read from the trial's database, the IR check was run again on
+its own (``signoff run ... --only ir --out build/signoff/trial30_ir``, 530 s) and passed. ``checks-current`` and the report
+were run on that folder::
+
+    make checks-current SIGNOFF_RUN=build/signoff/trial30_ir CHECKS_DIR=build/checks_trial30
+    python3 scripts/supply_report.py build/signoff/trial30_ir --grid build/checks_trial30/current/grid.tsv \
+      --label entries-30 --out <report folder>
+
+The solve is release-12's power (236.6 mW, 295.7 mW at 1.25 x), since no cell, wire or activity changed. Sign-off's drop
+at the workload's peak is ``VDD`` 0.594% (7.13 mV at ``clkbuf_1_0_1_core_clk_trunk``) and ``VSS`` 0.567%, against 1.072%
+and 0.812% on release 1.1. At 1.25 x peak, every layer's worst share fell on both rails:
+
+.. list-table:: Worst share of the derated limit at 1.25 x peak, ``VDD`` / ``VSS``
+   :header-rows: 1
+
+   * - Layer
+     - release-12 (release 1.1)
+     - trial entries-30
+   * - Worst drop
+     - 16.1 mV (1.34%) / 12.2 mV (1.01%)
+     - 8.9 mV (0.74%) / 8.5 mV (0.71%)
+   * - Metal1
+     - 51.0% / 35.1%
+     - 34.2% / 27.9%
+   * - Via1 to Via4
+     - 28.1% / 19.3%
+     - 10.7% / 9.5%
+   * - Metal5 (E)
+     - 37.5% / 31.0%
+     - 24.5% / 27.7%
+   * - TopVia1 (E)
+     - 19.1% / 11.9%
+     - 12.1% / 10.4%
+   * - TopMetal1
+     - 22.1% / 20.0%
+     - 15.4% / 20.0%
+   * - TopVia2
+     - 22.9% / 15.4%
+     - 8.7% / 8.2%
+   * - TopMetal2
+     - 59.1% / 36.7%
+     - 31.5% / 31.0%
+   * - Pad entries with the pad's whole current (wire, cuts)
+     - 98.0% (``u_pad_vdd_4``, 8.33 um)
+     - 22.6% wire (``u_pad_vdd_1``, 23.4 um), 32.2% cuts
+
+The pads now share their rails evenly: 34.0 to 58.0 mA on ``VDD`` and 44.7 to 54.5 mA on ``VSS`` at 1.25 x, against 11.6
+to 104.7 mA and 11.0 to 76.3 mA on release 1.1. The entry table of ``checks-current``::
+
+    entry  pad             current  wire and cuts, share of the derated limit
+    VDD    u_pad_vdd_0     58.0 mA  TopMetal2 30.00 um wide 20.2%  TopVia2 30 cuts 32.2%
+    VDD    u_pad_vdd_1     50.9 mA  TopMetal2 23.40 um wide 22.6%  TopVia2 66 cuts 12.8%
+    VDD    u_pad_vdd_2     51.4 mA  TopMetal2 30.00 um wide 17.8%  TopVia2 30 cuts 28.5%
+    VDD    u_pad_vdd_3     34.0 mA  TopMetal2 30.00 um wide 11.8%  TopVia2 90 cuts 6.3%
+    VDD    u_pad_vdd_4     52.2 mA  TopMetal2 30.00 um wide 18.1%  TopVia2 90 cuts 9.7%
+    VSS    u_pad_vss_0     45.9 mA  TopMetal1 30.00 um wide 17.0%  TopVia2 90 cuts 8.5%
+    VSS    u_pad_vss_1     48.9 mA  TopMetal2 30.00 um wide 17.0%  TopVia2 135 cuts 6.0%  TopVia2 90 cuts 9.1%
+    VSS    u_pad_vss_2     44.7 mA  TopMetal1 30.00 um wide 16.5%  TopVia2 90 cuts 8.3%
+    VSS    u_pad_vss_3     54.5 mA  TopMetal2 30.00 um wide 18.9%  TopVia2 135 cuts 6.7%  TopVia2 90 cuts 10.1%
+    VSS    u_pad_vss_4     52.5 mA  TopMetal2 30.00 um wide 18.2%  TopVia2 135 cuts 6.5%  TopVia2 90 cuts 9.7%
+    note: worst pad entry 32.2% of the derated limit, against an aim of 45%
+
+The 30-cut arrays of ``u_pad_vdd_0`` and ``u_pad_vdd_2`` are the ring's own vias to a ``VDD`` stripe under the entry,
+charged here with the pad's whole current, which in the solve also spreads along the TopMetal2 ring. Every entry is at
+most 45% of the derated limit on both rails by this measure, which is stricter than the solve.
+
+The comparison is by layer and rail. Single segments beside the new entries now carry more than they did, since the
+north and south pads fed almost nothing before: the TopMetal2 stripe that meets the entry of ``u_pad_vdd_1`` carries
+30.2 mA (31.5%, the new worst on TopMetal2), the ``VSS`` TopMetal1 stripe under the entry of ``u_pad_vss_2`` 18.0 mA
+(20.0%), and the ``VDD`` TopMetal2 ring beside the north and south pads takes those pads' current. None is above release
+1.1's worst share on its layer and rail. The pad ring cells' rails carry nothing in the solve now (0.000 mA on every
+layer inside pad ring cells, against up to 31.0 mA on TopMetal1 on release 1.1), because no feed or load lies on them;
+the pad ring's own 23.1 mW stays out of the solve as before.
+
+.. figure:: supply_vdd_entries30.png
+
+   Static drop of ``VDD`` at 1.25 x peak on trial entries-30, drawn by ``scripts/supply_report.py`` (3 to 9 mV). White
+   frames are the memories and the ``VDD`` pads, squares the feed points, and the cross the worst drop.
+
+.. figure:: supply_vss_entries30.png
+
+   Static drop of ``VSS`` at 1.25 x peak on trial entries-30, as above (3 to 9 mV).
+
 Release-5 (release 1.0): earlier hand-off figures
 -------------------------------------------------
 

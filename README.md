@@ -40,6 +40,25 @@ passed; not applicable: lock, frozen, levels, faults` (the clone has no lock bes
 20 and CHECKS PASS, in 5 h 17 min. Its databases after placement, the tree, detailed route, the fill cells and the ECO
 are the same files as release-12's. Its bench took 47 s, over the 40 s that sign-off notes.
 
+HEAD carries the metal-only revision for release 1.2, which sizes the core supply pad entries from their current
+(runs/pad_entries.rst). A stage after the ECO's gate, `make pad-entries` (`flow/pad_entries.py`), removes the grid
+generator's straps toward the pad ring, which on the north and south sides stop 2 um short of the core ring, and draws
+one entry per supply pad from the pad's own pin to the ring, 30 um wide on TopMetal2 (TopMetal1 for `VSS` on the north
+and south) with its TopVia2 cuts. Sign-off feeds each rail at those pins. On trial entries-30, release-12's ECO database
+with the entries drawn and then streamed and filled as in a release:
+
+- the full sign-off run ended `SIGNOFF FAIL ces_chip: 31 passed; failed: ir`, because the configuration still held the
+  feed points of an earlier draft and one lay on no wire; with the points read from the trial's database, `--only ir`
+  passed on its own (`VDD` 0.594%, `VSS` 0.567% at the workload's peak, against 1.072% and 0.812%); DRC, LVS, the
+  frozen check (nothing below TopMetal1 changed against the stage's input) and the record check (20 of 20) passed;
+- the own checks passed, with every pad entry at most 32.2% of the derated limit when charged with its pad's whole
+  current, and every layer's worst share lower than on release 1.1 (TopMetal2 31.5% against 59.1%);
+- `make metal-only` against release-12's GDS passed: only TopMetal1, TopVia2 and TopMetal2 (with their pins and fill)
+  differ, and 52 layers from Activ to TopVia1 have an empty XOR.
+
+Release 1.2 itself, one `make signoff` from a clean checkout of HEAD, has not been run yet. Until it has, release 1.1 is
+the signed-off build, and the figures below are release-12's unless the Run column names the trial.
+
 Figures at a glance (func mode unless named):
 
 | Item | slow | typical | fast |
@@ -71,8 +90,8 @@ Earlier runs named in the table: release 1.0 is run release-5, whose hand-off wa
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-12 |
 | Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is proved equivalent by `make formal` (runs/mutants.rst) | release-12 |
 | Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-12 netlist |
-| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (259.7 mW): VDD 1.072% (beside the core clock trunk buffer `clkbuf_1_0_1_core_clk_trunk` at (1870.8, 1655.1) um), VSS 0.812%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.34% and 1.01% | release-12 |
-| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um, 0.9 points from the limit), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1% (runs/supply.rst describes the check) | release-12 (own checks) |
+| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (259.7 mW): VDD 1.072% (beside the core clock trunk buffer `clkbuf_1_0_1_core_clk_trunk` at (1870.8, 1655.1) um), VSS 0.812%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.34% and 1.01%; with release 1.2's entries, fed at the pads' own pins, VDD 0.594% and VSS 0.567% at the peak | release-12; trial entries-30 |
+| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit by segment (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1%; charged with its pad's whole current (78.4 mA), that strap stands at 98.0%. With release 1.2's entries: worst entry 32.2% (cuts) and 22.6% (wire) with the pad's whole current, TopMetal2 31.5% (a mesh stripe beside `u_pad_vdd_1`), Metal1 34.2%, Metal5 27.7%, TopMetal1 20.0%, TopVia1 12.1%, Via1 to Via4 10.7%, TopVia2 8.7% (runs/supply.rst) | release-12 (own checks); trial entries-30 (own checks on its IR run) |
 | Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-12 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
 | Register clock pins 150 ps at typical | none over, worst 80.6 ps (circuit 0's bank 1 link `skid_data[20]`) | release-12 (sign-off); release-8b: 3, worst 460 ps; release 1.0: 15, worst 1,215 ps |
 | DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); with the extra rules, 863 rules and no counted marker in trial drc-extra2 on release-11's GDS (outside sign-off, see Open); LVS passes (413,015 instances, 85,779 nets, 84 ports); antennas pass; routing: 0 of 84,858 signal nets open, 0 shorts, 0 rule markers, 7.87 m of wire | release-12 |
@@ -89,13 +108,22 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   Timing closes with it, but the long links between the macro rows and the middle channel remain.
 - The reset distribution was not designed as its own tree: recovery and removal are met at every corner (+0.337 and
   +0.338 ns worst) and no reset net is over its slew limit, through the flow's repair alone.
-- Supply current density: TopMetal2 at a pad entry strap of `u_pad_vdd_4` reaches 59.1% of the derated limit (59.4% on
-  release-8, 56.1% on release-3), 0.9 points from the 60% bar. A rise in power or a weaker strap would take it over.
-- Pad entries: on the north and south sides the TopMetal2 straps from the pad ring stop 2 um short of the core ring,
-  so `u_pad_vdd_0`, `u_pad_vss_0`, `u_pad_vdd_2` and `u_pad_vss_2` feed the core grid only through the pad ring's
-  rails and the east and west entries (runs/supply.rst). That is why the west and east entries carry the most current
-  (`u_pad_vdd_4` 59.1%, `u_pad_vdd_1` 45.0%) and up to 31.0 mA flows on TopMetal1 inside pad ring cells. Sign-off's
-  grid and IR checks pass and LVS sees one net per rail. The pad entries are revised next.
+- Release 1.2 has not been built from a clean checkout. The pad entries were tried on release-12's ECO database
+  (trial entries-30, above and runs/pad_entries.rst), whose full sign-off run failed only its IR check on a stale feed
+  point that was then corrected and passed on its own. The release run takes about four and a half to five and a half
+  hours at twelve threads, then `make handoff` and `make release-bars`.
+- Release 1.1's pad entries (the signed-off build): on the north and south sides the grid generator's straps stop 2 um
+  short of the core ring, so four supply pads feed the core only through the pad ring's rails, and the west strap of
+  `u_pad_vdd_4` carries 78.4 mA in 8.33 um, 98.0% of the derated limit when charged with its pad's whole current
+  (59.1% by segment, 0.9 points under the bar). Release 1.2 replaces those straps.
+- The kit's `VSS` pad cell has no TopMetal2 on its core side. Read from the kit's GDS (not extracted), its path from
+  the bond pad to its TopMetal1 pin passes rows of 92 Via3 cuts, about 22 mA at the derated 0.24 mA a cut, while the
+  `VSS` pads carry 45 to 55 mA at 1.25 times peak with release 1.2's entries (up to 76 mA on release 1.1). The kit
+  gives no current rating for its pad cells, and neither sign-off nor the own checks judge the inside of a kit cell
+  (design review R22). This stays open until the kit's rating is known.
+- Single supply segments beside release 1.2's new entries carry more than on release 1.1 (a TopMetal2 stripe beside
+  `u_pad_vdd_1` at 31.5%, the `VSS` TopMetal1 stripe under `u_pad_vss_2` at 20.0%), because the north and south pads
+  fed almost nothing before. Every layer's worst share is lower than on release 1.1, or equal (`VSS` TopMetal1, 20.0%).
 - UTOPIA clock insertion reaches 2.608 ns at the slow corner, within the 3.5 ns limit but over the plan's 2.0 ns.
 - HEAD's clock trees (runs/clock_groups.rst): the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
   channel at the tree, and the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked
@@ -170,10 +198,12 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth-count` | first-synthesis size at decoder widths 4, 8 and 16 |
-| `make place`, `make cts`, `make route`, `make gds` | the flow's stages; `gds` ends with the seal ring and fill, after the ECO and its gate |
+| `make place`, `make cts`, `make route`, `make gds` | the flow's stages; `gds` ends with the seal ring and fill, after the ECO, its gate and the pad entries |
+| `make pad-entries` | the metal-only stage that draws the core supply pad entries on the gated ECO database (its input kept as `6_1_base.odb`) |
+| `make metal-only REF_GDS=...`, `make metal-only-bad REF_GDS=...` | layer-by-layer XOR of the final GDS against a signed-off one, where only the top vias and metals may differ, and the comparison failing on a copy with a Metal3 shape moved and one with a Metal5 square added |
 | `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI; release-12 at twelve threads took 4 h 30 min: synthesis to placement 14 minutes, tree 6, global route 58, detailed route 55, the two ECO passes 61, the gate and GDS 25, sign-off 37 at eight threads and the own checks 14; the repeat from 15345cf took 5 h 17 min) |
 | `make signoff RECORD=1`, `make release-bars` | the same, writing runs/signoff.csv in place of comparing it (after a change that moves the recorded figures); sign-off with `--release` into build/signoff/release |
-| `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run, and each of them on its bad input |
+| `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run (scan shift, reset, feed points, current density with each pad entry, clocks), and each of them on its bad input |
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
 | `make handoff` | the hand-off views of the final database into build/handoff, with a manifest |
 | `make pin-list`, `make pin-list-bad` | doc/pins.rst from the database, and the generator stopping on a ring with a pad missing |
