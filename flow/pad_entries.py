@@ -262,20 +262,20 @@ for pad_name, inst in pads:
     # west the entry may run on over the inner ring to where the mesh stripes
     # start, because a ring side can have no stripe of its own rail for
     # hundreds of microns.
-    reach = round(MESH_REACH_UM * dbu)
-    centre_x = (die.xMin() + die.xMax()) // 2
-    side_rings = [rect(box) for boxes in rings.values() for box in boxes
-                  if box.getTechLayer() == tm1 and box.yMax() - box.yMin() > box.xMax() - box.xMin()
-                  and (box.xMax() < centre_x) == (side == "west")]
-    inner = max(box[2] for box in side_rings) if side == "west" else min(box[0] for box in side_rings)
     if side == "north":
         spans = [(ring[1], pin[3])]
     elif side == "south":
         spans = [(pin[1], ring[3])]
-    elif side == "east":
-        spans = [(inner - reach, pin[2]), (ring[0], pin[2])]
     else:
-        spans = [(pin[0], inner + reach), (pin[0], ring[2])]
+        reach = round(MESH_REACH_UM * dbu)
+        centre_x = (die.xMin() + die.xMax()) // 2
+        side_rings = [rect(box) for boxes in rings.values() for box in boxes
+                      if box.getTechLayer() == tm1 and box.yMax() - box.yMin() > box.xMax() - box.xMin()
+                      and (box.xMax() < centre_x) == (side == "west")]
+        if side == "east":
+            spans = [(min(box[0] for box in side_rings) - reach, pin[2]), (ring[0], pin[2])]
+        else:
+            spans = [(pin[0], max(box[2] for box in side_rings) + reach), (pin[0], ring[2])]
     along = (pin[0], pin[2]) if vertical else (pin[1], pin[3])
 
     # Room between the other rail's shapes on the entry layer. The entry's
@@ -312,11 +312,9 @@ for pad_name, inst in pads:
 
     # Cuts where the entry changes layer
     cut_boxes = []
-    if entry_layer == tm2 and ring_layer == tm1:
+    if entry_layer != ring_layer:
         cut_boxes.append((max(entry[0], ring[0]), max(entry[1], ring[1]), min(entry[2], ring[2]), min(entry[3], ring[3])))
-    if entry_layer == tm1 and ring_layer == tm2:
-        cut_boxes.append((max(entry[0], ring[0]), max(entry[1], ring[1]), min(entry[2], ring[2]), min(entry[3], ring[3])))
-    if entry_layer == tm2 and pin_layer == tm1:
+    if entry_layer != pin_layer:
         cut_boxes.append((max(entry[0], pin[0]), max(entry[1], pin[1]), min(entry[2], pin[2]), min(entry[3], pin[3])))
     cuts = []
     for box in cut_boxes:
