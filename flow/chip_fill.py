@@ -1,4 +1,6 @@
 # Run as: klayout -b -r flow/chip_fill.py -rd input=IN.gds -rd output=OUT.gds
+import sys
+
 import klayout.db as db
 
 # ACTIV AND GATPOLY TILE
@@ -50,14 +52,17 @@ for inst in top.each_inst():
 keep_out.merge()
 
 # GROUND INSIDE THE SEAL RING
+# klayout -b exits 0 on a SystemExit with a message, and drops the message
 seal_index = layout.find_layer(*EDGE_SEAL)
 if seal_index is None:
-    raise SystemExit("chip_fill: no EdgeSeal shapes, so the seal ring is missing")
+    print("chip_fill: no EdgeSeal shapes, so the seal ring is missing")
+    sys.exit(1)
 seal = db.Region(top.begin_shapes_rec(seal_index))
 seal.merge()
 inside = seal.holes()
 if inside.is_empty():
-    raise SystemExit("chip_fill: the seal ring encloses nothing")
+    print("chip_fill: the seal ring encloses nothing")
+    sys.exit(1)
 ground = inside.sized(-um(SEAL_CLEARANCE)) - keep_out.sized(um(CELL_CLEARANCE))
 
 # TILES
