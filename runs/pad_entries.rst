@@ -99,6 +99,10 @@ Against release-12 the timing moves by about 10 fs, from the top metals' couplin
 +0.157395 ns at the slow corner, hold +0.048 ns unchanged), and power, wire length and cell area are the same. The record
 check passed 20 of 20 against runs/signoff.csv, so release 1.2 can run without ``RECORD=1``.
 
+``make checks`` on the full run's folder passed the scan shift (438 s), reset, feed point and clock checks, and failed
+current density (``build/signoff/trial30/ir/VDD.voltage.csv is missing``), since that run's ``VDD`` solve had not run.
+``checks-current`` on the IR rerun's folder passed.
+
 The supply figures of the trial (runs/supply.rst): every entry at most 32.2% of the derated limit with its pad's whole
 current, TopMetal2 31.5% at worst against 59.1%, and the pads sharing each rail at 34 to 58 mA.
 

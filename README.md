@@ -51,8 +51,9 @@ with the entries drawn and then streamed and filled as in a release:
   feed points of an earlier draft and one lay on no wire; with the points read from the trial's database, `--only ir`
   passed on its own (`VDD` 0.594%, `VSS` 0.567% at the workload's peak, against 1.072% and 0.812%); DRC, LVS, the
   frozen check (nothing below TopMetal1 changed against the stage's input) and the record check (20 of 20) passed;
-- the own checks passed, with every pad entry at most 32.2% of the derated limit when charged with its pad's whole
-  current, and every layer's worst share lower than on release 1.1 (TopMetal2 31.5% against 59.1%);
+- the own checks for scan shift, reset, feed points and clocks passed on the full run; current density, which needs the
+  solve that failed there, passed on the IR rerun, with every pad entry at most 32.2% of the derated limit when charged
+  with its pad's whole current and every layer's worst share at or below release 1.1's (TopMetal2 31.5% against 59.1%);
 - `make metal-only` against release-12's GDS passed: only TopMetal1, TopVia2 and TopMetal2 (with their pins and fill)
   differ, and 52 layers from Activ to TopVia1 have an empty XOR.
 
