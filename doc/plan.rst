@@ -453,12 +453,14 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
     3.6 mm, so a rail segment carries about 3.5 mA, 2% of the 18 um TopMetal1 rail's
     derated limit. The kit states no rating for these rails.
 
-  On trial entries-30 (release 1.1's database with the entries, sign-off's solve at 1.25 times peak) the pads carry
-  34.0 to 58.0 mA on ``VDD`` and 44.7 to 54.5 mA on ``VSS``. Charged with its pad's whole current, no entry wire is
-  above 22.6% (``u_pad_vdd_1``) and no TopVia2 array above 32.2% (the ring's 30-cut via under the entry of
-  ``u_pad_vdd_0``). The stripes that meet the entries now carry more than on release 1.1: 30.2 mA (31.5%) on the
-  TopMetal2 stripe beside ``u_pad_vdd_1`` and 18.0 mA (20.0%) on the ``VSS`` TopMetal1 stripe under ``u_pad_vss_2``.
-  The drop at the workload's peak falls to 0.594% on ``VDD`` and 0.567% on ``VSS``.
+  On trial entries-30 (release 1.1's database with the entries, sign-off's solve at 1.25
+  times peak) the pads carry 34.0 to 58.0 mA on ``VDD`` and 44.7 to 54.5 mA on ``VSS``.
+  Charged with its pad's whole current, no entry wire is above 22.6% (``u_pad_vdd_1``)
+  and no TopVia2 array above 32.2% (the ring's 30-cut via under the entry of
+  ``u_pad_vdd_0``). The stripes that meet the entries now carry more than on release
+  1.1: 30.2 mA (31.5%) on the TopMetal2 stripe beside ``u_pad_vdd_1`` and 18.0 mA
+  (20.0%) on the ``VSS`` TopMetal1 stripe under ``u_pad_vss_2``. The drop at the
+  workload's peak falls to 0.594% on ``VDD`` and 0.567% on ``VSS``.
 
 * **Mesh.** Static drop, not current density, sets the mesh. With stripes of width w
   at pitch p the mesh is a sheet of R x p / w: 0.105 ohm/sq on TopMetal1 and 0.073 on
