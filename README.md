@@ -189,8 +189,8 @@ It lints the RTL, runs the unit tests, the equivalence proof of mutant 17 (`make
 lock,design,bench,coverage,mutants`. Open sign-off items would stand in signoff/pending, which is empty now. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
-(`make ci-flow`, with `FLOW_CORES=8`). CI took 9 min 1 s on a clean clone of
-af9e00a with an empty HOME, with no other run on the machine.
+(`make ci-flow`, with `FLOW_CORES=8`). CI took 8 min 21 s on a clean clone of
+c0e98b2 with an empty HOME, with no other run on the machine.
 
     make ci-flow
 
