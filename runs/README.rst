@@ -514,7 +514,7 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      - pad_entries.rst
    * - entries-30
      - 98f58e9 (pad entries 30 um), sign-off at 7899209, its IR rerun with the feed points of d58b25b; release-12's ECO database, 8 threads
-     - pad entries stage, GDS; full sign-off ``SIGNOFF FAIL`` (31 passed; ir on a stale feed point), ``--only ir`` then passes; own checks; metal-only comparison passes
+     - pad entries stage, GDS; full sign-off ``SIGNOFF FAIL`` (31 passed; ir on a stale feed point), ``--only ir`` then passes; with the points corrected, ``--release`` ``SIGNOFF PASS`` (32 passed) and ``CHECKS PASS``; hand-off views; metal-only comparison passes
      - +0.157 (sign-off)
      - 0
      - +0.048 fast (sign-off)

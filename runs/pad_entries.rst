@@ -109,9 +109,31 @@ current, TopMetal2 31.5% at worst against 59.1%, and the pads sharing each rail 
 The metal-only comparison of the trial's GDS with release-12's passed, with only TopMetal1, TopVia2 and TopMetal2 and
 their pins and fill differing (runs/metal_only.rst).
 
+Release bars and hand-off on trial entries-30
+---------------------------------------------
+
+With the corrected feed points, sign-off ran once more on the trial with the release bars, in its own folder at twelve
+threads (``signoff run signoff/ces_chip.toml --release --out build/signoff/trial30_release -j 12``, 39 minutes)::
+
+    PASS  frozen       15 of 15 items passed, 366 s
+    PASS  ir           2 of 2 items passed, 1026 s
+    PASS  drc          3 of 3 items passed, 2132 s
+    PASS  lvs          25 of 25 items passed, 2286 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ces_chip: 32 passed; not applicable: levels, faults
+
+Against release-12's release bars (31 passed), the frozen check is now applicable and passes. The drop is 0.594% on
+``VDD``, setup +0.157395 ns and hold +0.048 ns, and the bench took 28.2 s. ``make checks`` on this folder passed
+every check (scan shift, reset, feed points, current density with the worst entry at 32.2% and TopMetal2 at 31.5%, and
+clocks) and ended ``CHECKS PASS``.
+
+``make handoff`` on the trial wrote the 14 views with a manifest naming a9a5932 with ``tree_dirty`` false. The timing
+models give setup and hold slack of +0.26 and +0.11 ns at the slow corner, +2.09 and +0.06 ns at the typical and
++2.83 and +0.05 ns at the fast, and its pin list is the same as ``doc/pins.rst``. These are the trial's views, not a
+release's.
+
 Not run on the trials
 ---------------------
 
-- ``make handoff`` and ``make release-bars``, which belong to the release run.
 - A clean build. Release 1.2 is one ``make signoff`` from a clean checkout of the commit that carries this revision, and
   its databases up to the ECO should repeat release-12's, as release-11's, release-12's and the repeat from 15345cf did.

@@ -54,6 +54,9 @@ with the entries drawn and then streamed and filled as in a release:
 - the own checks for scan shift, reset, feed points and clocks passed on the full run; current density, which needs the
   solve that failed there, passed on the IR rerun, with every pad entry at most 32.2% of the derated limit when charged
   with its pad's whole current and every layer's worst share at or below release 1.1's (TopMetal2 31.5% against 59.1%);
+- a second sign-off run on the trial, with the corrected points and the release bars (`--release`), ended `SIGNOFF
+  PASS ces_chip: 32 passed; not applicable: levels, faults`, the frozen check among them, and `make checks` on it
+  ended CHECKS PASS; `make handoff` built the 14 views from the trial (manifest at a9a5932, `tree_dirty` false);
 - `make metal-only` against release-12's GDS passed: only TopMetal1, TopVia2 and TopMetal2 (with their pins and fill)
   differ, and 52 layers from Activ to TopVia1 have an empty XOR.
 
