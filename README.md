@@ -113,8 +113,8 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - The reset distribution was not designed as its own tree: recovery and removal are met at every corner (+0.337 and
   +0.338 ns worst) and no reset net is over its slew limit, through the flow's repair alone.
 - Release 1.2 has not been built from a clean checkout. The pad entries were tried on release-12's ECO database
-  (trial entries-30, above and runs/pad_entries.rst), whose full sign-off run failed only its IR check on a stale feed
-  point that was then corrected and passed on its own. The release run takes about four and a half to five and a half
+  (trial entries-30, above and runs/pad_entries.rst): its first full sign-off run failed only its IR check on a stale
+  feed point, and with the point corrected a run with the release bars passed. The release run takes about four and a half to five and a half
   hours at twelve threads, then `make handoff` and `make release-bars`.
 - Release 1.1's pad entries (the signed-off build): on the north and south sides the grid generator's straps stop 2 um
   short of the core ring, so four supply pads feed the core only through the pad ring's rails, and the west strap of
