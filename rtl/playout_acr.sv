@@ -189,6 +189,8 @@ module playout_acr (
   loop_state_t        loop_state;
   logic [9:0]         loop_count;
   logic [3:0]         shift_count;
+  logic               loop_e3;               // CONFIG fields of this update
+  logic [3:0]         loop_ki_shift;
   logic [31:0]        nominal;
   logic [31:0]        rate_high;
   logic [31:0]        rate_low;
@@ -201,8 +203,8 @@ module playout_acr (
   logic signed [33:0] rate_low_wide;
 
   assign nominal = cfg_e3 ? NOMINAL_E3 : NOMINAL_DS3;
-  assign rate_high = cfg_e3 ? NOMINAL_E3 + (NOMINAL_E3 >> 5) : NOMINAL_DS3 + (NOMINAL_DS3 >> 5);
-  assign rate_low = cfg_e3 ? NOMINAL_E3 - (NOMINAL_E3 >> 5) : NOMINAL_DS3 - (NOMINAL_DS3 >> 5);
+  assign rate_high = loop_e3 ? NOMINAL_E3 + (NOMINAL_E3 >> 5) : NOMINAL_DS3 + (NOMINAL_DS3 >> 5);
+  assign rate_low = loop_e3 ? NOMINAL_E3 - (NOMINAL_E3 >> 5) : NOMINAL_DS3 - (NOMINAL_DS3 >> 5);
   assign rate_high_wide = {2'b00, rate_high};
   assign rate_low_wide = {2'b00, rate_low};
   assign error = {1'b0, fill_octets} - {1'b0, fill_target};
@@ -217,6 +219,8 @@ module playout_acr (
       loop_state <= LOOP_IDLE;
       loop_count <= 10'd0;
       shift_count <= 4'd0;
+      loop_e3 <= 1'b0;
+      loop_ki_shift <= 4'd0;
       integral <= 32'sd0;
       operand <= 34'sd0;
       total <= 34'sd0;
@@ -246,7 +250,9 @@ module playout_acr (
             loop_state <= LOOP_SATURATE;
           end
 
-          // The integral saturates at the limits of 32 bits.
+          // The integral saturates at the limits of 32 bits. CONFIG is read
+          // here alone, so that a write during the update cannot mix its
+          // fields.
           LOOP_SATURATE: begin
             if (total[32] != total[31]) begin
               integral <= total[33] ? 32'sh8000_0000 : 32'sh7FFF_FFFF;
@@ -254,6 +260,8 @@ module playout_acr (
               integral <= total[31:0];
             end
             shift_count <= kp_shift;
+            loop_ki_shift <= ki_shift;
+            loop_e3 <= cfg_e3;
             total <= {2'b00, nominal};
             loop_state <= LOOP_SHIFT_P;
           end
@@ -274,7 +282,7 @@ module playout_acr (
 
           LOOP_LOAD_I: begin
             operand <= {{2{integral[31]}}, integral};
-            shift_count <= ki_shift;
+            shift_count <= loop_ki_shift;
             loop_state <= LOOP_SHIFT_I;
           end
 

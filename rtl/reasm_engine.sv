@@ -91,6 +91,7 @@ module reasm_engine (
   logic            spare_valid;
   logic            word_first;               // word 3: SAR header and payload octet 0
   logic            header_high_match;
+  logic [11:0]     header_low;               // RX_HEADER bits 15:4, taken with the high match
   logic            header_match;
   logic            sar_csi;
   logic [2:0]      sar_count;
@@ -250,6 +251,7 @@ module reasm_engine (
       spare_valid <= 1'b0;
       word_first <= 1'b0;
       header_high_match <= 1'b0;
+      header_low <= 12'd0;
       header_match <= 1'b0;
       sar_csi <= 1'b0;
       sar_count <= 3'd0;
@@ -307,12 +309,13 @@ module reasm_engine (
           work_erase_count <= circuit_erase_count[current];
           work_erase_pos <= circuit_erase_pos[current];
           header_high_match <= slot_word == current_header[27:12];
+          header_low <= current_header[11:0];
           word_addr <= 5'd3;
           state <= HEADER_LOW;
         end
 
         HEADER_LOW: begin
-          header_match <= header_high_match && slot_word[15:4] == current_header[11:0];
+          header_match <= header_high_match && slot_word[15:4] == header_low;
           word_addr <= 5'd4;
           state <= CHECK;
         end

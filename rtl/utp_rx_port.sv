@@ -46,6 +46,7 @@ module utp_rx_port (
   logic [1:0]  fill_circuit_q;
   logic [5:0]  fill_count_q;
   logic [1:0]  last_grant_q;
+  logic [31:0] fill_header_q;              // TX_HEADER taken at the grant
   logic [3:0]  gnt_q;
   logic [3:0]  sent_q;
   logic        aborted_q;
@@ -96,12 +97,10 @@ module utp_rx_port (
   logic [1:0] header_index;
   logic [7:0] header_octet;
   logic [7:0] fill_octet;
-  logic [31:0] fill_header_word;
 
   assign fill_header = fill_count_q[5:2] == 4'd0;
-  assign fill_header_word = tx_header[32*fill_circuit_q +: 32];
   assign header_index = ~fill_count_q[1:0];
-  assign header_octet = fill_header_word[8*header_index +: 8];
+  assign header_octet = fill_header_q[8*header_index +: 8];
   assign fill_octet = fill_header ? header_octet : cell_octet_data[8*fill_circuit_q +: 8];
   assign fill_lost = !circuit_active[fill_circuit_q];
   assign fill_shift = fill_active_q && !fill_lost && (fill_header || cell_octet_valid[fill_circuit_q]);
@@ -120,12 +119,14 @@ module utp_rx_port (
   assign utp_aborted_inc = aborted_q;
 
   // A circuit reset ends the fill at once. The slot is then free again,
-  // since its full toggle never moved.
+  // since its full toggle never moved. The header is taken whole at the
+  // grant, because a TX_HEADER write between its octets would tear it.
   always_ff @(posedge clk or negedge core_utp_rst_n) begin
     if (!core_utp_rst_n) begin
       fill_active_q <= 1'b0;
       fill_circuit_q <= 2'd0;
       fill_count_q <= 6'd0;
+      fill_header_q <= 32'd0;
       last_grant_q <= 2'd3;
       gnt_q <= 4'b0000;
       full_toggle_q <= 4'b0000;
@@ -137,6 +138,7 @@ module utp_rx_port (
         fill_active_q <= 1'b1;
         fill_circuit_q <= grant_circuit;
         fill_count_q <= 6'd0;
+        fill_header_q <= tx_header[32*grant_circuit +: 32];
       end
 
       if (fill_shift) begin

@@ -363,6 +363,19 @@ module reasm_engine_tb;
     check("reset drops the cell", received[C], 263);
     check("reset returns to hunt", int'(rx_sync[C]), 0);
 
+    // RX_HEADER written between the two header compares: a cell with the old
+    // high half and the new low half matches neither value
+    fork
+      send(1, sar_octet(1, 0), 32'h1234_9990);
+      begin
+        do @(negedge clk); while (u_dut.state != u_dut.HEADER_LOW);
+        rx_header[32 +: 32] = 32'hABCD_9990;
+      end
+    join
+    cell_number++;
+    check("torn header mismatch", header_mismatch[1], 1);
+    rx_header[32 +: 32] = 32'h1234_5670;
+
     // every written octet sits in its ring row and lane
     for (int n = 0; n < 4; n++) begin
       for (int row = 0; row < 128; row++) begin

@@ -41,6 +41,9 @@ module tb_utp_rx_port;
     if (errors < 10) $display("ERROR %0t: %s", $time, text);
   endtask
 
+  logic [31:0] header_of [4] = '{32'ha0b0c0d0, 32'ha0b0c0d1, 32'ha0b0c0d2, 32'ha0b0c0d3};
+  logic [31:0] expect_header [4] = '{32'ha0b0c0d0, 32'ha0b0c0d1, 32'ha0b0c0d2, 32'ha0b0c0d3};
+
   function automatic logic [7:0] cell_octet(input int circuit, input int index, input int k);
     if (k == 0) return 8'((circuit << 6) | index);
     return 8'((circuit * 64 + index * 7 + k) & 255);
@@ -48,7 +51,7 @@ module tb_utp_rx_port;
 
   function automatic logic [15:0] expected_word(input int circuit, input int index, input int w);
     logic [31:0] header;
-    header = 32'ha0b0c0d0 + 32'(circuit);
+    header = expect_header[circuit];
     if (w == 0) return header[31:16];
     if (w == 1) return header[15:0];
     if (w == 2) return 16'h0000;
@@ -56,7 +59,7 @@ module tb_utp_rx_port;
   endfunction
 
   for (genvar n = 0; n < 4; n++) begin : g_header
-    assign tx_header[32 * n +: 32] = 32'ha0b0c0d0 + n;
+    assign tx_header[32 * n +: 32] = header_of[n];
   end
 
   // CELL SOURCES
@@ -483,6 +486,19 @@ module tb_utp_rx_port;
     core_utp_rst_n = 1'b1;
     utp_rst_n = 1'b1;
     repeat (8) @(posedge utp_clk);
+    serve(4'b0001, 1, 400);
+
+    // TX_HEADER written after the first header octet of a fill: the cell
+    // carries the value of its grant whole
+    pending[0] = 1;
+    for (int i = 0; i < 2000 && !(dut.fill_active_q && dut.fill_count_q == 6'd1); i++) @(negedge clk);
+    if (!(dut.fill_active_q && dut.fill_count_q == 6'd1)) fail("circuit 0: header write not placed");
+    header_of[0] = 32'h1a6f1cba;
+    wait_slot_full(0);
+    poll(5'd5, 1, 1);
+    take_cell(0);
+    expect_header[0] = 32'h1a6f1cba;
+    pending[0] = 1;
     serve(4'b0001, 1, 400);
 
     // a new base is taken some cycles after it changes
