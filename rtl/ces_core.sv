@@ -71,8 +71,21 @@ module ces_core #(
   logic [3:0] bist_hold;
   logic [3:0] circuit_reset_request;
   logic [3:0] circuit_rst_n;
+  logic       utp_reset_held_q;
+  logic       reasm_idle;
 
-  assign utp_source_n = rst_n && !(utp_reset && !test_mode);
+  // UTP_RESET waits until reassembly is between cells, and reassembly starts
+  // no cell while the bit is set. The reset clears the transmit slots at
+  // once, so a cell read out at that moment would get words of a cleared slot.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      utp_reset_held_q <= 1'b0;
+    end else begin
+      utp_reset_held_q <= utp_reset && reasm_idle;
+    end
+  end
+
+  assign utp_source_n = rst_n && !(utp_reset_held_q && !test_mode);
   assign trib_source_n = rst_n && !(trib_reset && !test_mode);
   assign circuit_reset_request = (circuit_reset | bist_hold) & {4{!test_mode}};
 
@@ -618,7 +631,8 @@ module ces_core #(
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
     .circuit_active        (receive_active),
-    .cell_valid            (cell_valid),
+    .cell_valid            (cell_valid && !utp_reset),
+    .cell_idle             (reasm_idle),
     .cell_circuit          (cell_circuit),
     .cell_word_addr        (cell_word_addr),
     .cell_word             (cell_word),

@@ -5,6 +5,7 @@ module reasm_engine (
   input  logic [3:0]      circuit_active,
 
   input  logic            cell_valid,
+  output logic            cell_idle,                // no cell taken from a slot
   input  logic [1:0]      cell_circuit,
   output logic [4:0]      cell_word_addr,
   input  logic [15:0]     cell_word,
@@ -403,7 +404,6 @@ module reasm_engine (
             write_pending <= 1'b0;
             column_step <= current_onehot;
             column_count <= 8'd1;
-            cells_received_inc <= current_onehot;
             next_row <= base_row[7*current +: 7];
             word_valid <= 1'b1;
             word_first <= 1'b1;
@@ -458,7 +458,10 @@ module reasm_engine (
           end else begin
             bank_a_valid <= bank_a_valid && !current_a_ready;
             bank_b_valid <= bank_b_valid && !current_b_ready;
+            // A cell counts once all its octets are written, since a reset of
+            // its circuit may still drop it.
             if (!word_valid && wanted_addr == 5'd27 && banks_free) begin
+              cells_received_inc <= current_onehot;
               state <= close_after_write ? CLOSE : FINISH;
             end
           end
@@ -518,6 +521,7 @@ module reasm_engine (
 
   assign cell_word_addr = word_addr;
   assign cell_done = state == FINISH;
+  assign cell_idle = state == IDLE;
 
   // STATE WRITE-BACK
 

@@ -56,8 +56,8 @@ reason = "scan flops and chains are inserted after synthesis, and scan_en and te
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_regs.utp_reset", "u_core.u_regs.trib_reset"]
-reason = "chip reset pad and the UTOPIA and tributary software resets, each released by a reset synchronizer in its domain"
+from = ["rst_n", "u_core.utp_reset_held_q", "u_core.u_regs.trib_reset"]
+reason = "chip reset pad, the UTOPIA software reset (held back in core_clk until reassembly is between cells) and the tributary software reset, each released by a reset synchronizer in its domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -12,6 +12,7 @@ module reasm_engine_tb;
 
   logic [3:0]      circuit_active;
   logic            cell_valid;
+  logic            cell_idle;
   logic [1:0]      cell_circuit;
   logic [4:0]      cell_word_addr;
   logic [15:0]     cell_word;
@@ -362,6 +363,20 @@ module reasm_engine_tb;
     cell_number++;
     check("reset drops the cell", received[C], 263);
     check("reset returns to hunt", int'(rx_sync[C]), 0);
+
+    // a cell cut by a circuit reset while its octets are written does not count
+    fork
+      send(3, sar_octet(1, 0), 32'h1234_5670);
+      begin
+        do @(negedge clk); while (u_dut.state != u_dut.STREAM);
+        repeat (6) @(negedge clk);
+        circuit_active[3] = 1'b0;
+        repeat (4) @(negedge clk);
+        circuit_active[3] = 1'b1;
+      end
+    join
+    cell_number++;
+    check("reset drops the cell being written", received[3], 0);
 
     // RX_HEADER written between the two header compares: a cell with the old
     // high half and the new low half matches neither value
