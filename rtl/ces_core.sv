@@ -63,6 +63,7 @@ module ces_core #(
   // resets a domain.
   logic       core_rst_n;
   logic       utp_rst_n;
+  logic       utp_chip_rst_n;
   logic       core_utp_rst_n;
   logic       trib_rst_n;
   logic       core_trib_rst_n;
@@ -101,6 +102,14 @@ module ces_core #(
     .rst_in_n  (utp_source_n),
     .test_mode (test_mode),
     .rst_out_n (utp_rst_n)
+  );
+
+  // PHY addresses, reset by rst_n alone
+  ces_reset_sync u_utp_chip_reset (
+    .clk       (utp_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (utp_chip_rst_n)
   );
 
   ces_reset_sync u_core_utp_reset (
@@ -675,6 +684,7 @@ module ces_core #(
   utp_rx_port u_utp_rx (
     .utp_clk            (utp_clk),
     .utp_rst_n          (utp_rst_n),
+    .utp_chip_rst_n     (utp_chip_rst_n),
     .clk                (core_clk),
     .core_utp_rst_n     (core_utp_rst_n),
     .test_mode          (test_mode),
@@ -703,6 +713,7 @@ module ces_core #(
   utp_tx_port u_utp_tx (
     .utp_clk         (utp_clk),
     .utp_rst_n       (utp_rst_n),
+    .utp_chip_rst_n  (utp_chip_rst_n),
     .clk             (core_clk),
     .core_utp_rst_n  (core_utp_rst_n),
     .scan_en         (scan_en),

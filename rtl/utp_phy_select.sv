@@ -2,6 +2,7 @@
 module utp_phy_select (
   input  logic       utp_clk,
   input  logic       utp_rst_n,
+  input  logic       base_rst_n,         // chip reset alone
   input  logic [4:0] phy_base,           // core clock
   input  logic [4:0] utp_addr,
   input  logic       utp_enb_n,
@@ -23,17 +24,19 @@ module utp_phy_select (
 
   ces_sync #(.WIDTH(5), .STAGES(2)) u_base_sync (
     .clk   (utp_clk),
-    .rst_n (utp_rst_n),
+    .rst_n (base_rst_n),
     .d     (phy_base),
     .q     (base_sync)
   );
 
   // PHY ADDRESSES
   // The base is taken once two synchronized samples agree, and the four
-  // addresses are registered so that a poll meets only a compare.
+  // addresses are registered so that a poll meets only a compare. These
+  // registers are kept out of the UTOPIA reset. PHY_BASE is changed while
+  // that reset is held, so the new addresses are in place when it ends.
 
-  always_ff @(posedge utp_clk or negedge utp_rst_n) begin
-    if (!utp_rst_n) begin
+  always_ff @(posedge utp_clk or negedge base_rst_n) begin
+    if (!base_rst_n) begin
       base_seen_q <= 5'd0;
       base_q <= 5'd0;
       for (int n = 0; n < 4; n++) begin

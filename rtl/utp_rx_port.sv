@@ -2,6 +2,7 @@
 module utp_rx_port (
   input  logic         utp_clk,
   input  logic         utp_rst_n,
+  input  logic         utp_chip_rst_n,
   input  logic         clk,
   input  logic         core_utp_rst_n,
   input  logic         test_mode,
@@ -223,6 +224,7 @@ module utp_rx_port (
   utp_phy_select u_phy (
     .utp_clk      (utp_clk),
     .utp_rst_n    (utp_rst_n),
+    .base_rst_n   (utp_chip_rst_n),
     .phy_base     (phy_base),
     .utp_addr     (utp_rx_addr),
     .utp_enb_n    (utp_rx_enb_n),

@@ -2,6 +2,7 @@
 module utp_tx_port (
   input  logic        utp_clk,
   input  logic        utp_rst_n,
+  input  logic        utp_chip_rst_n,
   input  logic        clk,
   input  logic        core_utp_rst_n,
   input  logic        scan_en,
@@ -48,9 +49,11 @@ module utp_tx_port (
   logic        runt_toggle_q;
   logic        refused_toggle_q;
 
+  // Kept out of the UTOPIA reset, so that Clav and the start of a cell are
+  // right from the first cycle after it.
   ces_sync #(.WIDTH(4), .STAGES(2)) u_active_sync (
     .clk   (utp_clk),
-    .rst_n (utp_rst_n),
+    .rst_n (utp_chip_rst_n),
     .d     (circuit_active),
     .q     (active_sync)
   );
@@ -64,6 +67,7 @@ module utp_tx_port (
   utp_phy_select u_phy (
     .utp_clk      (utp_clk),
     .utp_rst_n    (utp_rst_n),
+    .base_rst_n   (utp_chip_rst_n),
     .phy_base     (phy_base),
     .utp_addr     (utp_tx_addr),
     .utp_enb_n    (utp_tx_enb_n),

@@ -2,6 +2,7 @@ module tb_utp_rx_port;
 
   logic         utp_clk = 1'b0;
   logic         utp_rst_n = 1'b0;
+  logic         utp_chip_rst_n = 1'b0;
   logic         clk = 1'b0;
   logic         core_utp_rst_n = 1'b0;
   logic         test_mode = 1'b0;
@@ -364,6 +365,7 @@ module tb_utp_rx_port;
     repeat (3) @(posedge clk);
     core_utp_rst_n = 1'b1;
     utp_rst_n = 1'b1;
+    utp_chip_rst_n = 1'b1;
     if (utp_rx_data_oe || utp_rx_clav_oe) fail("outputs driven after reset");
     repeat (8) @(posedge utp_clk);
 

@@ -2,6 +2,7 @@ module tb_utp_tx_port;
 
   logic        utp_clk = 1'b0;
   logic        utp_rst_n = 1'b0;
+  logic        utp_chip_rst_n = 1'b0;
   logic        clk = 1'b0;
   logic        core_utp_rst_n = 1'b0;
   logic        scan_en = 1'b0;
@@ -121,10 +122,26 @@ module tb_utp_tx_port;
     end
   endtask
 
+  // UTOPIA reset alone, with PHY_BASE changed while it is held
+  task automatic utopia_reset(input logic [4:0] base);
+    @(negedge utp_clk);
+    utp_tx_addr = 5'h1f;
+    utp_tx_enb_n = 1'b1;
+    core_utp_rst_n = 1'b0;
+    utp_rst_n = 1'b0;
+    repeat (2) @(negedge utp_clk);
+    phy_base = base;
+    repeat (10) @(posedge utp_clk);
+    #1;
+    core_utp_rst_n = 1'b1;
+    utp_rst_n = 1'b1;
+  endtask
+
   initial begin
     repeat (3) @(posedge clk);
     core_utp_rst_n = 1'b1;
     utp_rst_n = 1'b1;
+    utp_chip_rst_n = 1'b1;
     if (utp_tx_clav_oe) fail("clav driven after reset");
     repeat (8) @(posedge utp_clk);
 
@@ -199,7 +216,29 @@ module tb_utp_tx_port;
     send_words(9, 0, 26, 5'd31, -1);
     repeat (300) @(posedge clk);
 
-    if (received != 5) fail($sformatf("%0d cells received", received));
+    // UTOPIA reset with a new base: the base and addresses stay out of the
+    // reset, so from the first cycle after it only 6 to 9 answer and select
+    utopia_reset(5'd6);
+    poll(5'd0, 0, 0);
+    poll(5'd6, 1, 1);
+    poll(5'd1, 0, 0);
+    poll(5'd7, 1, 1);
+    poll(5'd2, 0, 0);
+    poll(5'd8, 1, 0);
+    poll(5'd3, 0, 0);
+    poll(5'd9, 1, 1);
+    utopia_reset(5'd6);
+    utp_cycle(5'd1, 1'b1, 1'b0, 16'h0000, 1'b0);
+    send_words(10, 0, 26, 5'd31, -1);
+    repeat (300) @(posedge clk);
+    if (received != 5 || refused_count != 2) fail("cell for another device's address seen after the reset");
+    expected_ids.push_back(11);
+    expected_circuits.push_back(1);
+    utp_cycle(5'd7, 1'b1, 1'b0, 16'h0000, 1'b0);
+    send_words(11, 0, 26, 5'd31, -1);
+    repeat (300) @(posedge clk);
+
+    if (received != 6) fail($sformatf("%0d cells received", received));
     if (refused_count != 2) fail($sformatf("%0d refused", refused_count));
     if (runt_count != 1) fail($sformatf("%0d runts", runt_count));
     if (parity_count != 1) fail($sformatf("%0d parity errors", parity_count));
