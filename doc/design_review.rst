@@ -34,8 +34,9 @@ pass, the README lists it as open.
      - The cell estimates add up to 36,000 at width 8, so "the width nearest 32,000 cells" picks width 4, where a matrix takes about
        1,600 cycles. A single 64-bit memory port cannot feed widths above 8.
      - serious
-     - The goal holds service cycles times width / 8 to at most 1,000. Width 16 reads one word from each receive memory in a cycle.
-       The service time excludes the wait in the queue.
+     - The goal holds service cycles times width / 8 to at most 1,000 at the built width. Width 16 reads one word from each
+       receive memory in a cycle, which shortens only the syndromes, so it misses the goal. The service time excludes the
+       wait in the queue.
      - sign-off goal ``decode_cycles_at_width_8`` on the workload run, with ``FIGURE decoder_width``
    * - R4
      - BIST could take a memory in mid-traffic, and the arbiter could grant an access in the cycle next to a change of ``A_BIST_EN``,

@@ -113,15 +113,26 @@ Decoder
 -------
 
 A circuit's matrix is queued for the decoder when it closes. Lost columns are the same in every row, so the erasure locator
-is built once per matrix. Each row then passes four stages of 128 / ``DEC_WIDTH`` cycles: syndromes, the key equation
-(Forney syndromes and Berlekamp-Massey for 2e + f <= 4), Chien search with Forney values, and a write-back of at most four
-words. The write-back row and the row being read are an odd number of rows apart, so they are in different macros. At width 8
-a matrix takes about 50 x 16 = 800 cycles of service plus the cycles lost to higher-priority accesses. Width 16 reads the same
-word position of two rows, one from each macro, in one cycle.
+is built once per matrix. The rows then pass through four stages, which overlap from row to row:
+
+- syndromes over the row's 16 words, ``DEC_WIDTH`` symbols a cycle (32 cycles at width 4, 16 at width 8)
+- the key equation (Forney syndromes and Berlekamp-Massey for 2e + f <= 4), 14 cycles less two for each erasure, at every
+  width
+- Chien search with Forney values, 128 / ``DEC_WIDTH`` cycles
+- a read-modify-write of at most four words, which takes its macro only when no read of that macro is in flight
+
+The write-back row and the row being read are an odd number of rows apart, so they are in different macros. At widths 4
+and 8 the syndromes set the pace, and at width 8 a matrix takes about 50 x 16 = 800 cycles of service plus the cycles lost
+to higher-priority accesses. Width 16 reads the same word position of two rows, one from each macro, in one cycle. That
+halves only the syndrome stage, so the key equation and the write-backs then set the pace.
 
 The goal is N x W / 8 <= 1,000, where N is the worst matrix's service time in cycles from the decoder starting it to its last
-write-back, and W the width. With the four circuits in phase the last matrix waits about three service times, 2,400 cycles or
-23 us, which the ring's 0.75 ms of playout delay covers many times over.
+write-back, and W the width. It binds the built width, ``DEC_WIDTH`` 4. At width 16, measured at the ports with the four
+circuits' matrices closing together, a clean matrix is served in about 700 cycles, one with two errors a row in about 820
+and one with two to four erasures in 1,060 to 1,130. That is 1,400 to 2,260 by the goal's measure, so width 16 misses the
+goal, although it still serves a matrix far inside the 108,000 cycles between matrices. With the four circuits in phase
+the last matrix waits about three service times, 2,400 cycles or 23 us, which the ring's 0.75 ms of playout delay covers
+many times over.
 
 Throughput
 ----------

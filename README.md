@@ -85,7 +85,7 @@ Earlier runs named in the table: release 1.0 is run release-5, whose hand-off wa
 | UTOPIA clock insertion at most 3.5 ns, plan about 2.0 ns | 1.700 to 2.608 ns at the slow corner, 0.797 to 1.518 ns at the fast, over 970 register clock pins (clock report, extracted parasitics); `spi_miso` and `irq_n` on the west branch 0.581 ns from the port at the slow corner | release-12 (own checks) |
 | Tributary 38.88 MHz, 11.6 ns in and out | met: outputs +4.966 ns (`trib_drop_data`) and inputs +7.226 ns at the slow corner; hold +0.512 ns (`trib_add_data`) at the fast; port skew 0.165 ns against 0.772 ns | release-12 (sign-off) |
 | SPI and static pins, 4.8 ns | met: `irq_n` +0.157 ns and `spi_miso` +0.197 ns at the slow corner, SPI inputs +2.917 ns or more; output hold +1.281 ns at the fast | release-12 (sign-off) |
-| Decode: service cycles x width / 8 <= 1,000 | 842 (1,684 cycles at width 4, measured at the ports, an upper bound) | release-12 (sign-off's goals) |
+| Decode: service cycles x width / 8 <= 1,000 at the built width, 4 (width 16 misses it, Design plan, Decoder) | 842 (1,684 cycles at width 4, measured at the ports, an upper bound) | release-12 (sign-off's goals) |
 | About 32,000 cells | 57,178 logic cells without buffers at first synthesis (width 4); 65,109 cells without buffers and ties, 131,820 in all, in the synthesized netlist (size check: at most 96,000) | synth-count; release-12 |
 | Square core, 52% utilization | die 3,724.32 um (the frozen outline, sign-off's goals), core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-12 |
 | Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-12 (release-10's placement; release-5 the same) |
