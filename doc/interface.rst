@@ -340,7 +340,10 @@ Sequence count
   - One misinserted cell at a time is tolerated.
   - Runs of 1 to 3 genuine cells not placed are erased; runs of 4 to 6 end in hunt; runs of 7 or more shift the
     columns until the next mark.
-  - From any fault the receiver is back in step within 129 cells of a clean stream.
+  - From any fault the receiver is back in step within 129 cells of a clean stream while the ring has room for the next
+    matrix. Misinserted marks open extra matrices. Once they fill the ring, the clean stream's first mark overflows and
+    the circuit hunts for the next one, so with the ring counted (the model leaves it out) the bound is 257 cells, for a
+    FILL_TARGET within its range (see Playout below).
 
   The 3-bit sequence count cannot tell four or more lost cells in a row from a misinserted cell. Such a loss is taken for
   misinsertion, the next cell sends the circuit to hunt, and the rest of the matrix is erased and counted in CELLS_LOST,
