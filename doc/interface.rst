@@ -361,6 +361,11 @@ Playout
   on, every tick of the circuit's NCO sends one data octet on the drop lane. If a tick finds no decoded octet, UNDERRUNS counts
   it, no octet is sent, and playout waits again for a decoded row and a fill of FILL_TARGET.
 
+  FILL_TARGET must lie between 6,656 + 5.8 t and 10,240 - 5.8 t octets at DS3 (4.4 t at E3), where t is the cell delay
+  variation in microseconds. Near one matrix (6,016 octets) playout reaches matrices that the decoder has not finished,
+  and UNDERRUNS counts at matrix boundaries. Above the range a matrix can find fewer than 47 free rows and overflow. Above
+  12,032 octets (two matrices) the fill is never reached, so the circuit never plays and every later matrix overflows.
+
 Clock recovery
 --------------
 

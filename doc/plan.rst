@@ -102,6 +102,20 @@ Receive ring
   47 consecutive rows, so the ring of 128 rows holds two matrices and 34 rows of playout delay: 0.75 ms at DS3 and 0.98 ms at
   E3, which covers cell delay variation and the wait for the shared decoder.
 
+  The bounds of FILL_TARGET follow from those 34 rows. When a matrix closes, the fill is 128 octets for each row in use,
+  the closed matrix's 47 and R rows of older matrices that playout has not yet freed.
+
+  - The next matrix opens only while at most 81 rows are used, so R <= 34, a fill of at most 10,368 octets.
+  - The R rows must last until the decoder has finished the closed matrix. With the four circuits in phase it may wait
+    for the other three, so it is finished about four service times after it closes, 4 x 1,700 = 6,800 cycles (65 us) at
+    width 4, in which playout sends 366 DS3 octets. Three whole rows and the row being played cover that, so R >= 4, a
+    fill of at least 6,528 octets.
+  - The fill steps by 128 octets as rows are freed, so each bound moves in by one row, to 6,656 and 10,240 octets.
+  - The fill falls by 47 octets in each cell period, 8.14 us at DS3 and 10.6 us at E3. A cell that arrives t us early or
+    late therefore moves it by 5.8 t octets at DS3 (4.4 t at E3), and each bound moves in by that much.
+
+  The reset value of 8,192 octets leaves room for 265 us of cell delay variation at DS3.
+
 Memory port
   ``sram_port`` registers ``A_DOUT`` at the macro edge with no logic in front of the register, because the macro's
   clock-to-output is 7.3 ns at the slow corner. ``A_DLY`` is tied to 1. ``A_CLK`` and ``A_BIST_CLK`` come from one clock
@@ -130,9 +144,7 @@ The goal is N x W / 8 <= 1,000, where N is the worst matrix's service time in cy
 write-back, and W the width. It binds the built width, ``DEC_WIDTH`` 4. At width 16, measured at the ports with the four
 circuits' matrices closing together, a clean matrix is served in about 700 cycles, one with two errors a row in about 820
 and one with two to four erasures in 1,060 to 1,130. That is 1,400 to 2,260 by the goal's measure, so width 16 misses the
-goal, although it still serves a matrix far inside the 108,000 cycles between matrices. With the four circuits in phase
-the last matrix waits about three service times, 2,400 cycles or 23 us, which the ring's 0.75 ms of playout delay covers
-many times over.
+goal, although it still serves a matrix far inside the 108,000 cycles between matrices.
 
 Throughput
 ----------
