@@ -63,7 +63,7 @@ this chip.
    * - ``spi_miso``
      - out
      - core
-     - SPI read data, low while ``spi_cs_n`` is high
+     - SPI read data, low from at most four core cycles after ``spi_cs_n`` rises
    * - ``irq_n``
      - out
      - core
@@ -184,7 +184,8 @@ Polling
   the chip's four addresses, the chip drives ``utp_rx_clav`` (``utp_tx_clav``) in the next cycle with the status of that
   PHY, and otherwise leaves it undriven. This holds whether or not a transfer is in progress.
 
-  - ``utp_rx_clav`` = 1: a complete cell of the circuit waits in a receive slot.
+  - ``utp_rx_clav`` = 1: a complete cell of the circuit waits in a receive slot. The PHY whose cell is being transferred
+    answers 0, since its slot holds no further cell.
   - ``utp_tx_clav`` = 1: a whole cell for the circuit can be taken now, because a transmit slot is free and the circuit
     is not in reset.
 
@@ -201,9 +202,10 @@ Receive interface (cells to the ATM layer)
 
 Transmit interface (cells from the ATM layer)
   At each rising edge where the selected PHY samples ``utp_tx_enb_n`` low, it takes one word. A word with ``utp_tx_soc``
-  high starts a cell and a shorter cell before it is discarded and counted in UTP_RUNTS. Words after word 26 without
-  ``soc`` are ignored. A cell that starts while no slot is free, or while the circuit is in reset, is discarded and counted
-  in UTP_REFUSED. A cell with a parity error in any word is discarded and counted in UTP_PARITY.
+  high starts a cell. A cell of fewer than 27 words is discarded, and counted in UTP_RUNTS when the next start word reaches
+  any of the chip's four PHYs. Words after word 26 without ``soc`` are ignored. A cell that starts while no slot is free, or
+  while the circuit is in reset, is discarded and counted in UTP_REFUSED. A cell with a parity error in any word is
+  discarded and counted in UTP_PARITY.
 
 Slots
   The receive direction has four cell slots, one for each circuit, so a PHY address that the ATM layer does not serve holds
@@ -278,9 +280,9 @@ coefficient of x^127 and row octet 127 that of x^0. The code is systematic, with
 
 The receiver corrects e errors and f erasures in a row when 2e + f <= 4. Erasures are the columns of lost cells, which are
 the same in every row of a matrix. With more than four erased columns a matrix passes through uncorrected. A row that cannot
-be decoded is passed through unchanged. ROWS_CORRECTED counts rows with at least one corrected octet, ROWS_FAILED rows that
-could not be decoded or were passed through with more than four erasures, and MATRICES_DECODED every matrix that has been
-through the decoder.
+be decoded is passed through unchanged. ROWS_CORRECTED counts rows in which at least one octet was changed (an erased octet
+that already held its value is not a correction), ROWS_FAILED rows that could not be decoded or were passed through with
+more than four erasures, and MATRICES_DECODED every matrix that has been through the decoder.
 
 Receive processing
 ------------------
@@ -383,17 +385,20 @@ faster. While the circuit is not playing, integral is 0 and the rate word is nom
 SPI port
 --------
 
-The SPI port works in mode 0 (data sampled on the rising edge of ``spi_sclk``, changed on the falling edge) at up to
-10 MHz, with ``spi_cs_n`` high for at least 100 ns between transfers. A transfer is 40 bits, most significant first: a
-command octet {W, A[6:0]}, where W = 1 writes and W = 0 reads register A, then 32 data bits. On a read, ``spi_miso`` carries
-bit 31 of the register from the falling edge after the eighth rising edge. A write takes effect after the 40th rising edge; a
-transfer ended early by ``spi_cs_n`` writes nothing. Reads of counters clear them (see below); a read cut short after its
-eighth bit still clears them.
+The SPI port works in mode 0 (data sampled on the rising edge of ``spi_sclk``, changed on the falling edge) at up to 10 MHz,
+with ``spi_sclk`` high and low for at least 50 ns each. ``spi_cs_n`` must fall at least 50 ns before the first rising edge,
+rise no sooner than 50 ns after the 40th, and stay high for at least 100 ns between transfers. A transfer is 40 bits, most
+significant first: a command octet {W, A[6:0]}, where W = 1 writes and W = 0 reads register A, then 32 data bits. On a read,
+``spi_miso`` carries bit 31 of the register from the falling edge after the eighth rising edge. The register holds a written
+value within five core cycles of the 40th rising edge, whether or not ``spi_cs_n`` has risen. A transfer ended early by
+``spi_cs_n`` writes nothing. Reads of counters clear them (see below); a read cut short after its eighth bit still clears
+them.
 
 Registers
 ---------
 
-Addresses are word addresses. Reserved bits read 0 and ignore writes. Addresses not listed read 0.
+Addresses are word addresses. Reserved bits read 0 and ignore writes. Addresses not listed and WO registers read 0, and
+writes to RO and RC registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +422,7 @@ Addresses are word addresses. Reserved bits read 0 and ignore writes. Addresses 
      - PHY_BASE
      - RW
      - 0
-     - 4:0 base address; a write of more than 27 is ignored
+     - 4:0 base address. A write whose bits 4:0 exceed 27 is ignored, and bits 31:5 are ignored.
    * - 0x03
      - IRQ_STATUS
      - RW1C
@@ -528,18 +533,18 @@ Counters are 16 bits wide and stop at 0xFFFF. A read returns both halves of the 
 
 IRQ_STATUS bit n is set when any of circuit n's CELLS_OVERTAKEN, CELLS_LOST, CELLS_MISINSERTED, SN_DISCARDED,
 HEADER_MISMATCH, ROWS_FAILED, OVERFLOWS, UNDERRUNS or ADD_DROPPED counts. Bit 4 is set when a BIST run ends, and bit 5
-when any UTP counter counts.
+when any UTP counter counts. An event sets its bit also when its counter has stopped at 0xFFFF.
 
 Memory BIST
 -----------
 
 Writing BIST_CONTROL with START = 1 tests the memory MACRO with a March C- test over all 1,024 words, once with an all-zeros
 background and once with a checkerboard. Macro 3n is circuit n's transmit memory, 3n + 1 and 3n + 2 its receive memories.
-The test runs only if circuit n is held in reset (CIRCUIT_RESET[n] = 1) and no test is running; otherwise REFUSED is set and
-nothing else happens. A test takes about 21,000 core cycles. BUSY is 1 while it runs, then DONE = 1 and FAIL tells the
-result. DONE, FAIL and REFUSED clear at the next START. Only one memory is tested at a time. While its memory is under test,
-circuit n stays in reset whatever CIRCUIT_RESET says, and it starts again from its first matrix when the test ends and
-CIRCUIT_RESET[n] is 0.
+The test runs only if circuit n is held in reset (CIRCUIT_RESET[n] = 1) and no test is running. Otherwise the START is
+refused, which sets REFUSED and leaves DONE, FAIL and the last MACRO as they were. A test takes about 21,000 core cycles.
+BUSY is 1 while it runs, then DONE = 1 and FAIL tells the result. DONE, FAIL and REFUSED clear at the next accepted START.
+Only one memory is tested at a time. While its memory is under test, circuit n stays in reset whatever CIRCUIT_RESET says,
+and it starts again from its first matrix when the test ends and CIRCUIT_RESET[n] is 0.
 
 Resets of one domain or circuit
 -------------------------------
@@ -558,7 +563,9 @@ Resets of one domain or circuit
        cycles after the reset ends; add octets are dropped and counted in ADD_DROPPED; no drop
        octets; rate word nominal. Registers and counters keep their values. Other circuits are not disturbed.
    * - UTP_RESET
-     - both UTOPIA interfaces and their six slots; cells in them are lost
+     - both UTOPIA interfaces and their six slots. Cells in the slots are lost, and so is a cell being moved between the
+       core and a slot, whole. A transmit cell cut by the reset is counted nowhere, and reassembly handles it as any lost
+       cell.
      - UTOPIA outputs undriven; cells due meanwhile are overtaken and counted; the far end sees lost cells
    * - TRIB_RESET
      - the tributary port and its add and drop buffers; octets in them are lost
@@ -611,6 +618,11 @@ Where requests meet
    * - PHY_BASE
      - write while the UTOPIA port is running
      - the order is free: polls and transfers see the new base some UTOPIA cycles later. Change it while UTP_RESET is 1.
+       After UTP_RESET ends, the chip answers and selects only PHY_BASE to PHY_BASE + 3 from the first cycle.
+   * - TX_HEADER(n)
+     - write while circuit n's cells are sent
+     - each cell carries the whole old value or the whole new one, the value held when the cell starts into its receive
+       slot
    * - UTOPIA address bus
      - poll of one PHY while another transfers
      - both happen: Clav answers the poll, the transfer continues on the selected PHY
