@@ -215,7 +215,8 @@ A bring-up order that follows from these rules:
 
 1. Hold ``rst_n`` low for at least four cycles of the slowest running clock, then release it.
 2. Four core cycles later, set UTP_RESET (CONTROL = 0x000000F1) and write PHY_BASE. The base must be changed only while
-   UTP_RESET is 1.
+   UTP_RESET is 1. Until this step the chip answers polls and selections at addresses 0 to 3, because PHY_BASE and
+   UTP_RESET both reset to 0. A board whose bus has other devices at those addresses must allow for that.
 3. Write CONFIG, TX_HEADER, RX_HEADER and FILL_TARGET of each circuit in use.
 4. Clear UTP_RESET, then clear CIRCUIT_RESET[n] of each circuit in use. A circuit left in reset answers polls with
    Clav = 0.
