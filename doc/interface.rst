@@ -563,9 +563,10 @@ Resets of one domain or circuit
        cycles after the reset ends; add octets are dropped and counted in ADD_DROPPED; no drop
        octets; rate word nominal. Registers and counters keep their values. Other circuits are not disturbed.
    * - UTP_RESET
-     - both UTOPIA interfaces and their six slots. Cells in the slots are lost, and so is a cell being moved between the
-       core and a slot, whole. A transmit cell cut by the reset is counted nowhere, and reassembly handles it as any lost
-       cell.
+     - both UTOPIA interfaces and their six slots, but not the PHY addresses. The reset takes effect once reassembly has
+       finished any cell it is taking from a transmit slot, within 40 core cycles. Cells in the slots are lost, and so is
+       a cell being written into a receive slot. A cell that the ATM layer is sending is lost and counted nowhere, and
+       reassembly handles it as any lost cell.
      - UTOPIA outputs undriven; cells due meanwhile are overtaken and counted; the far end sees lost cells
    * - TRIB_RESET
      - the tributary port and its add and drop buffers; octets in them are lost
