@@ -26,7 +26,7 @@ tests below are the project's own (``make unit``, part of ``make test``), and th
        test checks the release on the second edge after the power-up reset, after a later reset held for three
        cycles, and after a pulse shorter than a clock period, and the scan bypass.
    * - 17 (main draw)
-     - ``rtl/reasm_engine.sv`` line 294: the condition of ``if (cell_valid)`` in state IDLE stuck at 1, in the logic
+     - ``rtl/reasm_engine.sv`` line 297: the condition of ``if (cell_valid)`` in state IDLE stuck at 1, in the logic
        of ``u_core.u_reasm.current``
      - A proof of equivalence (``make formal``, part of ``make test``): no test can catch it. With the mutant,
        ``current`` follows ``cell_circuit`` in every IDLE cycle instead of only the one with ``cell_valid``. Every
