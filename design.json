@@ -47,7 +47,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=rates", "+test=symbol_errors", "+test=header_errors", "+test=cdv",
                  "+test=utopia", "+test=spi", "+test=bist", "+test=domain_resets", "+test=circuit_reset",
-                 "+test=acr"]
+                 "+test=acr", "+test=utopia_races"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gen_vectors.py",

@@ -168,6 +168,7 @@ module ces_chip_tb;
       "domain_resets": test_domain_resets();
       "circuit_reset": test_circuit_reset();
       "acr": test_acr();
+      "utopia_races": test_utopia_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -11,6 +11,10 @@ int next_column [4];
 longint cells_taken [4];
 longint cells_skipped [4];
 realtime cell_time [4][$];             // arrival of every cell, for the spacing check
+bit header_either [4];                 // TX_HEADER just rewritten: the old value is right too
+logic [31:0] tx_header_old [4];
+longint header_old_cells [4];
+longint header_new_cells [4];
 
 task automatic restart_cells(input int circuit);
   next_matrix[circuit] = 0;
@@ -55,8 +59,16 @@ task automatic chip_cell(input int address, input cell_t cl);
     loopback_cell(circuit, -1, -1, cl);
     return;
   end
-  if (cell_atm_header(cl) !== tx_header[circuit])
-    fail($sformatf("circuit %0d: ATM header %08h, expected %08h", circuit, cell_atm_header(cl), tx_header[circuit]));
+  if (header_either[circuit] && cell_atm_header(cl) === tx_header_old[circuit]) begin
+    header_old_cells[circuit]++;
+  end else if (cell_atm_header(cl) !== tx_header[circuit]) begin
+    if (header_either[circuit])
+      fail($sformatf("circuit %0d: ATM header %08h, expected %08h or %08h", circuit, cell_atm_header(cl),
+                     tx_header_old[circuit], tx_header[circuit]));
+    else fail($sformatf("circuit %0d: ATM header %08h, expected %08h", circuit, cell_atm_header(cl), tx_header[circuit]));
+  end else if (header_either[circuit]) begin
+    header_new_cells[circuit]++;
+  end
   if (cell_word(cl, 2) !== 16'h0000) fail($sformatf("circuit %0d: cell word 2 is %04h", circuit, cell_word(cl, 2)));
   sar = cell_octet(cl, 0);
   matrix = next_matrix[circuit];

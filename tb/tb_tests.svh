@@ -1780,3 +1780,277 @@ task automatic test_acr();
     expect_counter(n, ROWS_FAILED, 0);
   end
 endtask
+
+// UTOPIA RACES
+// Circuits 0 and 2 add at full capacity from the start, and the ATM layer
+// leaves their cells in the receive slots until a part below takes them.
+// Circuits 1 and 3 only receive. The three parts race a register write or a
+// UTOPIA reset against the port, each swept over its window.
+localparam real SPI_LAST_EDGE = SPI_HALF + 39 * 2 * SPI_HALF;   // from the start of a transfer
+
+// UTOPIA RESET IN A CELL HAND-OVER
+// Circuits 1 and 3 take turns. Each attempt starts from a circuit reset and
+// sends one matrix as fast as the bus takes it, three columns lost. The
+// transmit interface then stops after one cell, and a UTOPIA reset takes
+// effect while the core takes that cell out of its transmit slot. The cell
+// must land whole in its column or be lost and erased, so every row decodes
+// with at most four erasures and plays out as sent.
+localparam int CUT_ATTEMPTS = 5;
+
+task automatic check_cut(input int attempt, input int circuit);
+  longint counts_before [COUNTER_FIELDS];
+  longint change [COUNTER_FIELDS];
+  wait (drop_index[circuit] >= DATA || $realtime > watchdog_ns - 100000.0);
+  if (drop_index[circuit] < DATA) fail($sformatf("circuit %0d: matrix of cut %0d not played", circuit, attempt));
+  counts_before = counter_total[circuit];
+  for (int index = 1; index < 7; index++) read_counter_register(circuit, index);
+  for (int field = 0; field < COUNTER_FIELDS; field++) change[field] = counter_total[circuit][field] - counts_before[field];
+  note($sformatf("cut %0d, circuit %0d: %0d cells received, %0d lost, %0d rows corrected, %0d drop octets checked",
+                 attempt, circuit, change[CELLS_RECEIVED], change[CELLS_LOST], change[ROWS_CORRECTED], drop_index[circuit]));
+  if (change[CELLS_RECEIVED] + change[CELLS_LOST] != COLUMNS || change[CELLS_LOST] < 3 || change[CELLS_LOST] > 4)
+    fail($sformatf("cut %0d, circuit %0d: CELLS_RECEIVED %0d and CELLS_LOST %0d, expected %0d in all with 3 or 4 lost",
+                   attempt, circuit, change[CELLS_RECEIVED], change[CELLS_LOST], COLUMNS));
+  foreach (change[field])
+    if (field inside {CELLS_MISINSERTED, HUNT_DISCARDED, SN_CORRECTED, SN_DISCARDED, HEADER_MISMATCH, ROWS_FAILED,
+                      OVERFLOWS, UNDERRUNS} && change[field] != 0)
+      fail($sformatf("cut %0d, circuit %0d: %s is %0d, expected 0", attempt, circuit, counter_name(field), change[field]));
+  if (change[MATRICES_DECODED] != 1)
+    fail($sformatf("cut %0d, circuit %0d: MATRICES_DECODED is %0d, expected 1", attempt, circuit, change[MATRICES_DECODED]));
+endtask
+
+task automatic cut_attempt(input int attempt, input int circuit, input int other, input real offset);
+  logic [127:0] lost = '0;
+  int cut_column = 60 + 12 * attempt;
+  cell_t cl;
+  realtime send_at;
+  lost[8 + attempt] = 1'b1;
+  lost[30 + attempt] = 1'b1;
+  lost[118 + attempt] = 1'b1;
+  if (attempt >= 2) begin
+    drop_check_on[circuit] = 1'b0;
+    hold_circuits(4'(1 << circuit));
+    #2000;
+    release_circuits(4'(1 << circuit));
+  end
+  model_reset(circuit);
+  start_drop_check(circuit, attempt * MATRIX_OCTETS);
+
+  // the other circuit's matrix is judged while this one's first columns go out
+  fork
+    begin
+      queue_stream_cells(circuit, 0, attempt, 0, cut_column - 1, $realtime, 0.0, lost);
+      wait (tx_queue[circuit].size() == 0 && tx_sending < 0);
+    end
+    if (attempt >= 1) check_cut(attempt - 1, other);
+  join
+
+  // The cell leaves the bench 29 UTOPIA cycles after its send time, and
+  // the reset write is timed from that.
+  make_stream_cell(circuit, 0, attempt, cut_column, cl);
+  send_at = $realtime + 4000.0;
+  queue_cell(circuit, cl, attempt, cut_column, send_at);
+  fork
+    begin
+      wait_until(send_at + 29.0 * UTP_PERIOD + offset - SPI_LAST_EDGE);
+      write_control(control_value | 32'h1);
+    end
+    begin
+      wait (tx_sending == circuit);
+      tx_paused = 1'b1;
+    end
+  join
+  wait (tx_sending < 0);
+  note($sformatf("cut %0d, circuit %0d: UTOPIA reset written %.0f ns after word 26 of column %0d", attempt, circuit,
+                 spi_last_edge - tx_done_time, cut_column));
+  write_control(control_value & ~32'h1);
+  resume_far_end();
+  queue_stream_cells(circuit, 0, attempt, cut_column + 1, COLUMNS - 1, $realtime, 0.0, lost);
+  wait (tx_queue[circuit].size() == 0 && tx_sending < 0);
+endtask
+
+task automatic cut_sweep();
+  real offset [CUT_ATTEMPTS] = '{-30.0, 20.0, 70.0, 120.0, 190.0};
+  for (int attempt = 0; attempt < CUT_ATTEMPTS; attempt++)
+    cut_attempt(attempt, attempt % 2 ? 1 : 3, attempt % 2 ? 3 : 1, offset[attempt]);
+  check_cut(CUT_ATTEMPTS - 1, CUT_ATTEMPTS % 2 ? 3 : 1);
+  drop_check_on[1] = 1'b0;
+  drop_check_on[3] = 1'b0;
+endtask
+
+// TX_HEADER WRITTEN AS A CELL IS LOADED
+// Circuit 0's cell waits in its receive slot while the next one is due, so
+// the next cell is loaded as soon as the ATM layer has taken word 26. Each
+// attempt takes one cell, a cell period after the last, and rewrites
+// TX_HEADER(0) with its 40th rising edge at a stepped offset from that
+// word. Every octet of the header changes at each write. Each cell must
+// carry the value before or after the write that met its loading.
+localparam int HEADER_ATTEMPTS = 18;
+
+task automatic header_sweep();
+  real period = 47.0 * DATA / COLUMNS * FRAME_NS;
+  real offset;
+  realtime taken_at;
+  longint taken;
+  longint skipped;
+  longint old_before;
+  longint new_before;
+  logic [31:0] value;
+
+  // Cells leave as they fall due, and the fourth shows the phase of the
+  // windows. Each later take frees the slot half way through a window, while
+  // the slot holds the cell of the window before.
+  taken = cells_taken[0];
+  rx_stall[0] = 1'b0;
+  wait (cells_taken[0] >= taken + 4);
+  rx_stall[0] = 1'b1;
+  taken_at = cell_time[0][$] + 2.5 * period - 1650.0;
+  skipped = cells_skipped[0];
+  tx_header_old[0] = tx_header[0];
+  header_either[0] = 1'b1;
+  value = tx_header[0];
+
+  for (int attempt = 0; attempt <= HEADER_ATTEMPTS; attempt++) begin
+    taken = cells_taken[0];
+    offset = -120.0 + 10.0 * attempt;
+    if (attempt < HEADER_ATTEMPTS && taken_at + offset - SPI_LAST_EDGE < $realtime)
+      fail($sformatf("header attempt %0d: the bench is late for its write", attempt));
+    fork
+      if (attempt < HEADER_ATTEMPTS) begin
+        for (int octet = 0; octet < 4; octet++) value[8 * octet +: 8] ^= 8'(1 + $urandom_range(254));
+        wait_until(taken_at + offset - SPI_LAST_EDGE);
+        reg_write(circuit_reg(0, REG_TX_HEADER), value);
+      end
+      begin
+        wait_until(taken_at - 30.0 * UTP_PERIOD);
+        rx_stall[0] = 1'b0;
+        wait (rx_xfer_phy == phy_base);
+        rx_stall[0] = 1'b1;
+        wait (cells_taken[0] > taken);
+      end
+    join
+    if (attempt == 0) begin
+      old_before = header_old_cells[0];
+      new_before = header_new_cells[0];
+    end
+    if (attempt < HEADER_ATTEMPTS) note($sformatf("TX_HEADER(0) %08h written %.0f ns after a cell left", value, spi_last_edge - cell_time[0][$]));
+    tx_header_old[0] = tx_header[0];
+    tx_header[0] = value;
+    taken_at += period;
+  end
+  header_either[0] = 1'b0;
+  note($sformatf("circuit 0: %0d cells with the header before the write, %0d with the one after",
+                 header_old_cells[0] - old_before, header_new_cells[0] - new_before));
+  if (header_old_cells[0] == old_before || header_new_cells[0] == new_before)
+    fail("TX_HEADER writes did not sweep over the loading of a cell");
+  if (cells_skipped[0] != skipped) fail($sformatf("circuit 0: %0d cells missing in the header sweep", cells_skipped[0] - skipped));
+endtask
+
+// PHY_BASE AND THE END OF A UTOPIA RESET
+// Each trial sets UTP_RESET, may write PHY_BASE, and clears it again, while
+// the pattern polls four addresses on both interfaces. At PHY_BASE 0 the
+// first answer gives the cycle in which the port accepts transfers again. At
+// PHY_BASE 6 the chip's addresses must answer from that same cycle, and the
+// addresses 0 to 3 of another device never, though that device has a cell
+// read and one sent to address 2 with the select cycle swept over the
+// release. Circuit 2's receive slot has a cell again soon after each
+// release, while the receive transfer of the other device still runs.
+task automatic phy_trial(input string what, input int base, input bit write_base, input longint select_edge,
+                         output longint rx_first, output longint tx_first);
+  write_control(control_value | 32'h1);
+  if (write_base) reg_write(REG_PHY_BASE, base);
+  phy_base = base;
+  for (int a = 0; a < 4; a++) pattern_addresses[a] = select_edge >= 0 ? a : base + a;
+  pattern_select_edge = select_edge;
+  pattern_select_address = 2;
+  pattern_low_cycles = 4 * CELL_WORDS;
+  @(posedge utp_clk);
+  #5.0;
+  pattern_restart();
+  pattern_on = 1'b1;
+  repeat (4) @(posedge utp_clk);
+  #5.0;
+  write_control(control_value & ~32'h1);
+  repeat (160) @(posedge utp_clk);
+  pattern_on = 1'b0;
+  #200;
+  rx_first = rx_pattern_first;
+  tx_first = tx_pattern_first;
+  if (rx_pattern_foreign != 0)
+    fail($sformatf("%s: receive Clav driven for %0d polls of other devices' addresses, first for address %0d", what,
+                   rx_pattern_foreign, rx_pattern_foreign_address));
+  if (tx_pattern_foreign != 0)
+    fail($sformatf("%s: transmit Clav driven for %0d polls of other devices' addresses, first for address %0d", what,
+                   tx_pattern_foreign, tx_pattern_foreign_address));
+  if (rx_pattern_bus != 0)
+    fail($sformatf("%s: receive data bus driven in %0d cycles, with address 2 of another device selected", what,
+                   rx_pattern_bus));
+  if (select_edge < 0) begin
+    note($sformatf("%s: first answers at edges %0d (receive) and %0d (transmit), %0d and %0d polls missed after",
+                   what, rx_first, tx_first, rx_pattern_missed, tx_pattern_missed));
+    if (rx_first < 0 || tx_first < 0) fail($sformatf("%s: a PHY of the chip never answered", what));
+    if (rx_pattern_missed != 0 || tx_pattern_missed != 0) fail($sformatf("%s: polls of the chip's PHYs unanswered after the first", what));
+  end
+endtask
+
+task automatic phy_base_window();
+  longint rx_reference;
+  longint tx_reference;
+  longint rx_first;
+  longint tx_first;
+  longint counts_before [COUNTER_FIELDS];
+  longint utp_before [UTP_FIELDS];
+  utp_counter_t kind;
+  logic [7:0] payload [48];
+  rx_paused = 1'b1;
+  tx_paused = 1'b1;
+  wait (rx_xfer_phy < 0 && rx_words == 0 && tx_sending < 0);
+  read_utp_counters();
+  utp_before = utp_total;
+  for (int index = 1; index < 5; index++) read_counter_register(2, index);
+  counts_before = counter_total[2];
+  payload = '{default: 8'h00};
+  payload[0] = column_header(0);
+  pattern_cell = bench_model::make_cell(rx_header[2], payload);
+
+  phy_trial("PHY_BASE 0", 0, 1'b1, -1, rx_reference, tx_reference);
+  phy_trial("PHY_BASE 6", 6, 1'b1, -1, rx_first, tx_first);
+  if (rx_first > rx_reference + 1 || tx_first > tx_reference + 1)
+    fail($sformatf("PHY_BASE 6: first answers %0d and %0d edges later than at PHY_BASE 0",
+                   rx_first - rx_reference, tx_first - tx_reference));
+  for (int shift = -3; shift <= 3; shift++)
+    phy_trial($sformatf("PHY_BASE 6, address 2 selected at edge %0d", rx_reference + shift), 6, 1'b0,
+              rx_reference + shift, rx_first, tx_first);
+
+  #20000;
+  read_utp_counters();
+  for (int field = 0; field < UTP_FIELDS; field++) begin
+    kind = utp_counter_t'(field);
+    if (utp_total[field] != utp_before[field])
+      fail($sformatf("%s counted %0d in the PHY_BASE trials", kind.name(), utp_total[field] - utp_before[field]));
+  end
+  for (int index = 1; index < 5; index++) read_counter_register(2, index);
+  for (int field = CELLS_RECEIVED; field <= HEADER_MISMATCH; field++)
+    if (counter_total[2][field] != counts_before[field])
+      fail($sformatf("circuit 2: %s counted %0d, a cell for address 2 was taken", counter_name(field),
+                     counter_total[2][field] - counts_before[field]));
+endtask
+
+task automatic test_utopia_races();
+  watchdog_ns = 2.5e6;
+  chip_reset();
+  configure(4'b0000, ROWS * COLUMNS);
+  release_circuits(4'hF);
+  for (int n = 0; n < 4; n += 2) begin
+    rx_stall[n] = 1'b1;
+    add_index[n] = 0;
+    cell_base[n] = 0;
+    restart_cells(n);
+    payload_check_on[n] = 1'b1;
+    cell_resync[n] = 1'b1;
+    add_every_frame[n] = 1'b1;
+    start_add(n, DS3_OCTET_RATE);
+  end
+  cut_sweep();
+  header_sweep();
+  phy_base_window();
+endtask

@@ -43,6 +43,52 @@ longint rx_aborted [4];
 realtime rx_first_clav_time;           // first Clav after a UTOPIA reset
 bit rx_watch_clav;
 
+// FIXED PATTERN
+// Both interfaces poll the four pattern_addresses in turn with the enable
+// high. At pattern edge pattern_select_edge cells of another device start:
+// its address with the enable high, then the enable low while the polls go
+// on, for one cell on the transmit interface and for pattern_low_cycles on
+// the receive interface. The Clav pulls stay opposite to what a PHY of the
+// chip answers just after a UTOPIA reset (transmit 1, receive 0), so every
+// driven answer shows. The ATM layer above stays paused meanwhile.
+bit pattern_on;
+int pattern_addresses [4];
+longint pattern_select_edge = -1;
+int pattern_select_address;
+int pattern_low_cycles;
+cell_t pattern_cell;                   // sent on the transmit interface
+longint rx_pattern_edge;
+longint tx_pattern_edge;
+int rx_pattern_history [2] = '{-1, -1};
+int tx_pattern_history [2] = '{-1, -1};
+longint rx_pattern_first = -1;         // first edge with a PHY of the chip answered
+longint tx_pattern_first = -1;
+int rx_pattern_missed;                 // unanswered polls of the chip in the 8 edges after that
+int tx_pattern_missed;
+int rx_pattern_foreign;                // answers for other addresses
+int tx_pattern_foreign;
+int rx_pattern_foreign_address;        // the first of them
+int tx_pattern_foreign_address;
+int rx_pattern_bus;                    // cycles with the receive data bus driven
+
+task automatic pattern_restart();
+  rx_pattern_edge = 0;
+  tx_pattern_edge = 0;
+  rx_pattern_first = -1;
+  tx_pattern_first = -1;
+  rx_pattern_missed = 0;
+  tx_pattern_missed = 0;
+  rx_pattern_foreign = 0;
+  tx_pattern_foreign = 0;
+  rx_pattern_bus = 0;
+  rx_pattern_history = '{-1, -1};
+  tx_pattern_history = '{-1, -1};
+endtask
+
+function automatic int pattern_poll(input longint count);
+  return pattern_addresses[int'(count % 4)];
+endfunction
+
 function automatic bit is_chip_address(input int address);
   return address >= phy_base && address < phy_base + 4;
 endfunction
@@ -100,8 +146,10 @@ always @(posedge utp_clk) begin
   end else if (rx_quiet_skip > 0) begin
     rx_quiet_skip--;
   end else if (rx_words == 0 && rst_n) begin
-    if (utp_rx_data !== {16{rx_bus_pull}} || utp_rx_soc !== rx_bus_pull || utp_rx_prty !== rx_bus_pull)
-      fail($sformatf("receive data bus driven outside a cell (%04h soc %b)", utp_rx_data, utp_rx_soc));
+    if (utp_rx_data !== {16{rx_bus_pull}} || utp_rx_soc !== rx_bus_pull || utp_rx_prty !== rx_bus_pull) begin
+      if (pattern_on) rx_pattern_bus++;
+      else fail($sformatf("receive data bus driven outside a cell (%04h soc %b)", utp_rx_data, utp_rx_soc));
+    end
   end
 
   // Next address and enable
@@ -175,6 +223,31 @@ always @(posedge utp_clk) begin
   rx_pull_history[0] = rx_scan_history[1] ? utp_edge[5] : 1'b0;
   rx_clav_pull <= rx_pull_history[0];
   rx_bus_pull <= ~utp_edge[1];
+
+  if (pattern_on) begin
+    rx_pattern_edge++;
+    if (rx_pattern_history[1] >= 0) begin
+      if (is_chip_address(rx_pattern_history[1])) begin
+        if (utp_rx_clav !== 1'b1 && rx_pattern_first < 0) rx_pattern_first = rx_pattern_edge;
+        else if (utp_rx_clav === 1'b1 && rx_pattern_first >= 0 && rx_pattern_edge < rx_pattern_first + 8) rx_pattern_missed++;
+      end else if (utp_rx_clav !== 1'b1) begin
+        if (rx_pattern_foreign == 0) rx_pattern_foreign_address = rx_pattern_history[1];
+        rx_pattern_foreign++;
+      end
+    end
+    rx_next_address = pattern_poll(rx_pattern_edge);
+    rx_next_enb = 1'b1;
+    if (pattern_select_edge >= 0 && rx_pattern_edge == pattern_select_edge) rx_next_address = pattern_select_address;
+    else if (pattern_select_edge >= 0 && rx_pattern_edge > pattern_select_edge
+             && rx_pattern_edge <= pattern_select_edge + pattern_low_cycles) rx_next_enb = 1'b0;
+    rx_addr_drive <= 5'(rx_next_address);
+    rx_enb_drive <= rx_next_enb;
+    rx_clav_pull <= 1'b1;
+    rx_pattern_history[1] = rx_pattern_history[0];
+    rx_pattern_history[0] = rx_next_address;
+    rx_addr_history = '{-1, -1};
+    rx_enb_history = '{1'b1, 1'b1};
+  end
 end
 
 // ATM LAYER, TRANSMIT INTERFACE
@@ -214,6 +287,7 @@ int tx_bad_parity_word;
 int tx_target;
 realtime tx_first_clav_time;
 bit tx_watch_clav;
+realtime tx_done_time;                 // edge at which the chip took word 26 of the last cell
 
 longint cells_delivered [4];
 longint delivered_column127 [4];
@@ -300,6 +374,7 @@ always @(posedge utp_clk) begin
   end else begin
     if (tx_sending >= 0) begin
       // the chip took the last word at this edge
+      tx_done_time = $realtime;
       if (tx_sending < 4) tx_delivered(tx_sending, tx_cell, tx_done_column, tx_done_matrix);
       tx_sending = -1;
       tx_free_edge = utp_edge + 2;
@@ -358,4 +433,37 @@ always @(posedge utp_clk) begin
   tx_pull_history[1] = tx_pull_history[0];
   tx_pull_history[0] = tx_scan_history[1] ? utp_edge[5] : 1'b0;
   tx_clav_pull <= tx_pull_history[0];
+
+  if (pattern_on) begin
+    tx_pattern_edge++;
+    if (tx_pattern_history[1] >= 0) begin
+      if (is_chip_address(tx_pattern_history[1])) begin
+        if (utp_tx_clav === 1'b1 && tx_pattern_first < 0) tx_pattern_first = tx_pattern_edge;
+        else if (utp_tx_clav !== 1'b1 && tx_pattern_first >= 0 && tx_pattern_edge < tx_pattern_first + 8) tx_pattern_missed++;
+      end else if (utp_tx_clav !== 1'b0) begin
+        if (tx_pattern_foreign == 0) tx_pattern_foreign_address = tx_pattern_history[1];
+        tx_pattern_foreign++;
+      end
+    end
+    tx_next_address = pattern_poll(tx_pattern_edge);
+    tx_enb_drive <= 1'b1;
+    tx_soc_drive <= 1'b0;
+    tx_data_drive <= 16'(~tx_pattern_edge);
+    tx_prty_drive <= tx_pattern_edge[0];
+    if (pattern_select_edge >= 0 && tx_pattern_edge == pattern_select_edge) begin
+      tx_next_address = pattern_select_address;
+    end else if (pattern_select_edge >= 0 && tx_pattern_edge > pattern_select_edge
+                 && tx_pattern_edge <= pattern_select_edge + CELL_WORDS) begin
+      tx_word_value = cell_word(pattern_cell, int'(tx_pattern_edge - pattern_select_edge - 1));
+      tx_enb_drive <= 1'b0;
+      tx_data_drive <= tx_word_value;
+      tx_soc_drive <= (tx_pattern_edge == pattern_select_edge + 1);
+      tx_prty_drive <= ~(^tx_word_value);
+    end
+    tx_addr_drive <= 5'(tx_next_address);
+    tx_clav_pull <= 1'b0;
+    tx_pattern_history[1] = tx_pattern_history[0];
+    tx_pattern_history[0] = tx_next_address;
+    tx_addr_history = '{-1, -1};
+  end
 end
