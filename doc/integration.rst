@@ -196,7 +196,8 @@ circuit) gives what each one does to the rest.
      - a synchronizer in each domain
    * - UTP_RESET
      - CONTROL 0
-     - both UTOPIA interfaces and their six cell slots
+     - both UTOPIA interfaces and their six cell slots, once reassembly has finished the cell it is reading; the PHY
+       addresses are kept
      - the ``utp_clk`` synchronizer
    * - TRIB_RESET
      - CONTROL 1

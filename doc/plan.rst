@@ -200,7 +200,10 @@ Each has a bound of one core period, written as ``set_max_delay -ignore_clock_la
 same paths.
 
 ``rst_n`` is released through a reset synchronizer in each domain. The software resets of the UTOPIA and tributary domains
-also reset the core-side halves of their crossings. A circuit reset cancels the circuit's decoder job, and ``rx_matrix_ctrl``
+also reset the core-side halves of their crossings. UTP_RESET is asserted only while reassembly is between cells, and
+reassembly starts no cell while the bit is set, so no word it writes comes from a slot that the reset has cleared. The
+PHY base and address registers, and the circuit-active flags in ``utp_clk``, have a synchronizer of ``rst_n`` alone, so
+that the new base is in place in the first cycle after UTP_RESET ends. A circuit reset cancels the circuit's decoder job, and ``rx_matrix_ctrl``
 stays in reset until the decoder acknowledges. In ``test_mode`` every reset synchronizer passes ``rst_n`` straight through and
 the software resets are masked, so that scan shift never clears a chain.
 
