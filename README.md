@@ -60,8 +60,21 @@ with the entries drawn and then streamed and filled as in a release:
 - `make metal-only` against release-12's GDS passed: only TopMetal1, TopVia2 and TopMetal2 (with their pins and fill)
   differ, and 52 layers from Activ to TopVia1 have an empty XOR.
 
-Release 1.2 itself, one `make signoff` from a clean checkout of HEAD, has not been run yet. Until it has, release 1.1 is
-the signed-off build, and the figures below are release-12's unless the Run column names the trial.
+HEAD also mends three faults of the UTOPIA port in the RTL, which release 1.1 carries:
+
+- A TX_HEADER write while a circuit sent could leave a cell with a header made of two values, because the receive slot
+  fill read the four header octets from the live register in four cycles. The fill now takes the whole header in its
+  grant cycle. The same cause was mended in the reassembler's RX_HEADER compare and in clock recovery's read of CONFIG.
+- UTP_RESET while reassembly read a cell from its transmit slot cleared the slot under it, so the rest of the cell went
+  into its column as zeros or as words of the other slot. The reset now waits until reassembly is between cells, and
+  reassembly starts no cell while the bit is set. CELLS_RECEIVED counts a cell once its octets are written.
+- For four UTOPIA cycles after UTP_RESET ended, the chip answered polls and selections at addresses 0 to 3 whatever
+  PHY_BASE held, because the PHY address registers and the circuit-active flags were reset with the port. They now have
+  a synchronizer of `rst_n` alone.
+
+The bench's run `utopia_races` checks all three at the chip's pins. It fails in each of its three parts on release 1.1's
+RTL and passes on HEAD. HEAD has not been laid out, so until the next release run release 1.1 is the signed-off build,
+and the figures below are release-12's (release 1.1's RTL) unless the Run column says otherwise.
 
 Figures at a glance (func mode unless named):
 
@@ -90,9 +103,9 @@ Earlier runs named in the table: release 1.0 is run release-5, whose hand-off wa
 | Square core, 52% utilization | die 3,724.32 um (the frozen outline, sign-off's goals), core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-12 |
 | Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-12 (release-10's placement; release-5 the same) |
 | Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (888 s), and no control output is unknown after reset | release-12 (own checks) |
-| Self-checking bench, at most twelve runs under 40 s | 16 of 16 items pass; eleven runs, 27.1 s in all (39.2 s in release-11's run, 47 s on the repeat from 15345cf) | release-12 (sign-off's bench) |
+| Self-checking bench, at most twelve runs under 40 s | HEAD: 17 of 17 items pass; twelve runs, 45 s in all on three cores beside a layout run. Release 1.1: eleven runs, 27.1 s (39.2 s in release-11's run, 47 s on the repeat from 15345cf) | `make test` at b5ec277; release-12 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-12 |
-| Mutants | 28 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed); of the three survivors, two are caught by unit tests that sign-off does not run, and one is proved equivalent by `make formal` (runs/mutants.rst) | release-12 |
+| Mutants | HEAD: 29 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed), two proved equivalent by sign-off; the two survivors are caught by unit tests that sign-off does not run. Release 1.1: 28 of 30 and 19 of 20, with a third survivor that `make formal` proves equivalent (runs/mutants.rst) | `make test` at b5ec277; release-12 |
 | Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-12 netlist |
 | Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (259.7 mW): VDD 1.072% (beside the core clock trunk buffer `clkbuf_1_0_1_core_clk_trunk` at (1870.8, 1655.1) um), VSS 0.812%, fed at the five supply pads of each rail; at 1.25 x peak that is 1.34% and 1.01%; with release 1.2's entries, fed at the pads' own pins, VDD 0.594% and VSS 0.567% at the peak | release-12; trial entries-30 |
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: worst TopMetal2 at 59.1% of the derated limit by segment (a pad entry strap 79 um from `u_pad_vdd_4`, 47.25 mA in 8.33 um), Metal1 51.0%, Metal5 37.5%, Via1 to Via4 28.1%, TopVia2 22.9%, TopMetal1 22.1%, TopVia1 19.1%; charged with its pad's whole current (78.4 mA), that strap stands at 98.0%. With release 1.2's entries: worst entry 32.2% (cuts) and 22.6% (wire) with the pad's whole current, TopMetal2 31.5% (a mesh stripe beside `u_pad_vdd_1`), Metal1 34.2%, Metal5 27.7%, TopMetal1 20.0%, TopVia1 12.1%, Via1 to Via4 10.7%, TopVia2 8.7% (runs/supply.rst) | release-12 (own checks); trial entries-30 (own checks on its IR run) |
@@ -112,10 +125,11 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   Timing closes with it, but the long links between the macro rows and the middle channel remain.
 - The reset distribution was not designed as its own tree: recovery and removal are met at every corner (+0.337 and
   +0.338 ns worst) and no reset net is over its slew limit, through the flow's repair alone.
-- Release 1.2 has not been built from a clean checkout. The pad entries were tried on release-12's ECO database
-  (trial entries-30, above and runs/pad_entries.rst): its first full sign-off run failed only its IR check on a stale
-  feed point, and with the point corrected a run with the release bars passed. The release run takes about four and a half to five and a half
-  hours at twelve threads, then `make handoff` and `make release-bars`.
+- HEAD has not been laid out. The next release is one `make signoff RECORD=1` from a clean checkout of HEAD (the
+  mended RTL moves the recorded figures), then `make release-bars`, whose record check compares the new figures, and
+  `make handoff`. It builds the mended RTL with the pad entries and the ECO's trunk route, and takes about four and a
+  half to five and a half hours at twelve threads. Until then the signed-off build, release 1.1, carries the three
+  UTOPIA port faults listed under Status.
 - Release 1.1's pad entries (the signed-off build): on the north and south sides the grid generator's straps stop 2 um
   short of the core ring, so four supply pads feed the core only through the pad ring's rails, and the west strap of
   `u_pad_vdd_4` carries 78.4 mA in 8.33 um, 98.0% of the derated limit when charged with its pad's whole current
@@ -143,16 +157,22 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   uncommitted copy of the configuration (`patience = 12`), ran on release-11's GDS and ended `PASS drc 3 of 3 items
   passed, 7657 s`: 863 rules and density with no counted marker. Its front-end part alone takes about two hours on one
   thread (runs/drc.rst). It is a partial run, not part of a sign-off verdict.
-- Mutants: sign-off names three survivors (runs/mutants.rst). Two, the UTP_PARITY saturation constant and the UTOPIA
-  reset synchronizer's first stage, are caught by unit tests that sign-off does not run; the top-level bench cannot
-  reach them (65,536 parity cells are about 53 ms of bus time; a one-cycle earlier reset release shows at no port). The
-  third, the reassembler's `current` loaded in every IDLE cycle, is proved equivalent to the engine by
-  `make formal` (Yosys miter, ABC `dprove`, part of `make test`), so no test can catch it.
+- Mutants: sign-off names two survivors on HEAD (runs/mutants.rst), the UTP_PARITY saturation constant and the UTOPIA
+  reset synchronizer's first stage. Unit tests that sign-off does not run catch both; the top-level bench cannot
+  reach them (65,536 parity cells are about 53 ms of bus time; a one-cycle earlier reset release shows at no port).
+  Release 1.1's draw had a third, the reassembler's `current` loaded in every IDLE cycle, which `make formal` (Yosys
+  miter, ABC `dprove`, part of `make test`) still proves equivalent to the engine.
 - The top-level bench cannot see the copy of a cell into its UTOPIA receive slot. A circuit reset in mid-fill and with a
   complete cell in the slot is checked by the utp_rx_port unit test only (runs/rx_slot_reset.rst).
-- The bench's eleven runs take 27.1 s together in release-12's sign-off, took 39.2 s in release-11's and 47 s on the
-  repeat from 15345cf, against the 40 s that sign-off's bench rules ask for. On the repeat, sign-off notes the overrun
-  and its bench check still passes. The time follows the machine's load.
+- The bench's twelve runs took 45 s together in `make test` at b5ec277, on three cores beside a layout run, against
+  the 40 s that sign-off's bench rules ask for (release 1.1's eleven runs: 27.1 s in release-12's sign-off, 47 s on the
+  repeat from 15345cf). Sign-off notes the overrun and its bench check still passes. The time follows the machine's load.
+- The bench's `utopia_races` run has these limits: every reset cut it sweeps (0 to 220 ns after word 26) finds the
+  cell whole on HEAD, so the outcome of a cell lost and erased is not reached there; only circuit 0's TX_HEADER is
+  rewritten, and on release 1.1's RTL the torn header showed at 2 of its 18 write offsets; only PHY_BASE 6 is tried,
+  and the chip's own addresses are timed by their Clav answers against a reference release at PHY_BASE 0. The
+  reassembler's RX_HEADER compare and clock recovery's CONFIG read are checked by unit tests only (RX_HEADER) or not
+  at all (CONFIG).
 - Supply: IR and current density come from one solve, sign-off's (runs/supply.rst). The records of release-2 and of
   trial wire-rc-1 in runs/ quote the project's earlier second solve, whose layer resistances were the flow's and not the
   technology LEF's.
