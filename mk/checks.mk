@@ -7,9 +7,9 @@ SIGNOFF_RUN    ?= build/signoff/full
 CURRENT_SCALE  ?= 1.25
 CORE_VOLTS     ?= 1.2
 
-CHECKS = checks-scan checks-reset-x checks-sources checks-current checks-clock
+CHECKS = checks-scan checks-reset-x checks-sources checks-current checks-clock checks-trunks
 
-.PHONY: checks checks-bad $(CHECKS) $(addprefix bad-,scan scan-order reset-x sources current clock)
+.PHONY: checks checks-bad $(CHECKS) $(addprefix bad-,scan scan-order reset-x sources current clock trunks)
 
 # Every check runs, and the target fails at the end if any failed
 checks:
@@ -62,6 +62,17 @@ checks-clock:
 	done; \
 	if [ -n "$$failed" ]; then echo "CLOCK REPORT FAIL at the corners:$$failed"; exit 1; fi
 
+# CLOCK TRUNKS AS DRAWN
+# Width of every trunk segment and spacing of every trunk shape to other
+# nets, on Metal2 to Metal5, and every trunk pin joined
+checks-trunks:
+	mkdir -p $(CHECKS_DIR)/trunks
+	@status=0; \
+	openroad -python -no_init -exit scripts/clock_trunks.py $(FINAL_ODB) > $(CHECKS_DIR)/trunks/check.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|Traceback|RuntimeError|Error| )" $(CHECKS_DIR)/trunks/check.log | grep -v "^        taper"; \
+	if [ $$status -ne 0 ]; then tail -3 $(CHECKS_DIR)/trunks/check.log; fi; \
+	exit $$status
+
 # BAD INPUTS
 # Each check must fail on its bad input in tests/cases, with the failure
 # that the input was made for. The scan and clock cases start from the
@@ -71,7 +82,7 @@ PLACED_RECORD ?= $(subst /results/,/reports/,$(dir $(PLACED_ODB)))scan_chains.ts
 CTS_ODB       ?= $(FLOW_RESULTS)/4_cts.odb
 BAD_DIR        = $(CHECKS_DIR)/bad
 
-checks-bad: bad-scan bad-reset-x bad-sources bad-current bad-clock
+checks-bad: bad-scan bad-reset-x bad-sources bad-current bad-clock bad-trunks
 	@echo "CHECKS-BAD PASS: every check failed on its bad input"
 
 bad-scan:
@@ -163,6 +174,19 @@ bad-clock:
 	  echo "clock report passed a UTOPIA trunk at default width"; exit 1; \
 	fi
 	grep "FAIL  utp_clk trunk .*: default width and spacing" $(BAD_DIR)/clock.log
+
+# The longest trunk stretch drawn under the rule, encoded again at the
+# default width, must fail on its own net and layer
+bad-trunks:
+	mkdir -p $(BAD_DIR)/trunks
+	openroad -python -no_init -exit tests/cases/clock_trunk_narrow_stretch.py $(FINAL_ODB) $(BAD_DIR)/trunks/narrow.odb \
+	  > $(BAD_DIR)/trunks/database.log 2>&1 || { tail -20 $(BAD_DIR)/trunks/database.log; exit 1; }
+	grep "^narrowed: " $(BAD_DIR)/trunks/database.log
+	if openroad -python -no_init -exit scripts/clock_trunks.py $(BAD_DIR)/trunks/narrow.odb > $(BAD_DIR)/trunks.log 2>&1; then \
+	  echo "trunk check passed a trunk stretch at the default width"; exit 1; \
+	fi
+	set -- $$(sed -n 's/^narrowed: \([^ ]*\) \([^ ]*\) .*/\1 \2/p' $(BAD_DIR)/trunks/database.log); \
+	  grep "^        narrow $$1 $$2 at" $(BAD_DIR)/trunks.log
 
 # PLACEMENT BY UNIT
 # Each unit's share of cell area in the north, middle and south channels and

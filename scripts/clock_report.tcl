@@ -72,7 +72,8 @@ foreach clock {core_clk utp_clk trib_clk} {
 # The trunk is the pad net and any chain of single-load buffers after it, up
 # to the first net that feeds two or more cells. Each of its nets must carry a
 # rule of twice the minimum width and spacing on every signal layer the router
-# may use (Metal2 to Metal5).
+# may use (Metal2 to Metal5). The wires drawn under it are measured by
+# scripts/clock_trunks.py.
 set tech [ord::get_db_tech]
 foreach clock {core_clk utp_clk} {
   set pad_net [pad_net $clock p2c]
