@@ -145,9 +145,10 @@ if { [catch {
   # The incremental detailed route reroutes parts of nets that nobody
   # changed. Where such a net has a non-default rule, it left the core and
   # UTOPIA trunk nets open at a clock buffer's input (eco-2, and again with
-  # the clock nets held). The rules are therefore taken off for this route:
-  # wires already drawn keep their width, and a part drawn again is drawn
-  # at the default width. They are put back once the route is done.
+  # the clock nets held). The rules are therefore taken off for this route
+  # and put back once it is done. What the route draws again comes out at
+  # the default width, so the trunk nets are routed afresh under their rule
+  # (TRUNKS below).
   set ruled_nets {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -258,6 +259,28 @@ if { [catch {
   eco_note "[dict size $touched] nets touched by the repair, $rerouted routed nets to route again"
   global_route -end_incremental -allow_congestion
 
+  # TRUNKS
+  # Each trunk net gets its rule back and loses its wire, so that the
+  # detailed route draws it whole from its global route, under the rule,
+  # as the first route did. Kept with its old wire, the rule left the trunk
+  # open at a clock buffer's input (eco-2).
+  set trunk_nets 0
+  foreach entry $ruled_nets {
+    lassign $entry net rule
+    if { [$rule getName] != "clock_trunk" } {
+      continue
+    }
+    if { [llength [$net getGuides]] == 0 } {
+      error "trunk net [$net getName] has no global route to route it again from"
+    }
+    $net setNonDefaultRule $rule
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr trunk_nets
+  }
+  eco_note "$trunk_nets trunk nets routed again under their rule"
+
   # ROUTE AND FILL AGAIN
   set route_args [list -output_drc $::env(REPORTS_DIR)/${::eco_stem}_route_drc.rpt -verbose 1]
   detailed_route {*}$route_args
@@ -288,15 +311,29 @@ if { [catch {
 set eco_database $::env(RESULTS_DIR)/6_1_eco[expr { $::eco_pass == 1 ? "" : $::eco_pass }].odb
 orfs_write_db $eco_database
 
+# TRUNKS AS DRAWN
+# The router's own count has passed open trunk nets (eco-2), so the trunks
+# of the written database are measured, and the guard below refuses it if
+# they fail.
+set trunk_log $::env(REPORTS_DIR)/${::eco_stem}_trunks.log
+set trunk_check [file join [file dirname [info script]] .. scripts clock_trunks.py]
+set trunks_drawn [expr { ![catch {
+  exec $::env(OPENROAD_EXE) -python -no_init -exit $trunk_check $eco_database > $trunk_log 2>@1
+}] }]
+set trunk_verdict "no trunk check log"
+catch { set trunk_verdict [string trim [exec tail -1 $trunk_log]] }
+eco_note $trunk_verdict
+
 # AFTER
 # Extracted only once the database is written, since extraction reorders the
-# wires. The repaired database replaces the routed one only if it is no worse
-# in worst setup, setup TNS, worst hold and the count of slew, capacitance
-# and fanout misses, over both corners. A slack that is still met after the
-# ECO (zero or more) counts as no worse, since sign-off judges it met either
-# way: on release-3 the guard refused a hold repair (-0.076 to +0.016 ns) for
-# 1 ps of setup that was missed before and after, and a met setup slack
-# that gave up a picosecond to a hold buffer would have been refused too.
+# wires. The repaired database replaces the routed one only if its trunks
+# pass and it is no worse in worst setup, setup TNS, worst hold and the
+# count of slew, capacitance and fanout misses, over both corners. A slack
+# that is still met after the ECO (zero or more) counts as no worse, since
+# sign-off judges it met either way: on release-3 the guard refused a hold
+# repair (-0.076 to +0.016 ns) for 1 ps of setup that was missed before and
+# after, and a met setup slack that gave up a picosecond to a hold buffer
+# would have been refused too.
 source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 set spef $::env(OBJECTS_DIR)/${::eco_stem}_after.spef
@@ -314,6 +351,9 @@ if { [catch {
   }
   if { $after_misses > $before_misses } {
     lappend worse "electrical misses"
+  }
+  if { !$trunks_drawn } {
+    lappend worse "clock trunks"
   }
   if { $worse == {} } {
     file copy -force $eco_database $::env(RESULTS_DIR)/6_1_fill.odb
