@@ -146,9 +146,9 @@ if { [catch {
   # changed. Where such a net has a non-default rule, it left the core and
   # UTOPIA trunk nets open at a clock buffer's input (eco-2, and again with
   # the clock nets held). The rules are therefore taken off for this route
-  # and put back once it is done. What the route draws again comes out at
-  # the default width, so the trunk nets are routed afresh under their rule
-  # (TRUNKS below).
+  # and put back once it is done. The route then wrote every trunk net again
+  # whole at the default width (trial trunks-1), so the trunk nets are
+  # routed afresh under their rule (TRUNKS below).
   set ruled_nets {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
