@@ -542,3 +542,13 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      -
      -
      - eco.rst, release.rst
+   * - trunks-1
+     - 3123c97's routed database; the ECO of 1c6e8c6 (one pass, 4 threads) beside 3123c97's own (12 threads)
+     - ECO pass 1; trunk check on the routed and both ECO databases: PASS before the ECO, FAIL after 3123c97's (58 narrow stretches, 7 spacing misses), PASS after 1c6e8c6's
+     - +0.157 (ECO's extraction)
+     - 0
+     - -0.012 (ECO's extraction)
+     -
+     - 0 router violations (3 antenna rounds)
+     -
+     - clock_trunks.rst
