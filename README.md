@@ -227,7 +227,7 @@ Other targets:
 | `make metal-only REF_GDS=...`, `make metal-only-bad REF_GDS=...` | layer-by-layer XOR of the final GDS against a signed-off one, where only the top vias and metals may differ, and the comparison failing on a copy with a Metal3 shape moved and one with a Metal5 square added |
 | `make signoff` | everything to GDS, then `signoff run signoff/ces_chip.toml` in both modes, the pin list for its comparison, and `make checks` (outside CI; release-12 at twelve threads took 4 h 30 min: synthesis to placement 14 minutes, tree 6, global route 58, detailed route 55, the two ECO passes 61, the gate and GDS 25, sign-off 37 at eight threads and the own checks 14; the repeat from 15345cf took 5 h 17 min) |
 | `make signoff RECORD=1`, `make release-bars` | the same, writing runs/signoff.csv in place of comparing it (after a change that moves the recorded figures); sign-off with `--release` into build/signoff/release |
-| `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run (scan shift, reset, feed points, current density with each pad entry, clocks), and each of them on its bad input |
+| `make checks`, `make checks-bad` | the project's own checks on the final database and the sign-off run (scan shift, reset, feed points, current density with each pad entry, clocks, clock trunks as drawn), and each of them on its bad input |
 | `make placement-report` | each unit's share of cell area by channel and each circuit's distance from its macro row |
 | `make handoff` | the hand-off views of the final database into build/handoff, with a manifest |
 | `make pin-list`, `make pin-list-bad` | doc/pins.rst from the database, and the generator stopping on a ring with a pad missing |
