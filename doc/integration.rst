@@ -140,8 +140,11 @@ in phase at 25 MHz.
      - 1.0 / 0.05 ns
      - 403
 
-Each clock pad drives a ``sg13g2_buf_16`` beside it, which drives the trunk to the tree. The core and UTOPIA trunks run at
-twice the minimum width and spacing from the pad to the first branch. The ``spi_miso`` and ``irq_n`` registers sit beside
+Each clock pad drives a ``sg13g2_buf_16`` beside it, which drives the trunk to the tree. The core and UTOPIA trunks, from
+the pad to the first branch, carry a rule of twice the minimum width and spacing (0.40 um wide, 0.42 um apart). In
+release 1.1 they are drawn at 0.20 um over their whole length, because that release's ECO routed them again without
+the rule. The flow now keeps them at the rule through the ECO, except for the router's tapers within 2.4 um of each
+cell pin. The ``spi_miso`` and ``irq_n`` registers sit beside
 the ``core_clk`` pad on a branch of their own, so that their outputs meet the 4.8 ns budget at the pin.
 
 Insertion delay is measured from the clock port, through its pad, to the clock pins of the registers. It counts against

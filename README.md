@@ -112,6 +112,7 @@ Earlier runs named in the table: release 1.0 is run release-5, whose hand-off wa
 | Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-12 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
 | Register clock pins 150 ps at typical | none over, worst 80.6 ps (circuit 0's bank 1 link `skid_data[20]`) | release-12 (sign-off); release-8b: 3, worst 460 ps; release 1.0: 15, worst 1,215 ps |
 | DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); with the extra rules, 863 rules and no counted marker in trial drc-extra2 on release-11's GDS (outside sign-off, see Open); LVS passes (413,015 instances, 85,779 nets, 84 ports); antennas pass; routing: 0 of 84,858 signal nets open, 0 shorts, 0 rule markers, 7.87 m of wire | release-12 |
+| Core and UTOPIA clock trunks at twice minimum width and spacing | release 1.1: not met, all eight trunk nets drawn at 0.20 um (the minimum) over their whole length, 3,472 um, with seven neighbours 0.215 to 0.275 um away; HEAD's ECO on the same routed database: 88 segments at 0.40 um, no spacing miss, 13 pin tapers at the default width (21.3 um in all) listed by the check and not failed (`make checks-trunks`, runs/clock_trunks.rst) | release-13 (the same ECO database as release-12); trial trunks-1 |
 | Power | 259.7 mW at the typical corner over the workload's window (sign-off's power check) | release-12 |
 
 This is a flat chip, so there is no timing across levels to add up. The specification's routing bound is TopMetal2,
@@ -142,6 +143,15 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - Single supply segments beside release 1.2's new entries carry more than on release 1.1 (a TopMetal2 stripe beside
   `u_pad_vdd_1` at 31.5%, the `VSS` TopMetal1 stripe under `u_pad_vss_2` at 20.0%), because the north and south pads
   fed almost nothing before. Every layer's worst share is lower than on release 1.1, or equal (`VSS` TopMetal1, 20.0%).
+- Release 1.1 misses the trunk requirement: its ECO routed the eight core and UTOPIA trunk nets again without their
+  rule, so each is 0.20 um wide from pad to first branch (3,472 um in all, `core_clk_trunk` 695 um on Metal3 the
+  longest stretch), and seven neighbours lie 0.215 to 0.275 um from them against 0.42 um. The clock report's rule check
+  had passed them. HEAD's ECO routes the trunks again under their rule and refuses a result whose trunks fail
+  `scripts/clock_trunks.py`; on trial trunks-1 they came out at 0.40 um with no spacing miss.
+- The trunk check lets the router's pin tapers pass: 13 pieces at the default width, 21.3 um in all on trial trunks-1
+  (longest 3.26 um, on `clknet_0_core_clk_trunk`), each wholly within 2.4 um of the cell pin it lands on. One, at the
+  `utp_clk` pad's core-side pin, touches the pad's own obstruction. The requirement allows no narrow stretch, so these
+  are listed here as a miss of the letter of it.
 - UTOPIA clock insertion reaches 2.608 ns at the slow corner, within the 3.5 ns limit but over the plan's 2.0 ns.
 - HEAD's clock trees (runs/clock_groups.rst): the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
   channel at the tree, and the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked
