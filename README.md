@@ -15,7 +15,9 @@ the east margin is the transmit cell slots. `scripts/layout_picture.py` draws it
 
 ## Status
 
-**The chip is signed off.** Release 1.1 is run release-12 at 87226f0 (runs/release.rst). It is one `make signoff
+**Release 1.1 is signed off, and HEAD is not laid out.** Release 1.1 carries three UTOPIA port faults that HEAD's RTL
+mends, and its clock trunks are drawn at the minimum width, which HEAD's ECO mends (both below and under Open).
+Release 1.1 is run release-12 at 87226f0 (runs/release.rst). It is one `make signoff
 RECORD=1 FLOW_CORES=12 SIGNOFF_CORES=8` in a clean clone of 87226f0 with an empty build folder, from synthesis to the
 GDS, sign-off and the own checks, in 4 h 30 min. It ends `SIGNOFF PASS ces_chip: 30 passed; not applicable: frozen,
 levels, faults, record`, and the project's own checks in the same `make signoff` end CHECKS PASS. signoff/pending is empty. The record check is not
@@ -72,7 +74,11 @@ HEAD also mends three faults of the UTOPIA port in the RTL, which release 1.1 ca
   PHY_BASE held, because the PHY address registers and the circuit-active flags were reset with the port. They now have
   a synchronizer of `rst_n` alone.
 
-The bench's run `utopia_races` checks all three at the chip's pins. It fails in each of its three parts on release 1.1's
+HEAD's ECO also keeps the clock trunks at their rule of twice the minimum width and spacing, and a new own check,
+`make checks-trunks`, measures the drawn trunk wires (runs/clock_trunks.rst). A clean build of 3123c97 (release-13)
+repeated release-12's databases through the ECO and was stopped there, before sign-off (runs/release.rst).
+
+The bench's run `utopia_races` checks all three faults at the chip's pins. It fails in each of its three parts on release 1.1's
 RTL and passes on HEAD. HEAD has not been laid out, so until the next release run release 1.1 is the signed-off build,
 and the figures below are release-12's (release 1.1's RTL) unless the Run column says otherwise.
 
