@@ -74,13 +74,15 @@ HEAD also mends three faults of the UTOPIA port in the RTL, which release 1.1 ca
   PHY_BASE held, because the PHY address registers and the circuit-active flags were reset with the port. They now have
   a synchronizer of `rst_n` alone.
 
+The bench's run `utopia_races` checks all three faults at the chip's pins. It fails in each of its three parts on
+release 1.1's RTL and passes on HEAD.
+
 HEAD's ECO also keeps the clock trunks at their rule of twice the minimum width and spacing, and a new own check,
 `make checks-trunks`, measures the drawn trunk wires (runs/clock_trunks.rst). A clean build of 3123c97 (release-13)
 repeated release-12's databases through the ECO and was stopped there, before sign-off (runs/release.rst).
 
-The bench's run `utopia_races` checks all three faults at the chip's pins. It fails in each of its three parts on release 1.1's
-RTL and passes on HEAD. HEAD has not been laid out, so until the next release run release 1.1 is the signed-off build,
-and the figures below are release-12's (release 1.1's RTL) unless the Run column says otherwise.
+HEAD has not been laid out, so until the next release run release 1.1 is the signed-off build, and the figures below
+are release-12's (release 1.1's RTL) unless the Run column says otherwise.
 
 Figures at a glance (func mode unless named):
 
