@@ -185,6 +185,9 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - The bench's twelve runs took 45 s together in `make test` at b5ec277, on three cores beside a layout run, against
   the 40 s that sign-off's bench rules ask for (release 1.1's eleven runs: 27.1 s in release-12's sign-off, 47 s on the
   repeat from 15345cf). Sign-off notes the overrun and its bench check still passes. The time follows the machine's load.
+- Most bench runs set FILL_TARGET to one matrix, 6,016 octets, below the lower bound of 6,656 octets that the
+  interface specification (Playout) now gives. Their circuits' matrices do not close together, so no underrun shows, but
+  those runs play out with a setting outside the specified range.
 - The bench's `utopia_races` run has these limits: every reset cut it sweeps (0 to 220 ns after word 26) finds the
   cell whole on HEAD, so the outcome of a cell lost and erased is not reached there; only circuit 0's TX_HEADER is
   rewritten, and on release 1.1's RTL the torn header showed at 2 of its 18 write offsets; only PHY_BASE 6 is tried,
