@@ -111,7 +111,7 @@ Earlier runs named in the table: release 1.0 is run release-5, whose hand-off wa
 | Square core, 52% utilization | die 3,724.32 um (the frozen outline, sign-off's goals), core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.61 mm2 of cells) | release-12 |
 | Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.7% of circuit 0's cell area and 54.9% of circuit 3's lie in the middle channel, a mean 529 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 171 and 128 um); channel densities north 13.8%, middle 53.4%, south 5.5% (`make placement-report`) | release-12 (release-10's placement; release-5 the same) |
 | Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,918 to 1,919 flops), one on utp_clk (970), one on trib_clk (403); the scan shift simulation shifts 79,228 bits over five patterns with no error (888 s), and no control output is unknown after reset | release-12 (own checks) |
-| Self-checking bench, at most twelve runs under 40 s | HEAD: 17 of 17 items pass; twelve runs, 45 s in all on three cores beside a layout run. Release 1.1: eleven runs, 27.1 s (39.2 s in release-11's run, 47 s on the repeat from 15345cf) | `make test` at b5ec277; release-12 (sign-off's bench) |
+| Self-checking bench, at most twelve runs under 40 s | HEAD: 17 of 17 items pass; twelve runs, 45 s in all on three cores beside a layout run (47 s in CI at c73e61d). Release 1.1: eleven runs, 27.1 s (39.2 s in release-11's run, 47 s on the repeat from 15345cf) | `make test` at b5ec277; release-12 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-12 |
 | Mutants | HEAD: 29 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed), two proved equivalent by sign-off; the two survivors are caught by unit tests that sign-off does not run. Release 1.1: 28 of 30 and 19 of 20, with a third survivor that `make formal` proves equivalent (runs/mutants.rst) | `make test` at b5ec277; release-12 |
 | Memory BIST | `make bist-netlist` on release-11's routed netlist: 12 of 12 memories pass, one at a time with the circuit in reset, read over SPI and `irq_n` (2,612 s, four runs at a time); `make bist-netlist-bad` on the same netlist: only memory 7, whose read bit 13 is held, fails, with BIST_STATUS FAIL (2 of 3 memories pass, 22 min) | release-12 netlist |
@@ -182,7 +182,7 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   miter, ABC `dprove`, part of `make test`) still proves equivalent to the engine.
 - The top-level bench cannot see the copy of a cell into its UTOPIA receive slot. A circuit reset in mid-fill and with a
   complete cell in the slot is checked by the utp_rx_port unit test only (runs/rx_slot_reset.rst).
-- The bench's twelve runs took 45 s together in `make test` at b5ec277, on three cores beside a layout run, against
+- The bench's twelve runs took 45 s together in `make test` at b5ec277 and 47 s in CI at c73e61d, both beside a layout run, against
   the 40 s that sign-off's bench rules ask for (release 1.1's eleven runs: 27.1 s in release-12's sign-off, 47 s on the
   repeat from 15345cf). Sign-off notes the overrun and its bench check still passes. The time follows the machine's load.
 - Most bench runs set FILL_TARGET to one matrix, 6,016 octets, below the lower bound of 6,656 octets that the
@@ -233,8 +233,8 @@ It lints the RTL, runs the unit tests, the equivalence proof of mutant 17 (`make
 lock,design,bench,coverage,mutants`. Open sign-off items would stand in signoff/pending, which is empty now. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
-(`make ci-flow`, with `FLOW_CORES=8`). CI took 8 min 21 s on a clean clone of
-c0e98b2 with an empty HOME, with no other run on the machine.
+(`make ci-flow`, with `FLOW_CORES=8`). CI took 12 min 0 s on a clean clone of
+c73e61d with an empty HOME, beside a three-thread layout run (8 min 21 s on c0e98b2 with no other run on the machine).
 
     make ci-flow
 
