@@ -552,3 +552,13 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      - 0 router violations (3 antenna rounds)
      -
      - clock_trunks.rst
+   * - utopia-1
+     - 3204fa6 (the mended UTOPIA RTL), the ECO of 1c6e8c6; 4 threads, the ECO 3
+     - ECO pass 1 stopped in its second antenna round; 132,179 cells at synthesis
+     - +0.003 (global route), +0.176 (ECO's extraction after the cell swaps)
+     - 0
+     - +0.050 (global route)
+     - 0 (19.08%)
+     - 0 router violations before the antenna rounds
+     -
+     - utopia_repair.rst
