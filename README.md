@@ -81,8 +81,10 @@ HEAD's ECO also keeps the clock trunks at their rule of twice the minimum width 
 `make checks-trunks`, measures the drawn trunk wires (runs/clock_trunks.rst). A clean build of 3123c97 (release-13)
 repeated release-12's databases through the ECO and was stopped there, before sign-off (runs/release.rst).
 
-HEAD has not been laid out, so until the next release run release 1.1 is the signed-off build, and the figures below
-are release-12's (release 1.1's RTL) unless the Run column says otherwise.
+HEAD has not been laid out as a release, so until the next release run release 1.1 is the signed-off build, and the
+figures below are release-12's (release 1.1's RTL) unless the Run column says otherwise. Trial utopia-1 took the mended
+RTL through placement, the tree, global route (setup +0.003 ns, hold +0.050 ns, no overflow) and detailed route (0
+violations) into the new ECO, which was stopped in its antenna rounds (runs/utopia_repair.rst).
 
 Figures at a glance (func mode unless named):
 
