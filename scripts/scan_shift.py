@@ -12,7 +12,12 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CHAINS = 8
 PERIOD_NS = 40.0
 SEED = 20
-SOFTWARE_RESETS = 6    # UTP_RESET, TRIB_RESET, CIRCUIT_RESET[3:0]
+# UTP_RESET, TRIB_RESET and CIRCUIT_RESET[3:0]. UTP_RESET reaches its reset
+# through ces_core's utp_reset_held_q, which takes the bit while reassembly
+# is between cells, so that flop stands for it; the others are their register
+# bits in spi_regs.
+SOFTWARE_RESETS = 6
+SOFTWARE_RESET_FLOPS = r"u_core\.(u_regs\.(trib_reset|circuit_reset(_q)?\[[0-3]\])(_q)?|utp_reset_held_q)\$"
 
 parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of a placed or routed database.")
 parser.add_argument("odb", help="database whose chains are traced")
@@ -69,7 +74,7 @@ reset_sources = set((out / "reset_sources.txt").read_text().split())
 chained_sources = sum(1 for chain in chains for flop in chain if flop in reset_sources)
 report("reset sources", 0 < chained_sources == len(reset_sources),
        f"{len(reset_sources)} flops reach an asynchronous reset, {chained_sources} of them on chains")
-software = sorted(flop for flop in reset_sources if re.match(r"u_core\.u_regs\.(utp_reset|trib_reset|circuit_reset(_q)?\[[0-3]\])(_q)?\$", flop))
+software = sorted(flop for flop in reset_sources if re.match(SOFTWARE_RESET_FLOPS, flop))
 report("software reset bits", len(software) == SOFTWARE_RESETS,
        f"{len(software)} of the {SOFTWARE_RESETS} CONTROL reset bits among them")
 
