@@ -6,11 +6,11 @@ Integration notes
 holds the twelve memories and the logic of four DS3/E3 circuits. The behaviour at the ports and registers is given in the
 interface specification, and the bond pad of every port is listed, with its coordinates, in the Pin list.
 
-The chip is signed off on run release-12, one ``make signoff`` from a clean checkout of 87226f0 that ended SIGNOFF PASS
-with the project's own checks passing (see `Sign-off and open items`_). Figures that depend on the routed chip (slack,
-insertion delay, power, IR drop and current density) are from release-12 unless a figure names another run. Release-11
-was built from the same commits' RTL and flow, and its databases are the same files as release-12's. Ports, clocks, registers, pads and scan chains follow the RTL and the floorplan script, and do
-not change with the layout.
+The chip is signed off on run release-14 (release 1.2), one ``make signoff`` from a clean checkout of d284e46 that
+ended SIGNOFF PASS, with the project's own checks passing from 05cb2fb on its build (see `Sign-off and open items`_).
+Figures that depend on the routed chip (slack, insertion delay, power, IR drop and current density) are from release-14
+unless a figure names another run. Release 1.1 (release-12, 87226f0) was the signed-off build before it. Ports, clocks,
+registers, pads and scan chains follow the RTL and the floorplan script, and do not change with the layout.
 
 Pad ring
 --------
@@ -101,9 +101,10 @@ and the west side two core supply pairs.
 
 The corners are those of the timing: 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C for the core, with the pad
 Liberty at the I/O voltage shown. The part runs at 125 C junction. The core supply pads were placed by the IR analysis and
-are fixed with the RTL. In release 1.1 the core ring is joined to the pad ring's rails by TopMetal2 straps beside the
-pads, and on the north and south sides those straps stop short of the ring, so the four pads there reach the core through
-the pad ring's rails. Release 1.2 lands one entry on each core pad's own pin and runs it to the ring. Every core supply pad
+are fixed with the RTL. Release 1.2 lands one entry on each core pad's own pin and runs it to the core ring, 30 um wide
+(23.4 um for ``u_pad_vdd_1``). In release 1.1 the core ring was joined to the pad ring's rails by TopMetal2 straps beside
+the pads, and on the north and south sides those straps stopped short of the ring, so the four pads there reached the
+core through the pad ring's rails. Every core supply pad
 must be bonded, because the IR figures below assume all five pads of each rail.
 
 Clocks
@@ -126,13 +127,13 @@ in phase at 25 MHz.
      - 9.615 ns (104 MHz)
      - 40 ns
      - 0.3 / 0.05 ns
-     - 11,511
+     - 11,575
    * - ``utp_clk``
      - north 30
      - 30.303 ns (33 MHz at most)
      - 40 ns
      - 1.0 / 0.05 ns
-     - 970
+     - 972
    * - ``trib_clk``
      - south 12
      - 25.720 ns (38.88 MHz)
@@ -142,15 +143,15 @@ in phase at 25 MHz.
 
 Each clock pad drives a ``sg13g2_buf_16`` beside it, which drives the trunk to the tree. The core and UTOPIA trunks, from
 the pad to the first branch, carry a rule of twice the minimum width and spacing (0.40 um wide, 0.42 um apart). In
-release 1.1 they are drawn at 0.20 um over their whole length, because that release's ECO routed them again without
-the rule. The flow now keeps them at the rule through the ECO, except for the router's tapers within 2.4 um of each
-cell pin. The ``spi_miso`` and ``irq_n`` registers sit beside
+release 1.2 they are drawn at the rule through the ECO, except for the router's 17 tapers within 2.4 um of each cell
+pin (26.0 um in all). In release 1.1 they were drawn at 0.20 um over their whole length, because that release's ECO
+routed them again without the rule. The ``spi_miso`` and ``irq_n`` registers sit beside
 the ``core_clk`` pad on a branch of their own, so that their outputs meet the 4.8 ns budget at the pin.
 
 Insertion delay is measured from the clock port, through its pad, to the clock pins of the registers. It counts against
 every port budget, because the ports are timed against the clock at the pin.
 
-.. list-table:: Insertion delay on release-12 (the project's clock report on the extracted routed chip)
+.. list-table:: Insertion delay on release-14 (the project's clock report on the extracted routed chip)
    :header-rows: 1
 
    * - Clock
@@ -158,20 +159,20 @@ every port budget, because the ports are timed against the clock at the pin.
      - Fast corner
      - Limit
    * - ``core_clk``
-     - 0.466 to 3.622 ns
-     - 0.193 to 1.773 ns
+     - 0.465 to 4.100 ns
+     - 0.192 to 2.107 ns
      -
    * - ``core_clk``, west branch
-     - 0.581 ns, no spread
-     - 0.238 ns
+     - 0.580 ns, no spread
+     - 0.237 ns
      - spread of 0.3 ns at most
    * - ``utp_clk``
-     - 1.700 to 2.608 ns
-     - 0.797 to 1.518 ns
+     - 1.444 to 2.300 ns
+     - 0.673 to 1.101 ns
      - 3.5 ns
    * - ``trib_clk``
-     - 1.723 to 2.334 ns
-     - 0.893 to 1.214 ns
+     - 1.536 to 2.359 ns
+     - 0.728 to 1.161 ns
      -
 
 Resets
@@ -283,8 +284,8 @@ the flow's reports, and a pattern set must be built from the order of the same d
 
 ``scripts/scan_shift.py`` traces the chains in the routed database, compares them with that record and shifts five
 patterns through all eight chains at 40 ns in Icarus (``make checks-scan``). Two of the patterns set and clear every
-flop that reaches an asynchronous reset, the six software reset bits included. On release-12 it shifted 79,228 bits with
-no error.
+flop that reaches an asynchronous reset, the six software reset bits included (UTP_RESET by ``utp_reset_held_q``, which
+carries it to the reset). On release-14 it shifted 79,690 bits with no error.
 
 Memory BIST
 -----------
@@ -326,9 +327,10 @@ over all 1,024 words, with an all-zeros background and then a checkerboard, and 
 104 MHz), so all twelve take about 2.4 ms. The circuit stays in reset while its memory is under test, whatever
 CIRCUIT_RESET says, and starts again from its first matrix once the test has ended and CIRCUIT_RESET[n] is 0.
 
-The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-12 (its gatesim check). That
+The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-14 (its gatesim check). That
 simulation has no cell delays. ``make bist-netlist`` runs BIST alone on the routed netlist, over the chip's pins, one
-memory at a time with its circuit in reset. On release-11's netlist, which is release-12's, all twelve pass, each in
+memory at a time with its circuit in reset. It was not run on release-14's netlist. On release-11's netlist, which is
+release-12's (release 1.1), all twelve pass, each in
 20,479 core cycles, with 0.1 ns on every flip-flop and no other delay (2,612 s). ``make bist-netlist-bad`` holds
 read-data bit 13 of memory 7 and sees that memory fail with BIST_STATUS FAIL while the other two memories of its circuit
 pass (22 min).
@@ -377,31 +379,31 @@ The UTOPIA budget is 65% of the cycle for a shared multi-PHY backplane, and the 
 sits beside the chip. ``rst_n``, ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi`` reach the logic only through synchronizers.
 Their paths are bounded to one core period, and hold is not checked on them. SPI runs in mode 0 at up to 10 MHz.
 
-On release-12 every UTOPIA, tributary and SPI budget is met at every corner, with 9.5 pF on the UTOPIA outputs.
+On release-14 every UTOPIA, tributary and SPI budget is met at every corner, with 9.5 pF on the UTOPIA outputs.
 
-.. list-table:: Worst port slack on release-12, ``func`` mode
+.. list-table:: Worst port slack on release-14, ``func`` mode
    :header-rows: 1
 
    * - Ports
      - Setup, slow corner
      - Hold, fast corner
    * - UTOPIA outputs
-     - +1.033 ns (``utp_tx_clav``)
-     - +1.881 ns (``utp_rx_data``)
+     - +1.197 ns (``utp_tx_clav``)
+     - +1.661 ns (``utp_rx_data``)
    * - UTOPIA inputs
-     - +1.111 ns (``utp_tx_data``)
-     - +2.078 ns
+     - +0.755 ns (``utp_tx_data``)
+     - +2.095 ns
    * - Tributary outputs
-     - +4.966 ns (``trib_drop_data``)
-     - +2.231 ns
+     - +4.395 ns (``trib_drop_data``)
+     - +2.173 ns
    * - Tributary inputs
-     - +7.226 ns
-     - +0.512 ns (``trib_add_data``)
+     - +8.665 ns
+     - +0.192 ns (``trib_add_data``)
    * - ``irq_n``, ``spi_miso``
-     - +0.157 ns, +0.197 ns
-     - +1.281 ns
+     - +0.181 ns, +0.201 ns
+     - +1.280 ns
 
-The UTOPIA port registers lie within 0.364 ns of their clock's mean arrival at the slow corner, against 0.909 ns.
+The UTOPIA port registers lie within 0.497 ns of their clock's mean arrival at the slow corner, against 0.909 ns.
 
 Power, IR drop and supply current
 ---------------------------------
@@ -410,8 +412,8 @@ Power is taken over the workload's decode burst, with four DS3 circuits both way
 every matrix, at the typical corner (1.2 V). Each memory is counted at its simulated power plus 12 mW, its power when
 written every cycle, because the simulated figure is far below that. Figures that rest on this budget are estimates.
 
-The IR drop is solved statically, with each core rail fed at five ideal points where the core ring's TopMetal2 straps
-meet the pad ring beside the rail's pads. The drop in the package, the bond wires and the pad cells adds to the figures
+The IR drop is solved statically, with each core rail fed at five ideal points, one on each of the rail's pad pins,
+where the pad entries land. The drop in the package, the bond wires and the pad cells adds to the figures
 below. The pads' own current is left out, and ``IOVDD`` and ``IOVSS`` are not analysed. The specification's limit is 2%
 of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at the workload's peak.
 
@@ -422,8 +424,8 @@ of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at t
      - Value
      - Run
    * - Power, sign-off's power check
-     - 259.7 mW
-     - release-12
+     - 261.2 mW
+     - release-14
    * - Logic cells, memories (estimate), pad ring
      - 79.5, 145.0 and 23.1 mW
      - release-3
@@ -431,12 +433,12 @@ of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at t
      - 280.6 mW
      - release-3
    * - Drop at the workload's peak, sign-off (limit 1.6%)
-     - ``VDD`` 1.072% (12.9 mV) beside the core clock trunk buffer at (1870.8, 1655.1) um, ``VSS`` 0.812% (9.74 mV)
-       beside a core clock buffer of the middle channel at (1646.6, 1848.8) um
-     - release-12
+     - ``VDD`` 0.636% (7.63 mV) and ``VSS`` 0.610% (7.32 mV), both at the core clock buffer
+       ``clkbuf_1_0_0_core_clk_trunk_middle`` ((1505.0, 1670.3) and (1505.0, 1667.4) um); release 1.1: 1.072% and 0.812%
+     - release-14
    * - Drop at 1.25 x peak, sign-off's solve scaled (limit 2%)
-     - ``VDD`` 1.34% (16.1 mV), ``VSS`` 1.01% (12.2 mV)
-     - release-12
+     - ``VDD`` 0.79% (9.5 mV), ``VSS`` 0.76% (9.2 mV)
+     - release-14
 
 Every core supply wire and via must stay within 60% of the technology LEF's DC limit at 1.25 times the peak. The
 per-segment currents come from sign-off's solve, which takes its layer resistance from the technology LEF. The project's
@@ -450,46 +452,57 @@ places, so its figures are given beside sign-off's.
      - Derated limit
      - release-2, project's solve
      - release-3, sign-off's solve
-     - release-12, sign-off's solve
+     - release-12 (release 1.1), sign-off's solve
+     - release-14 (release 1.2), sign-off's solve
    * - Metal1
      - 0.6 mA/um
      - 55.2%
      - 50.8%
      - 51.0%
+     - 36.2%
    * - Via1 to Via4
      - 0.24 mA a cut
      - 30.4%
      - 27.9%
      - 28.1%
+     - 12.0%
    * - Metal5
      - 1.2 mA/um
      - 61.3% (E)
      - 36.0% (E)
      - 37.5% (E)
+     - 27.8% (E)
    * - TopVia1
      - 0.84 mA a cut
      - 54.6% (E)
      - 18.2% (E)
      - 19.1% (E)
+     - 12.1% (E)
    * - TopMetal1
      - 9 mA/um
      - not reported
      - 20.9%
      - 22.1%
+     - 20.1%
    * - TopVia2
      - 6 mA a cut
      - not reported
      - 21.8%
      - 22.9%
+     - 8.7%
    * - TopMetal2
      - 9.6 mA/um
      - not reported
      - 56.1%
      - 59.1%
+     - 31.6%
 
-(E) marks figures over the memories, which rest directly on the 12 mW budget. On wire-rc-1 the most loaded pad entry is
-that of ``u_pad_vdd_4`` (west 10), with 44.9 mA at 1.25 times the peak in its 8.33 um TopMetal2 strap; on release-12 the
-same strap carries 47.25 mA, 59.1% of the derated limit, 0.9 points under the 60% bar.
+(E) marks figures over the memories, which rest directly on the 12 mW budget. On release-14 each pad entry, charged
+with its pad's whole current, stands at most at 32.4% of the derated limit (the 30 TopVia2 cuts of ``u_pad_vdd_0``, 58.4
+mA at 1.25 times the peak; on wire 22.7%, ``u_pad_vdd_1``). The pads carry 34.2 to 58.4 mA (``VDD``) and 44.9 to 54.9
+mA (``VSS``) at 1.25 times the peak. On release 1.1 the most loaded entry was the 8.33 um TopMetal2 strap of
+``u_pad_vdd_4`` (west 10): 47.25 mA by segment, 59.1% of the derated limit, and 98.0% when charged with its pad's whole
+current.
 
 Hand-off views
 --------------
@@ -519,28 +532,30 @@ Hand-off views
 Sign-off and open items
 -----------------------
 
-Release-12 ended ``SIGNOFF PASS ces_chip: 30 passed; not applicable: frozen, levels, faults, record``, and the project's
-own checks (scan shift, reset, current density and clocks) passed in the same run. Setup is met at every corner in both
-modes, by +0.157 ns at the slow corner (the ``irq_n`` output budget), and hold by +0.048 ns at the fast corner. No pin
-is over its slew, capacitance or fanout limit at any corner, and no register clock pin is slower than 150 ps at the
-typical corner (worst 80.6 ps). These items are outside that verdict or stay open:
+Release-14 ended ``SIGNOFF PASS ces_chip: 31 passed; not applicable: levels, faults, record``. The project's own
+checks (scan shift, reset, feed points, current density, clocks and clock trunks) passed from 05cb2fb on its build; in
+the run itself the scan check failed on a stale name for UTP_RESET's reset flop, which 05cb2fb mends in the check
+alone. Setup is met at every corner in both modes, by +0.181 ns at the slow corner (the ``irq_n`` output budget), and
+hold by +0.038 ns in ``func`` mode and +0.010 ns in ``shift`` mode (a scan input) at the fast corner. No pin is over
+its slew, capacitance or fanout limit at any corner, and no register clock pin is slower than 150 ps at the typical
+corner (worst 87.7 ps). These items are outside that verdict or stay open:
 
 - DRC in sign-off runs the kit's main and density rules. The extra rule set is left out, as sign-off leaves it out of a
-  release of over 10,000 cells. A separate run of the same check with the extra rules on release-11's GDS (the same
-  layout) found no marker in its 863 rules, and 1,061 Pad.fR markers inside the kit's I/O cells are noted and not
-  counted.
+  release of over 10,000 cells. A separate run of the same check with the extra rules on release-11's GDS (release
+  1.1's layout, not release 1.2's) found no marker in its 863 rules, and 1,061 Pad.fR markers inside the kit's I/O
+  cells are noted and not counted.
 - The IR and current figures carry the 12 mW memory budget. ``IOVDD``, ``IOVSS`` and the pads' own current are not
   analysed.
-- Charged with its pad's whole current, release 1.1's west strap from ``u_pad_vdd_4`` stands at 98.0% of the derated
-  current-density limit (78.4 mA in 8.33 um at 1.25 times the peak). Release 1.2's entries, tried on release 1.1's
-  database and not yet built as a release, bring every entry to at most 32.2% and the drop at the peak to 0.594%
-  (``VDD``) and 0.567% (``VSS``).
+- Charged with its pad's whole current, release 1.1's west strap from ``u_pad_vdd_4`` stood at 98.0% of the derated
+  current-density limit (78.4 mA in 8.33 um at 1.25 times the peak). Release 1.2's entries stand at 32.4% at most.
 - The kit gives no current rating for its supply pad cells. Inside the ``VSS`` pad cell the path from the bond pad to
   the core-side pin passes rows of 92 Via3 cuts (read from the kit's layout, not extracted), about 22 mA at the derated
-  limit per cut, while each ``VSS`` pad carries 45 to 76 mA at 1.25 times the peak. The rating of the pad cell should be
+  limit per cut, while each ``VSS`` pad carries 45 to 55 mA at 1.25 times the peak on release 1.2 (up to 76 mA on
+  release 1.1). The rating of the pad cell should be
   confirmed with the kit's owner.
-- Memory BIST has been simulated on the final netlist (release-11's, which is release-12's) with 0.1 ns on every
-  flip-flop and no other delays.
+- Memory BIST alone over the chip's pins (``make bist-netlist``) has been simulated on release 1.1's final netlist
+  (release-11's, which is release-12's) with 0.1 ns on every flip-flop and no other delays, not on release 1.2's. On
+  release 1.2's final netlist only sign-off's gatesim check has run the bench's BIST run, with no cell delays.
 - The Reed-Solomon field and generator polynomials are those that the specification gives for ITU-T I.363.1. They have not
   been checked against the recommendation itself, and a far end built to the recommendation decodes correctly only if they
   agree.

@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Setup timing is at the slow corner: with ideal clocks and wires
 estimated from placement up to the placed runs, with propagated clocks from the clock-tree runs on, and with extracted wires
 for the routed runs. Hold is the worst of the corners named. Records of the runs are the other files in this folder.
-``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-11's results, in the
-full sign-off run of that release (``make signoff RECORD=1``, which ended SIGNOFF PASS), and release-12's run wrote the
-same file again. Sign-off's ``record`` check
+``signoff.csv`` is generated: ``signoff run signoff/ces_chip.toml --record`` wrote it from release-14's results, in the
+full sign-off run of that release (``make signoff RECORD=1``, which ended SIGNOFF PASS). Release-11's and release-12's
+runs had written the figures of release 1.1 before it. Sign-off's ``record`` check
 compares later runs with it. ``mutants.rst`` lists the surviving mutants of that run and the tests that answer them.
 
 .. list-table::
@@ -502,6 +502,26 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      - 0 markers in 591 rules and density
      - 1.614
      - release.rst
+   * - release-13
+     - 3123c97, clean clone, 12 threads
+     - ``make signoff`` stopped in the ECO gate; every database through the ECO the same as release-12's
+     - +0.157 (ECO's extraction)
+     - 0
+     - -0.013 (ECO's extraction)
+     - 0
+     -
+     -
+     - release.rst, clock_trunks.rst
+   * - release-14
+     - d284e46, clean clone, 12 threads (sign-off at 8); own checks from 05cb2fb on its build
+     - one ``make signoff RECORD=1``: synthesis to GDS, full sign-off ``SIGNOFF PASS`` (31 passed), in 4 h 40 min; its own checks ``CHECKS FAIL: checks-scan`` (a stale flop name in the check), ``CHECKS PASS`` from 05cb2fb; release bars ``SIGNOFF PASS ces_chip: 32 passed; not applicable: levels, faults``
+     - +0.181 (sign-off)
+     - 0
+     - +0.010 fast, shift (sign-off; +0.038 func)
+     - 0 (global route)
+     - 0 markers in 591 rules and density
+     - 1.615
+     - release.rst, supply.rst, clock_trunks.rst
    * - entries-40
      - 63f87c7 (pad entries 40 um), release-12's ECO database, 8 threads
      - pad entries stage, final report, GDS; sign-off ``--only drc,lvs,frozen``: all pass

@@ -123,12 +123,39 @@ passes.
      - 13, 21.3 um
      - PASS
 
+Release-14: the trunks of release 1.2
+-------------------------------------
+
+Release-14 (runs/release.rst) routed the mended RTL with this ECO at twelve threads. Both ECO passes' own trunk checks
+passed (``7 nets, 50 segments`` after the first, ``7 nets, 48 segments`` after the second, each with 0 narrow
+stretches, 0 spacing misses and 17 pin tapers), and so did ``make checks-trunks`` on the final database
+(``6_final.odb``, SHA-1 7cdcf8b6f16005b5...), in the release's own ``make signoff`` and again from 05cb2fb::
+
+    PASS  core_clk trunk core_clk_core: rule clock_trunk, 3 pins, 8 segments, 60.5 um, widths 0.20, 0.40 um, 0 narrow stretches, 0 spacing misses, 3 pin tapers (5.45 um, 0 near neighbours)
+    PASS  core_clk trunk core_clk_trunk: rule clock_trunk, 2 pins, 4 segments, 703.8 um, widths 0.20, 0.40 um, 0 narrow stretches, 0 spacing misses, 1 pin tapers (1.04 um, 0 near neighbours)
+    PASS  core_clk trunk net13149: rule clock_trunk, 2 pins, 7 segments, 611.9 um, widths 0.20, 0.40 um, 0 narrow stretches, 0 spacing misses, 1 pin tapers (2.00 um, 0 near neighbours)
+    PASS  core_clk trunk clknet_0_core_clk_trunk: rule clock_trunk, 3 pins, 6 segments, 172.6 um, widths 0.20, 0.40 um, 0 narrow stretches, 0 spacing misses, 3 pin tapers (4.50 um, 0 near neighbours)
+    PASS  utp_clk trunk u_core.u_utp_chip_reset.clk: rule clock_trunk, 2 pins, 7 segments, 56.0 um, widths 0.20, 0.40 um, 0 narrow stretches, 0 spacing misses, 2 pin tapers (3.48 um, 1 near neighbours)
+    PASS  utp_clk trunk utp_clk_trunk: rule clock_trunk, 2 pins, 8 segments, 1206.1 um, widths 0.20, 0.40 um, 0 narrow stretches, 0 spacing misses, 3 pin tapers (4.32 um, 0 near neighbours)
+    PASS  utp_clk trunk clknet_0_utp_clk_trunk: rule clock_trunk, 3 pins, 8 segments, 387.0 um, widths 0.20, 0.40 um, 0 narrow stretches, 0 spacing misses, 4 pin tapers (5.24 um, 0 near neighbours)
+    PASS  clock trunks: 7 nets, 48 segments, 0 narrow stretches, 0 spacing misses, 17 pin tapers, 0 nets failed (24 s)
+
+The seven nets hold 3,197.9 um of trunk. The 17 pin tapers add up to 26.0 um (longest 2.00 um). One, at the ``utp_clk``
+pad's core-side pin, touches the pad's own obstruction (``taper spacing u_core.u_utp_chip_reset.clk Metal2 at
+(3339.975, 3404.050) um, 0.000 um from obstruction of u_pad_utp_clk``), as on trial trunks-1.
+
+The UTOPIA trunk is one net shorter than on release 1.1: there, the global route's repair had put a repeater
+(``wire12988``) between ``utp_clk_pad_buffer`` and ``clkbuf_0_utp_clk_trunk``; on the mended RTL's routed database it
+put none, and the UTOPIA trunk after its pad's own net is ``utp_clk_trunk`` and ``clknet_0_utp_clk_trunk``. The pad's
+own net now takes its name from the new reset synchronizer that it clocks (``u_core.u_utp_chip_reset.clk``).
+
 Not run
 -------
 
-- The second ECO pass, the ECO gate, the pad entries, the GDS and sign-off on the new ECO's database. Its routing was
+- On trial trunks-1: the second ECO pass, the ECO gate, the pad entries, the GDS and sign-off on the new ECO's
+  database (release-14 ran them all on the mended RTL). Its routing was
   judged only by the router's count, the antenna check and the trunk check, not by sign-off's routing check.
-- ``make checks-trunks`` and ``make bad-trunks`` on a ``6_final.odb``. Both ran on the routed database and the ECO
-  databases above instead, with the same script.
+- ``make bad-trunks`` on a ``6_final.odb``. It ran on trial trunks-1's routed database, with the same script;
+  ``make checks-trunks`` ran on release-14's final database (above).
 - The pin tapers are the router's own and are not measured against the requirement. They are listed in the check's
   log (``build/checks/trunks/check.log``) with their places and lengths.

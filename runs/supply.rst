@@ -8,10 +8,101 @@ every memory at its simulated power plus the 12 mW budget of ``power.macro_mw``.
 for the hand-off now come from that one solve. We scale its currents and drops by 1.25, the margin on the workload's
 peak, and judge every core supply wire and via against 60% of the technology LEF's ``DCCURRENTDENSITY``.
 
-The hand-off figures are those of release 1.1, run release-12, in the first section below with both maps. Release-5's
+The hand-off figures are those of release 1.2, run release-14, in the first section below with both maps, beside
+release 1.1's (run release-12), which follow in the next section. Release 1.2 is fed at the pins of the supply pads,
+where its pad entries land (``flow/pad_entries.py``); release 1.1 at the points where its straps met the pad ring. Release-5's
 (release 1.0) and release-3's follow. The check and the report were first written and run on trial wire-rc-1
 (``build/flow_dev12``, ``6_1_fill.odb``); the later sections give that run, whose figures differ from release-3's by at
 most 0.1 points, and the format of sign-off's files.
+
+Release 1.2 (release-14): hand-off figures
+------------------------------------------
+
+``make signoff`` on release-14 ran ``checks-current`` on its own sign-off run and database, and it ended ``CURRENT
+DENSITY PASS`` with every layer and the pad entries passing. Afterwards we ran the report on the same sign-off folder,
+with the grid that the check had read from the database::
+
+    python3 scripts/supply_report.py <release-14>/build/signoff/full --grid <release-14>/build/checks/current/grid.tsv \
+      --label release-14 --out <report folder>
+
+The solve carries 238.0 mW (297.5 mW at 1.25 x). Of that, the logic cells draw 93.1 mW simulated and the memories
+144.9 mW (12 x 12 mW budget plus 0.92 mW simulated, an estimate, E). The pad ring's 23.1 mW is left out. The window is
+2,912,293 to 3,009,086 ns of the workload, as on release 1.1. The ten feed points lie on the pads' own pins, 56 to 59 um
+(``VDD``) and 74 to 76 um (``VSS``) from the pad centres. At 1.25 x peak, from the report's ``supply.txt``::
+
+    VDD        9.5   0.79      6.2  FILLER_346_2399/VDD (1511.5, 1670.8)
+    VSS        9.2   0.76      5.9  clkbuf_1_0_0_core_clk_trunk_middle/VSS (1505.0, 1667.4)
+    Metal1        0.6 mA/um    1031224   33.8%   36.2%  VSS 0.096 mA, 0.44 um wide, (1496.7, 1667.0), 1356 um from u_pad_vss_3
+    Via1         0.24 mA/cut     31496   12.0%   12.0%  VDD 0.058 mA, 2 cuts, (1504.5, 1670.8), 1450 um from u_pad_vdd_2
+    Metal5        1.2 mA/um      26524   24.7%   27.8%  VSS 0.668 mA, 2.00 um wide, (487.1, 2720.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
+    TopVia1      0.84 mA/cut     35144   12.1%   10.5%  VDD 1.123 mA, 11 cuts, (504.5, 864.9), over u_core.gen_circuit[3].u_tx_mem.u_sram.u_macro (E)
+    TopMetal1       9 mA/um      39599   15.6%   20.1%  VSS 18.062 mA, 10.00 um wide, (1929.5, 365.1), 136 um from u_pad_vss_2
+    TopVia2         6 mA/cut      7539    8.7%    8.3%  VDD 13.078 mA, 25 cuts, (3354.5, 1354.1), 142 um from u_pad_vdd_1
+    TopMetal2     9.6 mA/um      43124   31.6%   31.2%  VDD 30.325 mA, 10.00 um wide, (3360.6, 1354.1), 136 um from u_pad_vdd_1
+
+Via2 to Via4 read as Via1. The current-density check charges each entry with its pad's whole current, since sign-off's
+feed point sits on the pad end of the entry (``build/checks/current/density.log``)::
+
+    VDD    u_pad_vdd_0     58.4 mA  TopMetal2 30.00 um wide 20.3%  TopVia2 30 cuts 32.4%
+    VDD    u_pad_vdd_1     51.1 mA  TopMetal2 23.40 um wide 22.7%  TopVia2 66 cuts 12.9%
+    VDD    u_pad_vdd_2     51.7 mA  TopMetal2 30.00 um wide 17.9%  TopVia2 30 cuts 28.7%
+    VDD    u_pad_vdd_3     34.2 mA  TopMetal2 30.00 um wide 11.9%  TopVia2 90 cuts 6.3%
+    VDD    u_pad_vdd_4     52.6 mA  TopMetal2 30.00 um wide 18.3%  TopVia2 90 cuts 9.7%
+    VSS    u_pad_vss_0     46.1 mA  TopMetal1 30.00 um wide 17.1%  TopVia2 90 cuts 8.5%
+    VSS    u_pad_vss_1     49.1 mA  TopMetal2 30.00 um wide 17.0%  TopVia2 135 cuts 6.1%  TopVia2 90 cuts 9.1%
+    VSS    u_pad_vss_2     44.9 mA  TopMetal1 30.00 um wide 16.6%  TopVia2 90 cuts 8.3%
+    VSS    u_pad_vss_3     54.9 mA  TopMetal2 30.00 um wide 19.1%  TopVia2 135 cuts 6.8%  TopVia2 90 cuts 10.2%
+    VSS    u_pad_vss_4     52.9 mA  TopMetal2 30.00 um wide 18.4%  TopVia2 135 cuts 6.5%  TopVia2 90 cuts 9.8%
+    note: worst pad entry 32.4% of the derated limit, against an aim of 45%
+
+.. list-table:: Worst segment of each layer as a share of the derated limit at 1.25 x peak, ``VDD`` / ``VSS``
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.1 (release-12)
+     - Release 1.2 (release-14)
+   * - TopMetal2
+     - 59.1 / 36.7
+     - 31.6 / 31.2
+   * - TopVia2
+     - 22.9 / 15.4
+     - 8.7 / 8.3
+   * - TopMetal1
+     - 22.1 / 20.0
+     - 15.6 / 20.1
+   * - TopVia1 (E)
+     - 19.1 / 11.9
+     - 12.1 / 10.5
+   * - Metal5 (E)
+     - 37.5 / 31.0
+     - 24.7 / 27.8
+   * - Via1 to Via4
+     - 28.1 / 19.3
+     - 12.0 / 12.0
+   * - Metal1
+     - 51.0 / 35.1
+     - 33.8 / 36.2
+   * - Worst pad entry with its pad's whole current
+     - 98.0 (``u_pad_vdd_4``'s west strap)
+     - 32.4 (``u_pad_vdd_0``'s TopVia2 cuts)
+   * - Drop at the workload's peak, sign-off (%)
+     - 1.072 / 0.812
+     - 0.636 / 0.610
+
+Two shares are higher on release 1.2 than on release 1.1: ``VSS`` Metal1, 36.2% against 35.1%, on a rail in the
+middle channel 1,356 um from ``u_pad_vss_3``, and ``VSS`` TopMetal1, 20.1% against 20.0%, on the stripe under
+``u_pad_vss_2``. Release 1.2's RTL, placement and routing differ from release 1.1's, so these figures compare two
+builds, not the pad entries alone; trial entries-30 (below) gives the entries on release 1.1's own database.
+
+.. figure:: supply_vdd_release14.png
+
+   Static drop of ``VDD`` at 1.25 x peak on release-14 (release 1.2), drawn by ``scripts/supply_report.py`` (3 to 10
+   mV from dark blue to yellow). White frames mark the memories and the rail's pads, squares the feed points and the
+   cross the worst drop (9.5 mV).
+
+.. figure:: supply_vss_release14.png
+
+   Static drop of ``VSS`` at 1.25 x peak on release-14, drawn the same way (worst 9.2 mV).
 
 Release 1.1 (release-12): hand-off figures
 ------------------------------------------

@@ -32,8 +32,11 @@ threads, so neither the times nor the databases repeat a release.
      - setup -1.215 ns, hold -0.640 ns; 232, 117 and 54
 
 The mended RTL places, routes and meets setup and hold at global route as release 1.1's RTL did, and it enters the ECO
-with setup met. At the ECO seven nets carried the ``clock_trunk`` rule, against eight on release 1.1's placement. Why
-one fewer was not examined; the trunk check of the release run will show the trunks as drawn.
+with setup met. At the ECO seven nets carried the ``clock_trunk`` rule, against eight on release 1.1's placement. Read
+later from both routed databases: on release 1.1's, the global route's repair had put a repeater between the UTOPIA
+pad's buffer and ``clkbuf_0_utp_clk_trunk``, and on this one it put none, so the UTOPIA trunk is one net shorter.
+Release-14 repeated this trial's routed database (the same file) and took it through the ECO, the GDS and sign-off
+(runs/release.rst).
 
 The ECO's first pass (new ECO, three threads) ran its repairs and its route::
 
