@@ -16,8 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Widths and pitches follow the current budget in the floorplan notes. The mesh
 # covers a fifth of each top layer a net, which holds the spread from five
 # pads to about 0.5% drop.
+# The ring's two sides on a layer are 12 um wide and run the core's length, so
+# on TopMetal2 (north and south) they stand 5 um apart, the kit's spacing
+# beside a line wider than 5 um over a run of more than 50 um (TM2.bR).
+# TopMetal1 (east and west) has no such rule and keeps 2 um, which leaves the
+# rails and via stacks under it where they were.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 2.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings {2.0 5.0} \
   -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 50.0 -offset 20.0 \
