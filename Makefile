@@ -3,10 +3,10 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 NUM_CORES ?= 4
 
-.PHONY: test lint unit formal model-test vectors bench model
+.PHONY: test lint unit formal model-test vectors bench model deck-cases
 
 # CHECKS RUN ON EVERY LANDING
-test: lint unit formal model-test bench
+test: lint unit formal model-test deck-cases bench
 
 lint:
 	scripts/lint.sh
@@ -20,6 +20,11 @@ formal:
 
 model-test:
 	tests/model/run.sh
+
+# The project's own DRC deck (run by sign-off on the GDS) on small layouts:
+# those that break TM2.bR must give markers, the others none.
+deck-cases:
+	python3 scripts/deck_cases.py signoff/decks/topmetal2.drc tests/cases/topmetal2_wide_space.json build/deck_cases
 
 vectors:
 	python3 model/gen_vectors.py

@@ -428,9 +428,14 @@ TopVia2 6 mA a cut and TopMetal2 9.6 mA/um.
 
 * **Ring.** Five pads a rail bring 43 mA each. A ring segment beside a pad carries at
   most that pad's current plus a neighbour's share, 86 mA, which needs 9.6 um of
-  TopMetal1. The ring is 12 um wide on TopMetal1 and TopMetal2, 2 um apart, 4 um from
-  the core, and fits the 39 um between core and pads. At the measured 234 mA a rail,
-  a segment carries 94 mA and needs 10.4 um, so 12 um still holds.
+  TopMetal1. The ring is 12 um wide on TopMetal1 (its east and west sides) and on
+  TopMetal2 (north and south), 4 um from the core. Its two rails stand 2 um apart on
+  TopMetal1 and 5 um apart on TopMetal2, where the kit's recommended rule TM2.bR asks
+  5 um beside a line wider than 5 um over a parallel run of more than 50 um; TopMetal1
+  has no such rule. The ring takes 30 um of the 39.2 to 39.5 um between core and pads
+  on the east and west, and 33 um of the 39.1 to 39.8 um on the north and south, where
+  it ends 6.1 um from the south pads and 6.8 um from the north ones. At the measured
+  234 mA a rail, a segment carries 94 mA and needs 10.4 um, so 12 um still holds.
 
   On wire-rc-1 (sign-off's solve at 1.25 times peak) the ring carries at most
   22.6 mA, beside ``u_pad_vdd_1`` (20.9% of its limit). The most loaded part of the

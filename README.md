@@ -213,8 +213,10 @@ The test command, which CI runs on every landing (CI passes `NUM_CORES=7`):
 
     make test
 
-It lints the RTL, runs the unit tests, the equivalence proof of mutant 17 (`make formal`) and the model tests, and runs `signoff run signoff/ces_chip.toml --only
-lock,design,bench,coverage,mutants`. Open sign-off items would stand in signoff/pending, which is empty now. Beside it, on eight more cores, CI places the
+It lints the RTL, runs the unit tests, the equivalence proof of mutant 17 (`make formal`) and the model tests, runs the
+project's TopMetal2 deck (`signoff/decks/topmetal2.drc`, the kit's rule TM2.bR, which sign-off runs on the GDS as an own
+deck) on nine small layouts of tests/cases, four of which break the rule and must give markers (`make deck-cases`), and
+runs `signoff run signoff/ces_chip.toml --only lock,design,bench,coverage,mutants`. Open sign-off items would stand in signoff/pending, which is empty now. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
 (`make ci-flow`, with `FLOW_CORES=8`). CI took 14 min 58 s on a clean clone of
