@@ -10,7 +10,8 @@ The chip is signed off on run release-14 (release 1.2), one ``make signoff`` fro
 ended SIGNOFF PASS, with the project's own checks passing from 05cb2fb on its build (see `Sign-off and open items`_).
 Figures that depend on the routed chip (slack, insertion delay, power, IR drop and current density) are from release-14
 unless a figure names another run. Release 1.1 (release-12, 87226f0) was the signed-off build before it. Ports, clocks,
-registers, pads and scan chains follow the RTL and the floorplan script, and do not change with the layout.
+registers, pads and scan chains follow the RTL and the floorplan script, and do not change with the layout. Release
+1.3 differs from release 1.2 in the core ring alone (see `Sign-off and open items`_) and is not yet signed off.
 
 Pad ring
 --------
@@ -544,6 +545,11 @@ corner (worst 87.7 ps). These items are outside that verdict or stay open:
   release of over 10,000 cells. A separate run of the same check with the extra rules on release-11's GDS (release
   1.1's layout, not release 1.2's) found no marker in its 863 rules, and 1,061 Pad.fR markers inside the kit's I/O
   cells are noted and not counted.
+- Release 1.2 breaks the kit's recommended rule TM2.bR (5 um of space beside a TopMetal2 line wider than 5 um over a
+  parallel run of more than 50 um) at two places, ``ces_chip:drc:rule/TM2.bR`` at (1862.16, 342.10) and (1862.16,
+  3381.20): the core ring's north and south sides, whose 12 um TopMetal2 rails stand 2 um apart. Sign-off's DRC check
+  does not report it. Release 1.3 draws those rails 5 um apart (the core and the pads do not move), and its
+  sign-off runs the project's own deck for TM2.bR on the final GDS; release 1.3 is not yet signed off.
 - The IR and current figures carry the 12 mW memory budget. ``IOVDD``, ``IOVSS`` and the pads' own current are not
   analysed.
 - Charged with its pad's whole current, release 1.1's west strap from ``u_pad_vdd_4`` stood at 98.0% of the derated

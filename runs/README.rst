@@ -519,9 +519,19 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      - 0
      - +0.010 fast, shift (sign-off; +0.038 func)
      - 0 (global route)
-     - 0 markers in 591 rules and density
+     - 0 markers in 591 rules and density; the kit's recommended TM2.bR, which sign-off does not report, gives 2 on the core ring
      - 1.615
-     - release.rst, supply.rst, clock_trunks.rst
+     - release.rst, supply.rst, clock_trunks.rst, drc.rst
+   * - release-15
+     - ffd9d3f, clean clone, 12 threads
+     - ``make gds``: synthesis to the GDS; no sign-off run; every timing figure through the ECO as release-14's
+     - +0.181 (ECO's extraction)
+     - 0
+     - +0.010 (ECO's extraction)
+     - 0 (global route)
+     - the project's TopMetal2 deck alone: 0 TM2.bR markers on the GDS before the fill; no sign-off DRC
+     -
+     - release.rst, drc.rst
    * - entries-40
      - 63f87c7 (pad entries 40 um), release-12's ECO database, 8 threads
      - pad entries stage, final report, GDS; sign-off ``--only drc,lvs,frozen``: all pass

@@ -311,3 +311,79 @@ marker, except the 1,061 Pad.fR markers of ``back.lyrdb`` that sign-off does not
 extra0 needs about two hours on one thread, which the sign-off configuration's ``patience = 3`` does not allow. The
 trial is a partial run from a copy of the configuration, so it does not enter the verdict of a release. The committed
 configuration keeps ``extra_rules = false``, as sign-off leaves the extra rules out of a release of over 10,000 cells.
+
+TopMetal2 beside wide lines (TM2.bR)
+------------------------------------
+
+The kit's design rules, TopMetal2, recommend 5.0 um of space beside a TopMetal2 line wider than 5.0 um where the two run
+side by side for more than 50.0 um (TM2.bR; not checked inside IND). The kit's deck holds the rule among those it runs
+only when recommended rules are asked for outside a pre-check run. Sign-off's DRC check does not report it: release
+1.2's sign-off passed with the two places below in its GDS. Why was not examined. Sign-off does report the kit's
+Pad.fR markers, which the kit's deck holds under the same two conditions, so the kit's TM2.bR may run there and find
+nothing: with KLayout's default shielding, which the kit's rule uses, the project's deck gave no marker on two
+12 um lines 2 um apart (below).
+
+Release 1.2's GDS breaks it twice, once on each TopMetal2 side of the core ring, with the markers at the die's centre
+line::
+
+    ces_chip:drc:rule/TM2.bR: 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um,
+    is 5.0 um' at (1862.16, 342.10) in ces_chip, (1862.16, 3381.20) in ces_chip
+
+The power grid script drew the ring's two rails 12 um wide and 2 um apart on both its layers. The north and south
+sides are on TopMetal2 and run about 3,065 um, so the two rails stood 2 um apart over the core's whole width. The
+ring now keeps 2 um on TopMetal1 (the east and west sides; TopMetal1 has no such rule) and 5 um on TopMetal2. Read
+from the floorplan database of release-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - ``VDD`` (um)
+     - ``VSS`` (um)
+   * - south, TopMetal2 (y)
+     - 326.1 to 338.1
+     - 343.1 to 355.1
+   * - north, TopMetal2 (y)
+     - 3,385.2 to 3,397.2
+     - 3,368.2 to 3,380.2
+   * - west, TopMetal1 (x)
+     - 329.52 to 341.52
+     - 343.52 to 355.52
+
+The core is (359.52, 359.1) to (3,364.8, 3,364.2), so the inner rail stays 4 um from it, and the outer TopMetal2 rail
+ends 6.1 um from the south pads' inner edge (320.0) and 6.8 um from the north ones' (3,404.0). The core does not
+move, and release-15's timing through the ECO equals release-14's (runs/release.rst). The pad entries
+(runs/pad_entries.rst) reach the ring's outer rail, so the ``VDD`` entries on the north and south are 3 um shorter than
+with the old ring (57.30 and 56.60 um, against 60.30 and 59.60); the others are the same.
+
+The project's deck
+~~~~~~~~~~~~~~~~~~
+
+``signoff/decks/topmetal2.drc`` checks the rule, and sign-off runs it on the final GDS as one of the configuration's own
+decks (``[decks] own``), so its markers are items ``own/topmetal2/TM2.bR`` of the DRC check. It reads drawn TopMetal2
+(134/0) flat and merged, takes the parts wider than 5 um outside IND (shrunk by 2.5 um and grown back), and measures
+the space between them and all of TopMetal2, over projections longer than 50.0 um. It measures without shielding
+(``transparent``): with KLayout's default, each wide line is in both inputs and hides the line facing it, and the
+deck gave no marker on two 12 um lines 2 um apart.
+
+``make deck-cases`` (part of ``make test``) draws nine small layouts of tests/cases with ``scripts/deck_cases.py`` and
+runs the deck on each. Four must give markers: the ring's two sides 2 um apart and 4.99 um apart, a 12 um line 3 um
+from a 2 um line, and a run of 51 um. Five must give none: the sides 5 um apart, two lines exactly 5 um wide, a run of
+50 um, the lines inside IND, and fill (134/22) beside a line. Written with the default shielding the deck failed 3 of
+the 9; it passes all nine now, in about a minute.
+
+Before the release run, the deck ran on the TopMetal2 shapes written out of the floorplan database of a build of
+96d186b, which has the same power grid script as release-15 (the power grid's wires and vias and the pads' LEF pins
+and obstructions), on the same shapes after ``flow/pad_entries.py`` drew the pad entries on them, and on each of the
+kit's I/O cells alone: no marker in any. These inputs are not the final GDS, so they are no DRC figure.
+
+Release-15 (release 1.3, a clean build of ffd9d3f; runs/release.rst) ran to the GDS. The deck, run by itself outside
+sign-off on its GDS before the fill (``6_1_merged.gds``; the fill adds TopMetal2 only on 134/22), read 10,172 drawn
+TopMetal2 shapes and gave no TM2.bR marker, in 12 s. On a copy of that GDS with a 12 um TopMetal2 line added 2 um
+outside the ring's south ``VDD`` rail over 1,000 um it gave 4. On the final GDS, ``6_final.gds``, run the same way at 00:00, it read 10,172 drawn TopMetal2 shapes and gave 0 markers (13 s). Sign-off, which runs the deck as
+items ``own/topmetal2/TM2.bR`` beside the kit's rules, has not been run on release-15, so there is no DRC verdict on
+release 1.3 yet.
+
+Not checked: the kit's other recommended rules that sign-off's run leaves out with TM2.bR were not run on any release
+here. The kit's deck is not run with recommended rules switched on, since that needs a run outside sign-off's
+configuration.

@@ -156,8 +156,8 @@ sources.VSS = [["TopMetal1", 2029.5, 3420.0], ["TopMetal2", 3420.0, 1429.1], ["T
 # for over 100 minutes on one thread without an end on this chip, so a run that
 # holds it has no DRC figure. The README lists this under what is not run.
 #
-# The kit's deck leaves its recommended TopMetal2 rule TM2.bR (space beside a
-# line wider than 5 um) out of the run that sign-off makes, so the project's
+# Sign-off's run of the kit's deck does not report its recommended TopMetal2
+# rule TM2.bR (space beside a line wider than 5 um), so the project's
 # own deck checks it on the same GDS (items own/topmetal2/TM2.bR). make
 # deck-cases runs that deck on small layouts, the failing ones among them.
 [decks]

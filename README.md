@@ -15,7 +15,29 @@ transmit cell slots. `scripts/layout_picture.py` draws it.
 
 ## Status
 
-**Release 1.2 is signed off.** Release 1.2 is run release-14 at d284e46 (runs/release.rst). It is one `make signoff
+**Release 1.2 is signed off; release 1.3, which mends a kit rule that release 1.2 breaks, is not yet signed off.**
+
+Release 1.2's layout breaks the kit's recommended rule TM2.bR, 5 um of space beside a TopMetal2 line wider than 5 um
+over a parallel run of more than 50 um, twice: the core ring's two rails are 12 um wide and stand 2 um apart on its
+north and south sides, which are TopMetal2 and about 3,065 um long. Sign-off's DRC check does not report it (runs/drc.rst), so
+release 1.2's SIGNOFF PASS does not cover it; the miss is listed under Open, by its name
+`ces_chip:drc:rule/TM2.bR`. Releases 1.0 and 1.1 drew the ring the same way.
+
+Release 1.3 (ffd9d3f) draws the ring's rails 5 um apart on TopMetal2 and still 2 um apart on TopMetal1 (east and
+west), which has no such rule; the core and the pad ring do not move. The project's deck
+`signoff/decks/topmetal2.drc` checks TM2.bR on the final GDS as an own deck of sign-off's DRC check (items
+`own/topmetal2/TM2.bR`), and `make deck-cases`, part of `make test`, runs it on nine small layouts, four of which
+break the rule and must give markers (runs/drc.rst). Run release-15, `make gds FLOW_CORES=12` in a clean clone of
+ffd9d3f, started at 18:45 and ran through the ECO to the GDS (`6_final.gds`, with its fill, at 00:00). Its figures repeat release-14's through the ECO:
+the same timing after placement, the tree and global route, 0 violations after the detailed route with 7,921,894 um of
+wire (7,921,890 on release-14), and the ECO's own extraction at the end at setup +0.181 ns and hold +0.010 ns, as on
+release-14 (runs/release.rst). The project's TopMetal2 deck, run by itself outside sign-off on release-15's GDS before
+the fill (`6_1_merged.gds`; the fill adds TopMetal2 only as fill, which the rule does not read), gave no TM2.bR
+marker in 12 s; on a copy of that GDS with a 12 um TopMetal2 line added 2 um outside the ring over 1,000 um, it gave
+4. On the final GDS, `6_final.gds`, it gave 0 markers (10,172 drawn TopMetal2 shapes, 13 s), also run by itself outside sign-off. Release 1.3's sign-off (`make release-bars`, about 70 minutes, and `make checks` on it) has not
+been run, so release 1.3 is not signed off, and the figures below are release 1.2's.
+
+Release 1.2 is run release-14 at d284e46 (runs/release.rst). It is one `make signoff
 RECORD=1 FLOW_CORES=12 SIGNOFF_CORES=8` in a clean clone of d284e46 with an empty build folder, from synthesis to the
 GDS and sign-off, in 4 h 40 min (18:41 to 23:21). Sign-off ended `SIGNOFF PASS ces_chip: 31 passed; not applicable:
 levels, faults, record`. The record check is not applicable because the run wrote its figures to runs/signoff.csv
@@ -96,7 +118,7 @@ the newest full run before release-11 (runs/release.rst).
 | Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: every pad entry at most 32.4% of the derated limit when charged with its pad's whole current (the TopVia2 cuts of `u_pad_vdd_0`; on wire 22.7%, `u_pad_vdd_1`), TopMetal2 31.6% (a stripe 136 um from `u_pad_vdd_1`), Metal1 36.2%, Metal5 27.8% (E), TopMetal1 20.1%, TopVia1 12.1% (E), Via1 to Via4 12.0%, TopVia2 8.7%; pad currents 34.2 to 58.4 mA (`VDD`) and 44.9 to 54.9 mA (`VSS`) (runs/supply.rst). Release 1.1: TopMetal2 59.1%, and its `u_pad_vdd_4` strap 98.0% with the pad's whole current | release-14 (own checks, from 05cb2fb) |
 | Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-14 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
 | Register clock pins 150 ps at typical | none over, worst 87.7 ps (circuit 0's bank 1 link `skid_data[67]`) | release-14 (sign-off); release-8b: 3, worst 460 ps; release 1.0: 15, worst 1,215 ps |
-| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); the kit's extra rules are outside sign-off (see Open); LVS passes (412,465 instances, 85,579 nets, 84 ports); antennas pass; routing: 0 of 84,641 signal nets open, 0 shorts, 0 rule markers, 7.91 m of wire | release-14 |
+| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); the kit's extra rules are outside sign-off (see Open); the kit's recommended rule TM2.bR, which sign-off does not report, gives 2 markers on its core ring (a known issue, see Open); LVS passes (412,465 instances, 85,579 nets, 84 ports); antennas pass; routing: 0 of 84,641 signal nets open, 0 shorts, 0 rule markers, 7.91 m of wire | release-14 |
 | Core and UTOPIA clock trunks at twice minimum width and spacing | met outside the router's pin tapers: 7 trunk nets, 48 segments at 0.40 um, 0 narrow stretches, 0 spacing misses; 17 pin tapers at the default width (26.0 um in all) listed by the check and not failed (`make checks-trunks`, runs/clock_trunks.rst). Release 1.1: not met, all eight trunk nets at 0.20 um over their whole length | release-14 (own checks); release-13 (release 1.1's ECO database) |
 | Power | 261.2 mW at the typical corner over the workload's window (sign-off's power check) | release-14 |
 
@@ -106,6 +128,16 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 
 ## Open
 
+- Known issue of release 1.2 (run release-14), and of releases 1.0 and 1.1, whose ring was drawn the same way: the
+  core ring's TopMetal2 rails stand 2 um apart over about 3,065 um on the north and south sides, against the kit's
+  recommended 5 um beside a line wider than 5 um (TM2.bR). Run on release 1.2's layout from a clean checkout of
+  fe51df7, the rule gives:
+  `ces_chip:drc:rule/TM2.bR: 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is
+  5.0 um' at (1862.16, 342.10) in ces_chip, (1862.16, 3381.20) in ces_chip`.
+  Sign-off's DRC check does not report it, so release 1.2's SIGNOFF PASS does not cover it, and a part built from
+  release 1.2 keeps the miss. Release 1.3 draws those rails 5 um apart, and the project's deck gives no TM2.bR marker on its GDS, run outside sign-off (Status).
+- Release 1.3 is not signed off: `make release-bars` and `make checks` have not been run on its build, and its
+  hand-off views have not been built. Its build to the GDS (run release-15) took about five hours at twelve threads, and the release bars, about 70 minutes more, were not started after it. Until release 1.3 is signed off, release 1.2 is the signed-off build, with the miss above.
 - Circuits 0 and 3 keep 55 to 58% of their cell area in the middle channel (release-10's placement, as release-5's),
   against the plan's circuits beside their macro rows; unit fences cost 4 ns of placed setup (runs/place_fences.rst).
   Timing closes with it, but the long links between the macro rows and the middle channel remain.
@@ -143,7 +175,8 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   channel at the tree, and the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked
   on; the channel feeds cross the macro rows by design.
 - A release from synthesis to sign-off takes about four and a half to five hours at twelve threads (release-14: 4 h 40
-  min; the ECO's two passes 91 minutes of it, with three antenna rounds in the first). The repair of global route took
+  min; release-15 took 5 h 15 min to the GDS alone, its detailed route 64 minutes and its ECO 139, against 40 and 91, for
+  reasons not examined; the ECO's two passes 91 minutes of it, with three antenna rounds in the first). The repair of global route took
   14 minutes on release-14 (`repair_design` 559 s, setup and hold 262 s; release-12: 18 and 28 minutes).
 - Every ECO move stays in the build. On release-14 the delay-cell move found nothing to do in either pass (setup met
   before the ECO), the second pass kept 3 driver swaps and one repeater and gained 4 ps of setup, and the first pass
@@ -219,9 +252,9 @@ deck) on nine small layouts of tests/cases, four of which break the rule and mus
 runs `signoff run signoff/ces_chip.toml --only lock,design,bench,coverage,mutants`. Open sign-off items would stand in signoff/pending, which is empty now. Beside it, on eight more cores, CI places the
 chip to global placement with the scan chains stitched, legalizes that database alone (`scripts/legalize.tcl`), and runs
 the floorplan and scan check, the same check on a flipped macro (which must fail), and `signoff run --early` on it
-(`make ci-flow`, with `FLOW_CORES=8`). CI took 14 min 58 s on a clean clone of
-1248ed7 with an empty HOME, at the lowest priority beside release-14's release bars and hand-off (8 min 21 s on
-c0e98b2 with no other run on the machine).
+(`make ci-flow`, with `FLOW_CORES=8`). CI took 16 min 20 s on a clean clone of
+ffd9d3f with an empty HOME, at the lowest priority beside release-15's flow (8 min 21 s on c0e98b2 with no other run
+on the machine).
 
     make ci-flow
 
