@@ -6,12 +6,15 @@ Integration notes
 holds the twelve memories and the logic of four DS3/E3 circuits. The behaviour at the ports and registers is given in the
 interface specification, and the bond pad of every port is listed, with its coordinates, in the Pin list.
 
-The chip is signed off on run release-14 (release 1.2), one ``make signoff`` from a clean checkout of d284e46 that
-ended SIGNOFF PASS, with the project's own checks passing from 05cb2fb on its build (see `Sign-off and open items`_).
-Figures that depend on the routed chip (slack, insertion delay, power, IR drop and current density) are from release-14
-unless a figure names another run. Release 1.1 (release-12, 87226f0) was the signed-off build before it. Ports, clocks,
-registers, pads and scan chains follow the RTL and the floorplan script, and do not change with the layout. Release
-1.3 differs from release 1.2 in the core ring alone (see `Sign-off and open items`_) and is not yet signed off.
+The chip is signed off on run release-15 (release 1.3): a clean build of ffd9d3f to the GDS, whose release bars
+(sign-off with ``--release``) ended SIGNOFF PASS and whose own checks passed, and from whose final database the
+hand-off views were built (see `Sign-off and open items`_). Release 1.3 differs from release 1.2 (release-14, d284e46)
+in the core ring alone: its TopMetal2 rails stand 5 um apart in place of 2 um. Figures that depend on the routed chip
+(slack, insertion delay, power, IR drop and current density) are given from release-14 unless a figure names another
+run; release-15's sign-off and own checks gave the same figures to the digits shown, except where release-15 is
+named. Release 1.2 was the signed-off build before release 1.3, and release 1.1 (release-12, 87226f0) before that.
+Ports, clocks, registers, pads and scan chains follow the RTL and the floorplan script, and do not change with the
+layout.
 
 Pad ring
 --------
@@ -102,7 +105,7 @@ and the west side two core supply pairs.
 
 The corners are those of the timing: 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C for the core, with the pad
 Liberty at the I/O voltage shown. The part runs at 125 C junction. The core supply pads were placed by the IR analysis and
-are fixed with the RTL. Release 1.2 lands one entry on each core pad's own pin and runs it to the core ring, 30 um wide
+are fixed with the RTL. Releases 1.2 and 1.3 land one entry on each core pad's own pin and run it to the core ring, 30 um wide
 (23.4 um for ``u_pad_vdd_1``). In release 1.1 the core ring was joined to the pad ring's rails by TopMetal2 straps beside
 the pads, and on the north and south sides those straps stopped short of the ring, so the four pads there reached the
 core through the pad ring's rails. Every core supply pad
@@ -144,7 +147,7 @@ in phase at 25 MHz.
 
 Each clock pad drives a ``sg13g2_buf_16`` beside it, which drives the trunk to the tree. The core and UTOPIA trunks, from
 the pad to the first branch, carry a rule of twice the minimum width and spacing (0.40 um wide, 0.42 um apart). In
-release 1.2 they are drawn at the rule through the ECO, except for the router's 17 tapers within 2.4 um of each cell
+releases 1.2 and 1.3 they are drawn at the rule through the ECO, except for the router's 17 tapers within 2.4 um of each cell
 pin (26.0 um in all). In release 1.1 they were drawn at 0.20 um over their whole length, because that release's ECO
 routed them again without the rule. The ``spi_miso`` and ``irq_n`` registers sit beside
 the ``core_clk`` pad on a branch of their own, so that their outputs meet the 4.8 ns budget at the pin.
@@ -328,9 +331,9 @@ over all 1,024 words, with an all-zeros background and then a checkerboard, and 
 104 MHz), so all twelve take about 2.4 ms. The circuit stays in reset while its memory is under test, whatever
 CIRCUIT_RESET says, and starts again from its first matrix once the test has ended and CIRCUIT_RESET[n] is 0.
 
-The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-14 (its gatesim check). That
+The bench's BIST run passes on the RTL and in sign-off's gate-level simulation on release-14 and release-15 (its gatesim check). That
 simulation has no cell delays. ``make bist-netlist`` runs BIST alone on the routed netlist, over the chip's pins, one
-memory at a time with its circuit in reset. It was not run on release-14's netlist. On release-11's netlist, which is
+memory at a time with its circuit in reset. It was not run on the netlists of release-14 or release-15. On release-11's netlist, which is
 release-12's (release 1.1), all twelve pass, each in
 20,479 core cycles, with 0.1 ns on every flip-flop and no other delay (2,612 s). ``make bist-netlist-bad`` holds
 read-data bit 13 of memory 7 and sees that memory fail with BIST_STATUS FAIL while the other two memories of its circuit
@@ -434,12 +437,13 @@ of the supply per rail at 1.25 times the peak, which sign-off holds as 1.6% at t
      - 280.6 mW
      - release-3
    * - Drop at the workload's peak, sign-off (limit 1.6%)
-     - ``VDD`` 0.636% (7.63 mV) and ``VSS`` 0.610% (7.32 mV), both at the core clock buffer
-       ``clkbuf_1_0_0_core_clk_trunk_middle`` ((1505.0, 1670.3) and (1505.0, 1667.4) um); release 1.1: 1.072% and 0.812%
-     - release-14
+     - ``VDD`` 0.635% (7.62 mV) and ``VSS`` 0.610% (7.32 mV), both at the core clock buffer
+       ``clkbuf_1_0_0_core_clk_trunk_middle`` ((1505.0, 1670.3) and (1505.0, 1667.4) um); release-14: 0.636% (7.63 mV)
+       and 0.610%; release 1.1: 1.072% and 0.812%
+     - release-15
    * - Drop at 1.25 x peak, sign-off's solve scaled (limit 2%)
      - ``VDD`` 0.79% (9.5 mV), ``VSS`` 0.76% (9.2 mV)
-     - release-14
+     - release-15 and release-14
 
 Every core supply wire and via must stay within 60% of the technology LEF's DC limit at 1.25 times the peak. The
 per-segment currents come from sign-off's solve, which takes its layer resistance from the technology LEF. The project's
@@ -455,11 +459,13 @@ places, so its figures are given beside sign-off's.
      - release-3, sign-off's solve
      - release-12 (release 1.1), sign-off's solve
      - release-14 (release 1.2), sign-off's solve
+     - release-15 (release 1.3), sign-off's solve
    * - Metal1
      - 0.6 mA/um
      - 55.2%
      - 50.8%
      - 51.0%
+     - 36.2%
      - 36.2%
    * - Via1 to Via4
      - 0.24 mA a cut
@@ -467,11 +473,13 @@ places, so its figures are given beside sign-off's.
      - 27.9%
      - 28.1%
      - 12.0%
+     - 12.0%
    * - Metal5
      - 1.2 mA/um
      - 61.3% (E)
      - 36.0% (E)
      - 37.5% (E)
+     - 27.8% (E)
      - 27.8% (E)
    * - TopVia1
      - 0.84 mA a cut
@@ -479,11 +487,13 @@ places, so its figures are given beside sign-off's.
      - 18.2% (E)
      - 19.1% (E)
      - 12.1% (E)
+     - 12.1% (E)
    * - TopMetal1
      - 9 mA/um
      - not reported
      - 20.9%
      - 22.1%
+     - 20.1%
      - 20.1%
    * - TopVia2
      - 6 mA a cut
@@ -491,17 +501,19 @@ places, so its figures are given beside sign-off's.
      - 21.8%
      - 22.9%
      - 8.7%
+     - 8.7%
    * - TopMetal2
      - 9.6 mA/um
      - not reported
      - 56.1%
      - 59.1%
      - 31.6%
+     - 31.5%
 
-(E) marks figures over the memories, which rest directly on the 12 mW budget. On release-14 each pad entry, charged
-with its pad's whole current, stands at most at 32.4% of the derated limit (the 30 TopVia2 cuts of ``u_pad_vdd_0``, 58.4
-mA at 1.25 times the peak; on wire 22.7%, ``u_pad_vdd_1``). The pads carry 34.2 to 58.4 mA (``VDD``) and 44.9 to 54.9
-mA (``VSS``) at 1.25 times the peak. On release 1.1 the most loaded entry was the 8.33 um TopMetal2 strap of
+(E) marks figures over the memories, which rest directly on the 12 mW budget. On release-15 each pad entry, charged
+with its pad's whole current, stands at most at 32.7% of the derated limit (the 30 TopVia2 cuts of ``u_pad_vdd_0``, 58.8
+mA at 1.25 times the peak; on wire 22.7%, ``u_pad_vdd_1``; release-14: 32.4% and 58.4 mA). The pads carry 34.2 to
+58.8 mA (``VDD``) and 44.9 to 54.9 mA (``VSS``) at 1.25 times the peak. On release 1.1 the most loaded entry was the 8.33 um TopMetal2 strap of
 ``u_pad_vdd_4`` (west 10): 47.25 mA by segment, 59.1% of the derated limit, and 98.0% when charged with its pad's whole
 current.
 
@@ -533,35 +545,36 @@ Hand-off views
 Sign-off and open items
 -----------------------
 
-Release-14 ended ``SIGNOFF PASS ces_chip: 31 passed; not applicable: levels, faults, record``. The project's own
-checks (scan shift, reset, feed points, current density, clocks and clock trunks) passed from 05cb2fb on its build; in
-the run itself the scan check failed on a stale name for UTP_RESET's reset flop, which 05cb2fb mends in the check
-alone. Setup is met at every corner in both modes, by +0.181 ns at the slow corner (the ``irq_n`` output budget), and
+Release-15's release bars ended ``SIGNOFF PASS ces_chip: 32 passed; not applicable: levels, faults``, with the
+record check passing against release-14's figures, and the project's own checks (scan shift, reset, feed points,
+current density, clocks and clock trunks) passed on its build. Release-14, release 1.2, had ended ``SIGNOFF PASS
+ces_chip: 31 passed; not applicable: levels, faults, record``, with the own checks passing from 05cb2fb. Setup is met at every corner in both modes, by +0.181 ns at the slow corner (the ``irq_n`` output budget), and
 hold by +0.038 ns in ``func`` mode and +0.010 ns in ``shift`` mode (a scan input) at the fast corner. No pin is over
 its slew, capacitance or fanout limit at any corner, and no register clock pin is slower than 150 ps at the typical
 corner (worst 87.7 ps). These items are outside that verdict or stay open:
 
 - DRC in sign-off runs the kit's main and density rules. The extra rule set is left out, as sign-off leaves it out of a
   release of over 10,000 cells. A separate run of the same check with the extra rules on release-11's GDS (release
-  1.1's layout, not release 1.2's) found no marker in its 863 rules, and 1,061 Pad.fR markers inside the kit's I/O
+  1.1's layout, not that of release 1.2 or 1.3) found no marker in its 863 rules, and 1,061 Pad.fR markers inside the kit's I/O
   cells are noted and not counted.
 - Release 1.2 breaks the kit's recommended rule TM2.bR (5 um of space beside a TopMetal2 line wider than 5 um over a
   parallel run of more than 50 um) at two places, ``ces_chip:drc:rule/TM2.bR`` at (1862.16, 342.10) and (1862.16,
   3381.20): the core ring's north and south sides, whose 12 um TopMetal2 rails stand 2 um apart. Sign-off's DRC check
-  does not report it. Release 1.3 draws those rails 5 um apart (the core and the pads do not move), and its
-  sign-off runs the project's own deck for TM2.bR on the final GDS; release 1.3 is not yet signed off.
+  does not report it: the kit's deck writes the rule in a form that finds no wide line beside another wide line. A
+  part built from release 1.2 keeps the miss. Release 1.3 draws those rails 5 um apart (the core and the pads do not
+  move), and its sign-off runs the project's own deck for TM2.bR on the final GDS, which gives no marker there.
 - The IR and current figures carry the 12 mW memory budget. ``IOVDD``, ``IOVSS`` and the pads' own current are not
   analysed.
 - Charged with its pad's whole current, release 1.1's west strap from ``u_pad_vdd_4`` stood at 98.0% of the derated
-  current-density limit (78.4 mA in 8.33 um at 1.25 times the peak). Release 1.2's entries stand at 32.4% at most.
+  current-density limit (78.4 mA in 8.33 um at 1.25 times the peak). Release 1.3's entries stand at 32.7% at most (release 1.2's at 32.4%).
 - The kit gives no current rating for its supply pad cells. Inside the ``VSS`` pad cell the path from the bond pad to
   the core-side pin passes rows of 92 Via3 cuts (read from the kit's layout, not extracted), about 22 mA at the derated
-  limit per cut, while each ``VSS`` pad carries 45 to 55 mA at 1.25 times the peak on release 1.2 (up to 76 mA on
+  limit per cut, while each ``VSS`` pad carries 45 to 55 mA at 1.25 times the peak on releases 1.2 and 1.3 (up to 76 mA on
   release 1.1). The rating of the pad cell should be
   confirmed with the kit's owner.
 - Memory BIST alone over the chip's pins (``make bist-netlist``) has been simulated on release 1.1's final netlist
-  (release-11's, which is release-12's) with 0.1 ns on every flip-flop and no other delays, not on release 1.2's. On
-  release 1.2's final netlist only sign-off's gatesim check has run the bench's BIST run, with no cell delays.
+  (release-11's, which is release-12's) with 0.1 ns on every flip-flop and no other delays, not on that of release 1.2 or 1.3. On
+  their final netlists only sign-off's gatesim check has run the bench's BIST run, with no cell delays.
 - The Reed-Solomon field and generator polynomials are those that the specification gives for ITU-T I.363.1. They have not
   been checked against the recommendation itself, and a far end built to the recommendation decodes correctly only if they
   agree.

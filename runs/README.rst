@@ -523,15 +523,15 @@ compares later runs with it. ``mutants.rst`` lists the surviving mutants of that
      - 1.615
      - release.rst, supply.rst, clock_trunks.rst, drc.rst
    * - release-15
-     - ffd9d3f, clean clone, 12 threads
-     - ``make gds``: synthesis to the GDS; no sign-off run; every timing figure through the ECO as release-14's
-     - +0.181 (ECO's extraction)
+     - ffd9d3f, clean clone, 12 threads; release bars, own checks and hand-off from a clean clone of a4fb4d5 on its build (sign-off at 8)
+     - ``make gds``: synthesis to the GDS, every timing figure through the ECO as release-14's; release bars ``SIGNOFF PASS ces_chip: 32 passed; not applicable: levels, faults``, record check passing; own checks ``CHECKS PASS``; hand-off built
+     - +0.181 (sign-off)
      - 0
-     - +0.010 (ECO's extraction)
+     - +0.010 fast, shift (sign-off; +0.038 func)
      - 0 (global route)
-     - the project's TopMetal2 deck alone: 0 TM2.bR markers on the GDS before the fill; no sign-off DRC
-     -
-     - release.rst, drc.rst
+     - 0 markers in 591 rules and density, and 0 TM2.bR markers from the project's deck (``own/topmetal2``)
+     - 1.615
+     - release.rst, drc.rst, supply.rst
    * - entries-40
      - 63f87c7 (pad entries 40 um), release-12's ECO database, 8 threads
      - pad entries stage, final report, GDS; sign-off ``--only drc,lvs,frozen``: all pass

@@ -317,11 +317,18 @@ TopMetal2 beside wide lines (TM2.bR)
 
 The kit's design rules, TopMetal2, recommend 5.0 um of space beside a TopMetal2 line wider than 5.0 um where the two run
 side by side for more than 50.0 um (TM2.bR; not checked inside IND). The kit's deck holds the rule among those it runs
-only when recommended rules are asked for outside a pre-check run. Sign-off's DRC check does not report it: release
-1.2's sign-off passed with the two places below in its GDS. Why was not examined. Sign-off does report the kit's
-Pad.fR markers, which the kit's deck holds under the same two conditions, so the kit's TM2.bR may run there and find
-nothing: with KLayout's default shielding, which the kit's rule uses, the project's deck gave no marker on two
-12 um lines 2 um apart (below).
+only when recommended rules are asked for outside a pre-check run. Sign-off's DRC check does not report it on release
+1.2: release 1.2's sign-off passed with the two places below in its GDS.
+
+Sign-off's run of the kit's deck does execute the rule. Release-15's DRC log (its ``back`` part) reads ``RECOMMENDED
+enabled: true`` and ``Executing rule TM2.bR``, and likewise for the kit's other recommended rules, MIM.gR, the npn
+rules (npn13G2.bR, npn13G2L.cR, npn13G2V.cR) and Pad.fR; release-14's logs are not kept. The kit writes TM2.bR as the
+space from all TopMetal2 to its parts wider than 5 um (outside IND), measured with KLayout's default shielding. In
+that form each wide line is in both inputs and hides the line facing it. A probe outside the repository ran that form
+and the project's deck's form side by side on four of the deck cases (below): the kit's form gave no marker on the
+two 12 um lines 2 um apart, on the same lines 4.99 um apart, or on the 51 um run, and one marker on the 12 um line
+beside a 2 um line; the project's deck gave 2, 2, 2 and 1. So the kit's rule, as sign-off runs it, finds no wide line
+beside another wide line, and the project's deck stands in for it.
 
 Release 1.2's GDS breaks it twice, once on each TopMetal2 side of the core ring, with the markers at the die's centre
 line::
@@ -380,10 +387,18 @@ kit's I/O cells alone: no marker in any. These inputs are not the final GDS, so 
 Release-15 (release 1.3, a clean build of ffd9d3f; runs/release.rst) ran to the GDS. The deck, run by itself outside
 sign-off on its GDS before the fill (``6_1_merged.gds``; the fill adds TopMetal2 only on 134/22), read 10,172 drawn
 TopMetal2 shapes and gave no TM2.bR marker, in 12 s. On a copy of that GDS with a 12 um TopMetal2 line added 2 um
-outside the ring's south ``VDD`` rail over 1,000 um it gave 4. On the final GDS, ``6_final.gds``, run the same way at 00:00, it read 10,172 drawn TopMetal2 shapes and gave 0 markers (13 s). Sign-off, which runs the deck as
-items ``own/topmetal2/TM2.bR`` beside the kit's rules, has not been run on release-15, so there is no DRC verdict on
-release 1.3 yet.
+outside the ring's south ``VDD`` rail over 1,000 um it gave 4. On the final GDS, ``6_final.gds``, run the same way at
+00:00, it read 10,172 drawn TopMetal2 shapes and gave 0 markers (13 s).
 
-Not checked: the kit's other recommended rules that sign-off's run leaves out with TM2.bR were not run on any release
-here. The kit's deck is not run with recommended rules switched on, since that needs a run outside sign-off's
-configuration.
+Release-15's release bars (``make release-bars``, runs/release.rst) ran the deck inside sign-off's DRC check on
+``6_final.gds``, on one thread, beside the kit's rules::
+
+    PASS  drc          4 of 4 items passed, 4267 s
+
+with the item ``own/topmetal2`` reading ``1 rules ran`` and the deck's report holding the category TM2.bR with no
+marker: release 1.3's final GDS has no TM2.bR marker. The kit's main and density rules gave no counted marker, and
+the 1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted, as on release-14.
+
+Not checked: the kit's recommended rules other than TM2.bR run inside sign-off's run of the kit's deck (above), and
+sign-off counts no marker of theirs on release 1.3 outside the Pad.fR markers in the I/O cells; whether the kit's
+forms of MIM.gR and the npn rules have a weakness like TM2.bR's was not examined.

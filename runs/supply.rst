@@ -8,12 +8,53 @@ every memory at its simulated power plus the 12 mW budget of ``power.macro_mw``.
 for the hand-off now come from that one solve. We scale its currents and drops by 1.25, the margin on the workload's
 peak, and judge every core supply wire and via against 60% of the technology LEF's ``DCCURRENTDENSITY``.
 
-The hand-off figures are those of release 1.2, run release-14, in the first section below with both maps, beside
-release 1.1's (run release-12), which follow in the next section. Release 1.2 is fed at the pins of the supply pads,
+The hand-off figures are those of release 1.3, run release-15, in the first section below. Release 1.2's (run
+release-14) follow with both maps, beside release 1.1's (run release-12) in the section after. Release 1.2 is fed at the pins of the supply pads,
 where its pad entries land (``flow/pad_entries.py``); release 1.1 at the points where its straps met the pad ring. Release-5's
 (release 1.0) and release-3's follow. The check and the report were first written and run on trial wire-rc-1
 (``build/flow_dev12``, ``6_1_fill.odb``); the later sections give that run, whose figures differ from release-3's by at
 most 0.1 points, and the format of sign-off's files.
+
+Release 1.3 (release-15): hand-off figures
+------------------------------------------
+
+``make checks SIGNOFF_RUN=build/signoff/release`` on release-15 ran ``checks-current`` on the release bars' sign-off
+run and the final database, and it ended ``CURRENT DENSITY PASS`` with every layer and the pad entries passing. The
+report was then run the same way as on release-14 (below), on ``build/signoff/release`` with the check's grid, with
+``--label release-15``; its maps were not committed. The solve carries the same 238.0 mW (297.5 mW at 1.25 x), over
+the same window, with the feed points 56 to 59 um (``VDD``) and 74 to 76 um (``VSS``) from the pad centres. At 1.25 x
+peak, from the report's ``supply.txt``::
+
+    VDD        9.5   0.79      6.2  FILLER_346_2399/VDD (1511.5, 1670.8)
+    VSS        9.2   0.76      5.9  clkbuf_1_0_0_core_clk_trunk_middle/VSS (1505.0, 1667.4)
+    Metal1        0.6 mA/um    1031224   33.8%   36.2%  VSS 0.096 mA, 0.44 um wide, (1496.7, 1667.0), 1356 um from u_pad_vss_3
+    Via1         0.24 mA/cut     31496   12.0%   12.0%  VDD 0.058 mA, 2 cuts, (1504.5, 1670.8), 1450 um from u_pad_vdd_2
+    Metal5        1.2 mA/um      26524   24.7%   27.8%  VSS 0.668 mA, 2.00 um wide, (487.1, 2720.4), over u_core.gen_circuit[0].u_tx_mem.u_sram.u_macro (E)
+    TopVia1      0.84 mA/cut     35144   12.1%   10.5%  VDD 1.122 mA, 11 cuts, (504.5, 864.9), over u_core.gen_circuit[3].u_tx_mem.u_sram.u_macro (E)
+    TopMetal1       9 mA/um      39599   15.5%   20.1%  VSS 18.062 mA, 10.00 um wide, (1929.5, 365.1), 136 um from u_pad_vss_2
+    TopVia2         6 mA/cut      7539    8.7%    8.3%  VDD 13.064 mA, 25 cuts, (3354.5, 1354.1), 142 um from u_pad_vdd_1
+    TopMetal2     9.6 mA/um      43125   31.5%   31.2%  VDD 30.288 mA, 10.00 um wide, (3360.6, 1354.1), 136 um from u_pad_vdd_1
+
+Via2 to Via4 read as Via1. Each entry charged with its pad's whole current (``build/checks/current/density.log``)::
+
+    VDD    u_pad_vdd_0     58.8 mA  TopMetal2 30.00 um wide 20.4%  TopVia2 30 cuts 32.7%
+    VDD    u_pad_vdd_1     51.0 mA  TopMetal2 23.40 um wide 22.7%  TopVia2 66 cuts 12.9%
+    VDD    u_pad_vdd_2     51.5 mA  TopMetal2 30.00 um wide 17.9%  TopVia2 30 cuts 28.6%
+    VDD    u_pad_vdd_3     34.2 mA  TopMetal2 30.00 um wide 11.9%  TopVia2 90 cuts 6.3%
+    VDD    u_pad_vdd_4     52.4 mA  TopMetal2 30.00 um wide 18.2%  TopVia2 90 cuts 9.7%
+    VSS    u_pad_vss_0     46.1 mA  TopMetal1 30.00 um wide 17.1%  TopVia2 90 cuts 8.5%
+    VSS    u_pad_vss_1     49.1 mA  TopMetal2 30.00 um wide 17.0%  TopVia2 135 cuts 6.1%  TopVia2 90 cuts 9.1%
+    VSS    u_pad_vss_2     44.9 mA  TopMetal1 30.00 um wide 16.6%  TopVia2 90 cuts 8.3%
+    VSS    u_pad_vss_3     54.9 mA  TopMetal2 30.00 um wide 19.1%  TopVia2 135 cuts 6.8%  TopVia2 90 cuts 10.2%
+    VSS    u_pad_vss_4     52.9 mA  TopMetal2 30.00 um wide 18.4%  TopVia2 135 cuts 6.5%  TopVia2 90 cuts 9.8%
+    note: worst pad entry 32.7% of the derated limit, against an aim of 45%
+
+Against release-14, only the ``VDD`` side moved, and by less than half a point: ``u_pad_vdd_0`` carries 58.8 mA
+(58.4) and its cuts stand at 32.7% (32.4%), ``u_pad_vdd_2`` 51.5 mA (51.7), ``u_pad_vdd_4`` 52.4 mA (52.6), TopMetal2
+31.5% (31.6%) and TopMetal1 ``VDD`` 15.5% (15.6%). The north and south ``VDD`` entries end on the ring's outer rail,
+which release 1.3 draws 3 um further out, so those two entries are 3 um shorter (runs/drc.rst); why ``u_pad_vdd_0``
+then takes more current and ``u_pad_vdd_2`` less was not examined. The ``VSS`` figures are release-14's. Sign-off's
+drop at the workload's peak is ``VDD`` 0.635% and ``VSS`` 0.610%.
 
 Release 1.2 (release-14): hand-off figures
 ------------------------------------------

@@ -15,27 +15,46 @@ transmit cell slots. `scripts/layout_picture.py` draws it.
 
 ## Status
 
-**Release 1.2 is signed off; release 1.3, which mends a kit rule that release 1.2 breaks, is not yet signed off.**
+**Release 1.3 (run release-15) is signed off: `SIGNOFF PASS ces_chip: 32 passed; not applicable: levels, faults`,
+with its own checks passing. It mends the kit's recommended rule TM2.bR, which release 1.2 breaks.**
 
 Release 1.2's layout breaks the kit's recommended rule TM2.bR, 5 um of space beside a TopMetal2 line wider than 5 um
 over a parallel run of more than 50 um, twice: the core ring's two rails are 12 um wide and stand 2 um apart on its
-north and south sides, which are TopMetal2 and about 3,065 um long. Sign-off's DRC check does not report it (runs/drc.rst), so
-release 1.2's SIGNOFF PASS does not cover it; the miss is listed under Open, by its name
+north and south sides, which are TopMetal2 and about 3,065 um long. Sign-off's run of the kit's deck does not report
+it (the kit writes the rule in a form that finds no wide line beside another wide line; runs/drc.rst), so release
+1.2's SIGNOFF PASS does not cover it; the miss is listed under Open, by its name
 `ces_chip:drc:rule/TM2.bR`. Releases 1.0 and 1.1 drew the ring the same way.
 
 Release 1.3 (ffd9d3f) draws the ring's rails 5 um apart on TopMetal2 and still 2 um apart on TopMetal1 (east and
 west), which has no such rule; the core and the pad ring do not move. The project's deck
 `signoff/decks/topmetal2.drc` checks TM2.bR on the final GDS as an own deck of sign-off's DRC check (items
 `own/topmetal2/TM2.bR`), and `make deck-cases`, part of `make test`, runs it on nine small layouts, four of which
-break the rule and must give markers (runs/drc.rst). Run release-15, `make gds FLOW_CORES=12` in a clean clone of
-ffd9d3f, started at 18:45 and ran through the ECO to the GDS (`6_final.gds`, with its fill, at 00:00). Its figures repeat release-14's through the ECO:
-the same timing after placement, the tree and global route, 0 violations after the detailed route with 7,921,894 um of
-wire (7,921,890 on release-14), and the ECO's own extraction at the end at setup +0.181 ns and hold +0.010 ns, as on
-release-14 (runs/release.rst). The project's TopMetal2 deck, run by itself outside sign-off on release-15's GDS before
-the fill (`6_1_merged.gds`; the fill adds TopMetal2 only as fill, which the rule does not read), gave no TM2.bR
-marker in 12 s; on a copy of that GDS with a 12 um TopMetal2 line added 2 um outside the ring over 1,000 um, it gave
-4. On the final GDS, `6_final.gds`, it gave 0 markers (10,172 drawn TopMetal2 shapes, 13 s), also run by itself outside sign-off. Release 1.3's sign-off (`make release-bars`, about 70 minutes, and `make checks` on it) has not
-been run, so release 1.3 is not signed off, and the figures below are release 1.2's.
+break the rule and must give markers (runs/drc.rst).
+
+Release 1.3 is run release-15 (runs/release.rst). `make gds FLOW_CORES=12` in a clean clone of ffd9d3f with an empty
+build folder built it from synthesis to the GDS in 5 h 15 min (18:45 to 00:00). Its figures repeat release-14's
+through the ECO: the same timing after placement, the tree and global route, 0 violations after the detailed route
+with 7,921,894 um of wire (7,921,890 on release-14), and the ECO's own extraction at the end at setup +0.181 ns and
+hold +0.010 ns. A clean clone of a4fb4d5, whose flow and sign-off inputs are ffd9d3f's (it changes documents and one
+comment of signoff/ces_chip.toml), then ran on release-15's build folder:
+
+- `make pin-list-build`: 96 pads, the same page as doc/pins.rst;
+- `make release-bars SIGNOFF_CORES=8` (sign-off with `--release`, 71 minutes): `SIGNOFF PASS ces_chip: 32 passed;
+  not applicable: levels, faults`. Its record check passed against runs/signoff.csv (20 of 20 items; every figure the
+  same as release-14's to the five digits it prints), and its DRC check passed 4 of 4 items: the kit's 591 main and density
+  rules with no counted marker, and the project's deck, item `own/topmetal2` (`1 rules ran`), with no TM2.bR marker
+  on the final GDS;
+- `make checks SIGNOFF_RUN=build/signoff/release` (20 minutes): CHECKS PASS;
+- `make handoff` (beside the sign-off): the 14 hand-off views from release-15's final database, with a manifest
+  naming a4fb4d5 with `tree_dirty` false.
+
+Rows of the tables below whose Run column names release-14 hold for release 1.3 as well: release-15's sign-off, its
+own checks and `make placement-report` on its build gave the same figures to the digits shown. The rows that differ
+name release-15: the IR drop (`VDD` 0.635%, 7.62 mV), the supply current density (worst pad entry 32.7%,
+`u_pad_vdd_0` at 58.8 mA; TopMetal2 31.5%), the bench's time (73 s) and DRC (the TM2.bR items). Not read again on
+release-15: the synthesized cell count without buffers and ties (its netlist comes from the same RTL and scripts,
+and sign-off's count of all cells, 132,151, is the same), the scan shift simulation's time, and the clock trees of
+runs/clock_groups.rst.
 
 Release 1.2 is run release-14 at d284e46 (runs/release.rst). It is one `make signoff
 RECORD=1 FLOW_CORES=12 SIGNOFF_CORES=8` in a clean clone of d284e46 with an empty build folder, from synthesis to the
@@ -48,8 +67,7 @@ The own checks in the same `make signoff` ended `CHECKS FAIL: checks-scan`, on t
 the 6 CONTROL reset bits among them`. The check looked for UTP_RESET by its register name in spi_regs, and since the
 repair UTP_RESET reaches its reset through `utp_reset_held_q` in ces_core, so the check stopped before it shifted any
 pattern. 05cb2fb changes only the check's list of names, and `make checks` from a clone of 05cb2fb on release-14's
-build then ended CHECKS PASS (23 minutes, with the scan shift simulation of 79,690 bits). On the same build, `make release-bars` (sign-off with `--release`, eight threads, beside the own checks and the hand-off) ended `SIGNOFF PASS ces_chip: 32 passed; not applicable: levels, faults`, its record check passing against the new runs/signoff.csv (20 of 20 items passed). `make handoff` built the 14 hand-off views from release-14's final database, with a manifest naming 1248ed7 (the commit of the new record) with `tree_dirty` false. The figures below come from release-14 unless the Run column
-says otherwise.
+build then ended CHECKS PASS (23 minutes, with the scan shift simulation of 79,690 bits). On the same build, `make release-bars` (sign-off with `--release`, eight threads, beside the own checks and the hand-off) ended `SIGNOFF PASS ces_chip: 32 passed; not applicable: levels, faults`, its record check passing against the new runs/signoff.csv (20 of 20 items passed). `make handoff` built the 14 hand-off views from release-14's final database, with a manifest naming 1248ed7 (the commit of the new record) with `tree_dirty` false.
 
 Release 1.2 builds three mends of the UTOPIA port RTL, the ECO's route of the clock trunks under their rule, and the
 core supply pad entries, on top of release 1.1 (run release-12 at 87226f0, the signed-off build before it, whose
@@ -93,7 +111,7 @@ Figures at a glance (func mode unless named):
 | UTOPIA port skew (ns, limit 0.909) | 0.497 | 0.338 | 0.234 |
 | UTOPIA clock insertion (ns, at most 3.5; own checks) | 1.444 to 2.300 | | 0.673 to 1.101 |
 
-Earlier runs named in the table: release 1.1 is run release-12, signed off with its release bars and hand-off; release
+Runs named in the table: release 1.3 is run release-15 and release 1.2 run release-14; release 1.1 is run release-12, signed off with its release bars and hand-off; release
 1.0 is run release-5, whose hand-off was built and which ended SIGNOFF OPEN (slack, clocks, electrical); release-8b was
 the newest full run before release-11 (runs/release.rst).
 
@@ -110,15 +128,15 @@ the newest full run before release-11 (runs/release.rst).
 | Square core, 52% utilization | die 3,724.32 um (the frozen outline, sign-off's goals), core 3,005.28 x 3,005.10 um; 52.9% in cells and macros after routing (1.615 mm2 of cells) | release-14 |
 | Circuits beside their macro rows (plan) | not met for circuits 0 and 3: 57.8% of circuit 0's cell area and 54.4% of circuit 3's lie in the middle channel, a mean 537 and 513 um from their pin edges (circuits 1 and 2, whose pin edges face the middle channel: 158 and 116 um); channel densities north 13.7%, middle 53.4%, south 5.6% (`make placement-report`) | release-14 |
 | Eight scan chains through the UTOPIA data pads | eight chains: six on core_clk (1,929 to 1,930 flops), one on utp_clk (972), one on trib_clk (403); the scan shift simulation shifts 79,690 bits over five patterns with no error (992 s), and no control output is unknown after reset | release-14 (own checks, from 05cb2fb) |
-| Self-checking bench, at most twelve runs under 40 s | 17 of 17 items pass; twelve runs, 50 s in release-14's sign-off, over the 40 s (45 s in `make test` at b5ec277, 47 s in CI at c73e61d) | release-14 (sign-off's bench) |
+| Self-checking bench, at most twelve runs under 40 s | 17 of 17 items pass; twelve runs, 73 s in release-15's sign-off (beside the hand-off) and 50 s in release-14's, over the 40 s (45 s in `make test` at b5ec277, 47 s in CI at c73e61d) | release-15 and release-14 (sign-off's bench) |
 | Coverage 90% of lines and branches | 97.9% of lines, 96.5% of branches | release-14 |
 | Mutants | 29 of 30 caught in the main draw (26 needed), 19 of 20 in the control draw (14 needed), two proved equivalent by sign-off; the two survivors are caught by unit tests that sign-off does not run (runs/mutants.rst) | release-14 |
-| Memory BIST | not run on release 1.2's netlist. On release 1.1's (release-11's routed netlist): `make bist-netlist` passes 12 of 12 memories, one at a time with the circuit in reset, read over SPI and `irq_n`; `make bist-netlist-bad` fails only memory 7, whose read bit 13 is held. Sign-off's gatesim check runs the bench's BIST run on release 1.2's final netlist and passes | release-12 netlist; release-14 (gatesim) |
-| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.2 mW): VDD 0.636% (7.63 mV, beside `clkbuf_1_0_0_core_clk_trunk_middle` at (1505.0, 1670.3) um), VSS 0.610% (7.32 mV), fed at the pins of the five supply pads of each rail; at 1.25 x peak 0.79% and 0.76% | release-14; release 1.1: 1.072% and 0.812% |
-| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: every pad entry at most 32.4% of the derated limit when charged with its pad's whole current (the TopVia2 cuts of `u_pad_vdd_0`; on wire 22.7%, `u_pad_vdd_1`), TopMetal2 31.6% (a stripe 136 um from `u_pad_vdd_1`), Metal1 36.2%, Metal5 27.8% (E), TopMetal1 20.1%, TopVia1 12.1% (E), Via1 to Via4 12.0%, TopVia2 8.7%; pad currents 34.2 to 58.4 mA (`VDD`) and 44.9 to 54.9 mA (`VSS`) (runs/supply.rst). Release 1.1: TopMetal2 59.1%, and its `u_pad_vdd_4` strap 98.0% with the pad's whole current | release-14 (own checks, from 05cb2fb) |
+| Memory BIST | not run on the netlists of releases 1.2 and 1.3. On release 1.1's (release-11's routed netlist): `make bist-netlist` passes 12 of 12 memories, one at a time with the circuit in reset, read over SPI and `irq_n`; `make bist-netlist-bad` fails only memory 7, whose read bit 13 is held. Sign-off's gatesim check runs the bench's BIST run on the final netlists of releases 1.3 and 1.2 and passes | release-12 netlist; release-15 and release-14 (gatesim) |
+| Static IR drop 2% per rail at 1.25 x peak (1.6% at the workload's peak) | sign-off at the workload's peak (261.2 mW): VDD 0.635% (7.62 mV, beside `clkbuf_1_0_0_core_clk_trunk_middle` at (1505.0, 1670.3) um), VSS 0.610% (7.32 mV), fed at the pins of the five supply pads of each rail; at 1.25 x peak 0.79% and 0.76% | release-15 (sign-off); release-14: VDD 0.636% (7.63 mV); release 1.1: 1.072% and 0.812% |
+| Supply current density, 60% of the LEF's DC limit at 1.25 x peak | passes on sign-off's own solve, its currents times 1.25: every pad entry at most 32.7% of the derated limit when charged with its pad's whole current (the TopVia2 cuts of `u_pad_vdd_0`; on wire 22.7%, `u_pad_vdd_1`), TopMetal2 31.5% (a stripe 136 um from `u_pad_vdd_1`), Metal1 36.2%, Metal5 27.8% (E), TopMetal1 20.1%, TopVia1 12.1% (E), Via1 to Via4 12.0%, TopVia2 8.7%; pad currents 34.2 to 58.8 mA (`VDD`) and 44.9 to 54.9 mA (`VSS`) (runs/supply.rst). Release-14: pad entries 32.4%, TopMetal2 31.6%, `VDD` pads up to 58.4 mA. Release 1.1: TopMetal2 59.1%, and its `u_pad_vdd_4` strap 98.0% with the pad's whole current | release-15 (own checks); release-14 (own checks, from 05cb2fb) |
 | Slew, capacitance, fanout | none over at any corner in either mode; worst capacitance the UTOPIA data pads at 9,750 fF against 10,000 fF, worst fanout 8 against 8 | release-14 (sign-off); release-8b: 32 slew and 1 capacitance pins at the slow corner; release 1.0: 233 and 97 |
 | Register clock pins 150 ps at typical | none over, worst 87.7 ps (circuit 0's bank 1 link `skid_data[67]`) | release-14 (sign-off); release-8b: 3, worst 460 ps; release 1.0: 15, worst 1,215 ps |
-| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted); the kit's extra rules are outside sign-off (see Open); the kit's recommended rule TM2.bR, which sign-off does not report, gives 2 markers on its core ring (a known issue, see Open); LVS passes (412,465 instances, 85,579 nets, 84 ports); antennas pass; routing: 0 of 84,641 signal nets open, 0 shorts, 0 rule markers, 7.91 m of wire | release-14 |
+| DRC, LVS, antennas, routing | DRC: no marker in the kit's 591 main and density rules (1,061 Pad.fR markers inside the kit's I/O cells are noted and not counted), and none from the project's deck for the kit's recommended rule TM2.bR (items `own/topmetal2/TM2.bR`); the kit's extra rules are outside sign-off (see Open); LVS passes (412,465 instances, 85,579 nets, 84 ports); antennas pass; routing: 0 of 84,641 signal nets open, 0 shorts, 0 rule markers, 7.91 m of wire | release-15 (sign-off); release-14: the same, with no own deck, and TM2.bR, which sign-off's run of the kit's deck does not report, gives 2 markers on its core ring (a known issue, see Open) |
 | Core and UTOPIA clock trunks at twice minimum width and spacing | met outside the router's pin tapers: 7 trunk nets, 48 segments at 0.40 um, 0 narrow stretches, 0 spacing misses; 17 pin tapers at the default width (26.0 um in all) listed by the check and not failed (`make checks-trunks`, runs/clock_trunks.rst). Release 1.1: not met, all eight trunk nets at 0.20 um over their whole length | release-14 (own checks); release-13 (release 1.1's ECO database) |
 | Power | 261.2 mW at the typical corner over the workload's window (sign-off's power check) | release-14 |
 
@@ -134,10 +152,14 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   fe51df7, the rule gives:
   `ces_chip:drc:rule/TM2.bR: 2 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is
   5.0 um' at (1862.16, 342.10) in ces_chip, (1862.16, 3381.20) in ces_chip`.
-  Sign-off's DRC check does not report it, so release 1.2's SIGNOFF PASS does not cover it, and a part built from
-  release 1.2 keeps the miss. Release 1.3 draws those rails 5 um apart, and the project's deck gives no TM2.bR marker on its GDS, run outside sign-off (Status).
-- Release 1.3 is not signed off: `make release-bars` and `make checks` have not been run on its build, and its
-  hand-off views have not been built. Its build to the GDS (run release-15) took about five hours at twelve threads, and the release bars, about 70 minutes more, were not started after it. Until release 1.3 is signed off, release 1.2 is the signed-off build, with the miss above.
+  Sign-off's run of the kit's deck does not report it, so release 1.2's SIGNOFF PASS does not cover it, and a part
+  built from release 1.2 keeps the miss. Release 1.3 draws those rails 5 um apart, and its sign-off runs the project's
+  deck for TM2.bR on the final GDS, which gives no marker there (Status).
+- Sign-off's run of the kit's deck executes TM2.bR (release-15's DRC log), but the kit writes the rule with KLayout's
+  default shielding, and in that form, run as a probe on the deck cases, it gives no marker on two wide lines facing
+  each other, only on a wide line beside a narrow one (runs/drc.rst). The project's deck stands in for it. The same
+  run executes the kit's other recommended rules (MIM.gR, the npn rules, Pad.fR); whether their forms have a like
+  weakness was not examined.
 - Circuits 0 and 3 keep 55 to 58% of their cell area in the middle channel (release-10's placement, as release-5's),
   against the plan's circuits beside their macro rows; unit fences cost 4 ns of placed setup (runs/place_fences.rst).
   Timing closes with it, but the long links between the macro rows and the middle channel remain.
@@ -150,18 +172,19 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - Hold margins are thin: +0.010 ns in `shift` mode at the fast corner, on the scan input `utp_tx_data[4]` into the scan
   pin of circuit 0's playout `row_release`, and +0.038 ns in `func` mode (release 1.1: +0.048 ns). The ECO's own
   extraction read +0.010 ns as well.
-- Memory BIST alone over the chip's pins (`make bist-netlist`) has not been run on release 1.2's netlist; it passed on
-  release 1.1's. Sign-off's gatesim check runs the bench's BIST run on release 1.2's final netlist, without cell delays.
-- The previous signed-off build, release 1.1 (release-12), carries the three UTOPIA port faults that release 1.2 mends,
+- Memory BIST alone over the chip's pins (`make bist-netlist`) has not been run on the netlists of releases 1.2 and
+  1.3; it passed on release 1.1's. Sign-off's gatesim check runs the bench's BIST run on the final netlists of
+  releases 1.2 and 1.3, without cell delays.
+- Release 1.1 (release-12), the signed-off build before release 1.2, carries the three UTOPIA port faults that release 1.2 mends,
   clock trunks 0.20 um wide over their whole length (3,472 um, seven neighbours 0.215 to 0.275 um away), and pad
   straps of which the west strap of `u_pad_vdd_4` stands at 98.0% of the derated limit with its pad's whole current.
   A part built from release 1.1 keeps them.
 - The kit's `VSS` pad cell has no TopMetal2 on its core side. Read from the kit's GDS (not extracted), its path from
   the bond pad to its TopMetal1 pin passes rows of 92 Via3 cuts, about 22 mA at the derated 0.24 mA a cut, while the
-  `VSS` pads carry 45 to 55 mA at 1.25 times peak with release 1.2's entries (up to 76 mA on release 1.1). The kit
+  `VSS` pads carry 45 to 55 mA at 1.25 times peak with the entries of releases 1.2 and 1.3 (up to 76 mA on release 1.1). The kit
   gives no current rating for its pad cells, and neither sign-off nor the own checks judge the inside of a kit cell
   (design review R22). This stays open until the kit's rating is known.
-- Two layers' worst shares on release 1.2 stand above release 1.1's: `VSS` Metal1 at 36.2% against 35.1% (a rail in
+- Two layers' worst shares on releases 1.2 and 1.3 stand above release 1.1's: `VSS` Metal1 at 36.2% against 35.1% (a rail in
   the middle channel) and `VSS` TopMetal1 at 20.1% against 20.0% (the stripe under `u_pad_vss_2`, which fed almost
   nothing before the entries). Every other layer's worst share is lower (runs/supply.rst). The two builds differ in
   RTL and placement as well as in the entries.
@@ -174,10 +197,12 @@ CI holds (`make check-floorplan`, its item 'signal layers').
 - The clock trees, as measured on the runs of runs/clock_groups.rst and not measured again on release-14: the four UTOPIA receive slot groups stay 0.46 to 0.51 ns after the middle
   channel at the tree, and the middle channel's own tree spreads its registers over about 0.5 ns, which was not worked
   on; the channel feeds cross the macro rows by design.
-- A release from synthesis to sign-off takes about four and a half to five hours at twelve threads (release-14: 4 h 40
-  min; release-15 took 5 h 15 min to the GDS alone, its detailed route 64 minutes and its ECO 139, against 40 and 91, for
-  reasons not examined; the ECO's two passes 91 minutes of it, with three antenna rounds in the first). The repair of global route took
-  14 minutes on release-14 (`repair_design` 559 s, setup and hold 262 s; release-12: 18 and 28 minutes).
+- A release from synthesis to sign-off takes four and a half to six and a half hours at twelve threads: release-14,
+  4 h 40 min in one `make signoff` (the ECO's two passes 91 minutes of it, with three antenna rounds in the first);
+  release-15, 5 h 15 min to the GDS and then 71 minutes of release bars at eight threads. On release-15 the detailed
+  route took 64 minutes and the ECO 139, against 40 and 91 on release-14, from inputs that differ in the core ring
+  alone; why was not examined. The repair of global route took 14 minutes on release-14 (`repair_design` 559 s, setup
+  and hold 262 s; release-12: 18 and 28 minutes) and 15 on release-15 (610 s and 296 s).
 - Every ECO move stays in the build. On release-14 the delay-cell move found nothing to do in either pass (setup met
   before the ECO), the second pass kept 3 driver swaps and one repeater and gained 4 ps of setup, and the first pass
   did the rest (runs/release.rst). Whether a move could go can only be judged by a release run without it, which was
@@ -191,7 +216,7 @@ CI holds (`make check-floorplan`, its item 'signal layers').
   uncommitted copy of the configuration (`patience = 12`), ran on release-11's GDS and ended `PASS drc 3 of 3 items
   passed, 7657 s`: 863 rules and density with no counted marker. Its front-end part alone takes about two hours on one
   thread (runs/drc.rst). It is a partial run, not part of a sign-off verdict.
-- Mutants: sign-off names two survivors on release 1.2 (runs/mutants.rst), the UTP_PARITY saturation constant and the UTOPIA
+- Mutants: sign-off names two survivors on releases 1.2 and 1.3 (runs/mutants.rst), the UTP_PARITY saturation constant and the UTOPIA
   reset synchronizer's first stage. Unit tests that sign-off does not run catch both; the top-level bench cannot
   reach them (65,536 parity cells are about 53 ms of bus time; a one-cycle earlier reset release shows at no port).
   Release 1.1's draw had a third, the reassembler's `current` loaded in every IDLE cycle, which `make formal` (Yosys
